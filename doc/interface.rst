@@ -1,0 +1,164 @@
+MEC interface
+=============
+
+This is what is seen at the ports and registers of ``mec_top``. Cycle
+numbers (R, S, block cycles) are those of the specification's section
+*Cycle numbering*.
+
+Ports
+-----
+
+=================== ====== ===== ===== =========================================
+port                width  dir   edge  function
+=================== ====== ===== ===== =========================================
+``clk``             1      in    S     compute clock, 1.0 GHz
+``rst_n``           1      in    W     compute reset, active low, asynchronous
+``adc_data``        384    in    S     channel c phase p at bits 48c+12p+11 to
+                                       48c+12p, sampled on ``clk``
+``adc_valid``       8      in    S     bit c qualifies channel c's four samples
+``ddc_data``        448    out   N     channel c phase p at bits 56c+14p+13 to
+                                       56c+14p
+``ddc_valid``       8      out   N     bit c qualifies channel c's output
+``hclk``            1      in    W     fabric clock, 400 MHz
+``ahb_hresetn``     1      in    W     AHB HRESETn, active low
+``ahb_hsel``        1      in    W     AHB-Lite slave select
+``ahb_haddr``       12     in    W     byte address within the block
+``ahb_htrans``      2      in    W     transfer type
+``ahb_hwrite``      1      in    W     write
+``ahb_hsize``       3      in    W     transfer size, only 3'b010 is legal
+``ahb_hwdata``      32     in    W     write data
+``ahb_hready``      1      in    W     bus ready from the interconnect
+``ahb_hrdata``      32     out   W     read data
+``ahb_hreadyout``   1      out   W     slave ready
+``ahb_hresp``       1      out   W     0 OKAY, 1 ERROR
+``scan_en``         1      in    S     scan shift enable
+``scan_in``         39     in    S     chains: 4c+k tile c chain k, 32 to 37
+                                       top ``clk`` chains, 38 top ``hclk`` chain
+``scan_out``        39     out   N     as ``scan_in``
+=================== ====== ===== ===== =========================================
+
+All inputs are sampled on the rising edge of their clock; ``adc_``, ``ddc_``
+and ``scan_`` belong to ``clk``, ``ahb_`` to ``hclk``. In functional mode
+``scan_en`` is low. In the RTL the scan outputs are tied low and the chains
+exist only after the flow has stitched them.
+
+ADC to DDC
+----------
+
+A sample set taken at edge n with ``adc_valid[c]`` high appears on channel c
+of ``ddc_data`` after edge n + 7, with ``ddc_valid[c]`` high. With
+``adc_valid[c]`` low, ``ddc_valid[c]`` is low and the channel's 56 data bits
+are zero after edge n + 7. The latency is the same on every channel and
+phase, and there is no back-pressure.
+
+Samples taken from the edge at which a compute reset reaches the feeder
+until edge S - 1 are dropped. ``ddc_valid`` is low while the compute domain
+is in reset and for eight cycles after S.
+
+Bus protocol
+------------
+
+The slave follows AHB-Lite. A transfer is taken when ``ahb_hsel``,
+``ahb_htrans[1]`` and ``ahb_hready`` are high. IDLE and BUSY transfers get a
+zero-wait OKAY. Every taken transfer is carried across to the ``clk`` domain
+and completes with wait states, at least about four ``hclk`` cycles, longer
+while ``STATUS.BUSY`` is set. An ERROR takes the usual two cycles, with
+``ahb_hreadyout`` low in the first. Read data is valid only with OKAY; with
+ERROR it is zero.
+
+A transfer ends with ERROR and has no effect when:
+
+* ``ahb_hsize`` is not a word or ``ahb_haddr[1:0]`` is not zero,
+* the address is not in the register map, or the register is read-only and
+  the transfer writes it,
+* a write of ``CMD`` sets ``LOAD`` while ``CTRL.ADAPT`` is set,
+* the compute domain is in reset when the transfer is taken or while it
+  waits.
+
+Registers
+---------
+
+All registers are 32 bits wide and live in the ``clk`` domain. Unused bits
+read as zero and ignore writes. Reset values apply after a compute reset.
+
+====== ============= ==== ============ ==========================================
+offset name          type reset        fields
+====== ============= ==== ============ ==========================================
+0x000  ``ID``        RO   0x4D45_0300  [31:16] 0x4D45, [15:8] TAPS, [7:0] 0
+0x004  ``CTRL``      RW   0            [0] ADAPT, [1] FREEZE
+0x008  ``CONFIG``    RW   0            [4:0] SHIFT, [15:8] BLOCKS
+0x00C  ``CMD``       WO   --           [0] LOAD; reads as zero
+0x010  ``STATUS``    RO   0            [0] BUSY, [1] PERIOD (a period is in
+                                       progress), [2] FROZEN (the last update
+                                       skipped the snapshot)
+0x014  ``SNAP_COUNT`` RO  0            number of complete snapshots since reset
+0x400  ``COEF[i]``   RW   0            [11:0] coefficient, reads sign-extended;
+to                                     i = 16*tile + 4*phase + (j - 1)
+0x5FC                                  for tap j; words with j > TAPS are
+                                       outside the map
+0x800  ``SNAP[w]``   RO   0            w = 16*tile + 4*phase + slot, two words
+to                                     each: +0 bits 31:0, +4 bits 47:32
+0xBFC                                  sign-extended; address 0x800 + 8w + 4h
+====== ============= ==== ============ ==========================================
+
+``COEF`` holds the master coefficients. The tiles use them only after an
+update sweep or a load has sent them and committed them.
+
+``SNAP`` words hold the accumulators of the last period whose update wrote
+the snapshot. Slots 0 to TAPS-1 are the correlations of taps 1 to TAPS, slot
+3 the power. A read of the low half (h = 0) latches bits 47:32 of the same
+word, and a read of a high half returns the bits latched by the most recent
+low-half read, whatever its address. Before any low-half read since reset,
+a high-half read returns zero.
+
+Timing of register effects
+--------------------------
+
+``CTRL`` and ``CONFIG`` are sampled at block boundaries (specification,
+*Blocks, periods and sweeps*). Every access but ``ID`` and ``STATUS`` waits
+while ``STATUS.BUSY`` is set. The outcome wherever two requests meet on one
+register or resource:
+
+============================== ==============================================
+meeting                        outcome
+============================== ==============================================
+``COEF`` write against the     the write waits until the commit; the sweep
+update sweep                   steps the old value, and the written value is
+                               stepped by the next update
+``COEF`` write against a load  the write waits until the commit; the load
+                               carries the values written before it
+``CTRL.FREEZE`` write against  the write waits until the commit, and the
+the update sweep               freeze applies from the next boundary
+``CTRL.ADAPT`` clear against   the write waits; the next boundary sees ADAPT
+a period in progress           clear and abandons the period
+``SNAP`` read against the      the read waits, then returns the new snapshot
+update sweep                   (or the old one if FREEZE was set)
+``SNAP`` low and high reads    a sweep between them cannot change the
+across an update               latched high half
+``CMD.LOAD`` while ADAPT set   ERROR, nothing happens
+``CMD.LOAD`` while busy        waits, then is accepted
+accumulation against snapshot  independent: different macros and ports
+read
+============================== ==============================================
+
+Resets
+------
+
+============== ============ =====================================================
+reset          minimum      effect of this reset alone
+============== ============ =====================================================
+``rst_n``      8 ``clk``    clears the compute domain: tiles, strips, engines,
+               cycles       all registers, the ``clk`` side of the crossing;
+                            starts the zero sweep (BUSY for 64 cycles from S);
+                            bus accesses end with ERROR meanwhile
+``ahb_hresetn`` 8 ``hclk``  clears the AHB slave and the ``hclk`` side of the
+               cycles       crossing; an access in flight completes intact on
+                            the ``clk`` side or not at all, and its bus transfer
+                            is cut off by the reset; the compute domain runs on
+============== ============ =====================================================
+
+After ``ahb_hresetn`` rises, the slave accepts a transfer in the first cycle
+and completes it after about four ``hclk`` cycles of settling. After
+``rst_n`` rises, a transfer may end with ERROR until the ``hclk`` side has
+seen the end of the compute reset, at most 12 ``hclk`` cycles after R; from
+then on it is carried out, after waiting for the zero sweep if needed.

@@ -1,0 +1,321 @@
+MEC specification
+=================
+
+The memory-effect canceller (MEC) removes the sample-and-hold kickback and
+memory effect of eight four-way time-interleaved ADCs in a direct-RF
+receiver. Each channel delivers four 12-bit samples per cycle of the 1.0 GHz
+compute clock, 32 GS/s in all. One tile per channel subtracts a short
+correction, built from the three preceding samples, from every sample and
+measures how well the correction works. The top feeds the tiles, sums their
+measurements in four SRAMs, steps the coefficients and commits the new set to
+all tiles on one cycle.
+
+The block is one hierarchical hard macro in ASAP7 at 1.0 GHz: eight copies of
+the hardened partition ``mec_tile`` in one row under ``mec_top``, and the
+top's own logic around them. Ports and registers are listed in the interface
+document (*MEC interface*), which is the reference for verification.
+
+Levels and names
+----------------
+
+========================== ==================================================
+item                       name
+========================== ==================================================
+top module                 ``mec_top``
+hardened partition         ``mec_tile``, instances ``u_tile0`` to ``u_tile7``,
+                           channel c in ``u_tile<c>``, west to east
+compute clock              ``clk``, 1.0 GHz
+fabric clock               ``hclk``, 400 MHz, asynchronous to ``clk``
+resets                     ``rst_n`` (compute, asynchronous at the pin),
+                           ``ahb_hresetn`` (fabric, AHB HRESETn)
+modes                      ``func``, and ``shift`` (scan shift, both clocks
+                           at 100 MHz)
+sizing parameter           ``TAPS``, taps per phase, 2 to 4, set to 3
+SRAM macro                 ``fakeregfile_64x64`` behind ``mec_sram_64x64``
+========================== ==================================================
+
+Number formats
+--------------
+
+========================== ======== ============ =============================
+quantity                   bits     fraction     range
+========================== ======== ============ =============================
+ADC sample x               12       0            -2048 to 2047
+coefficient c              12       14           -2048 to 2047 (x 2^-14)
+corrected sample y         14       2            -8192 to 8191 (x 2^-2)
+residual operand r         9        see below    odd values -255 to 255
+regressor operand g        8        see below    -127 to 127
+partial sum                24       0            never overflows
+accumulator                48       0            never overflows
+========================== ======== ============ =============================
+
+All values are two's complement.
+
+Correction
+----------
+
+Within a cycle, phase 0 is the earliest sample and phase 3 the latest. Sample
+k of phase p has the predecessors k-1 to k-TAPS across phase and cycle
+boundaries. Only valid cycles enter the sample history, so the predecessors
+of the first sample of a valid cycle are taken from the last valid cycle
+before it. After a compute reset the history holds zeros.
+
+With c[p][j] the coefficient of phase p and tap j (j = 1 to TAPS), the
+corrected sample is::
+
+    acc  = x[k]*2^14 - sum_j c[p][j]*x[k-j] + 2^11
+    y[k] = sat14( floor(acc / 2^12) )
+
+where sat14 limits to -8192 and 8191. With all coefficients zero, y = 4x.
+
+A cycle whose input is not valid gives an output cycle with valid low and all
+data bits zero.
+
+Estimator
+---------
+
+For each phase p and tap j, the tile multiplies a residual operand by a
+regressor operand and sums the products over a block of 256 cycles:
+
+* r[k] = 2*y[k][13:6] + 1, the residual's top 8 bits taken at the centre of
+  their step (the 9-bit value {y[13:6], 1}).
+* g[k] = x[k][11:4] + (1 if x[k] < 0 and x[k][3:0] != 0, else 0), the
+  sample's top 8 bits truncated toward zero.
+* corr[p][j] = sum over valid samples k of phase p in the block of
+  r[k] * g[k-j].
+* pow[p] = sum over valid samples k of phase p in the block of g[k]^2.
+
+Both operands are symmetric about zero, so uncorrelated input gives a zero
+mean. Flooring the residual, or flooring the regressor, adds a bias that
+drives a quiet channel's coefficients to the rail. The bounds
+255 x 127 x 256 and 127^2 x 256 are both below 2^23, so the 24-bit partial
+sums cannot overflow. The top adds each partial sum, sign-extended, into a
+48-bit accumulator. A period of at most 256 blocks gives at most 2^31, so
+the accumulators cannot overflow either.
+
+Coefficient update
+------------------
+
+At the end of an adaptation period, every coefficient is stepped by its
+accumulated correlation A::
+
+    step  = (A + 2^(s-1)) >>> s     (s > 0)
+    step  = A                       (s = 0)
+    c_new = sat12(c + step)
+
+where s is the period's shift (0 to 31), >>> is an arithmetic shift and sat12
+limits to -2048 and 2047. The step is rounded half up, so a converged tap
+whose correlation is zero-mean noise is not pulled downwards. The sum is
+formed without overflow (49 bits for A plus the rounding term).
+
+Cycle numbering
+---------------
+
+Cycles are counted in rising edges of ``clk``. An input sampled at edge n
+belongs to cycle n. R is the first edge at which ``rst_n`` is sampled high
+after a compute reset. S = R + 5 is the first edge at which ADC samples are
+accepted, and it starts block 0. Block b then holds the samples taken at
+edges S + 256b to S + 256b + 255, and an ADC sample taken at edge n has the
+block cycle (n - S) mod 256.
+
+Pipeline and latency
+--------------------
+
+The latency from the ``adc_`` ports to the ``ddc_`` ports is eight cycles on
+every channel and phase: a sample taken at edge n appears on ``ddc_data``
+after edge n + 7 and is sampled downstream at edge n + 8.
+
+===== ======================= =============================================
+stage place                   register
+===== ======================= =============================================
+1     top, south strip, pins  ``adc_`` capture
+2     top, south strip, tile  alignment, same depth on every channel
+3     tile                    input register and sample history
+4     tile                    Booth rows and the first carry-save levels
+5     tile                    last carry-save levels and carry-propagate add
+6     tile                    round and saturate
+7     tile, north edge        output register, estimator's residual copy
+8     top, north strip, pins  ``ddc_`` output register
+===== ======================= =============================================
+
+The history advances on valid cycles only. The estimator takes its own copy
+of the residual's top bits at stage 7, delays the regressors to match (one
+copy per tap), forms the products in the following cycle and adds them to
+the block accumulators in the cycle after that.
+
+Blocks, periods and sweeps
+--------------------------
+
+The top counts block cycles from S and marks each block to every tile by
+``blk_start``. Every exchange between top and tiles has a fixed time
+relative to the block, given in the tile interface below, so the whole
+schedule is fixed in cycles.
+
+At each block boundary b (b >= 1), the top samples ``CTRL.ADAPT`` and
+``CTRL.FREEZE``:
+
+1. ADAPT clear: any period in progress is abandoned. Nothing is accumulated
+   or stepped, and no period starts.
+2. ADAPT set, a period in progress, block b-1 its block i: the partial sums
+   of block b-1 are added into the active bank (written without reading the
+   old word when i = 0). If i is the period's last block, the update sweep
+   runs in block b and a new period starts with block b as its block 0.
+   Otherwise block b is block i+1.
+3. ADAPT set, no period in progress: a period starts with block b as its
+   block 0.
+
+A period latches its length N = ``CONFIG.BLOCKS`` + 1 and its shift
+s = ``CONFIG.SHIFT`` at its start, so writes to ``CONFIG`` take effect at the
+next period. Block 0 after reset never starts a period, since ADAPT resets
+to zero.
+
+In the block after a period's last block the top runs, at fixed block
+cycles:
+
+* the accumulation sweep: one read-modify-write per bank and cycle, tile m
+  of each group in the m-th cycle of each four-cycle slot, ending before
+  block cycle 80;
+* the update sweep: each active word is read, copied to the snapshot bank
+  unless FREEZE was set at the boundary, and for a correlation word the
+  master coefficient is stepped, written back and sent on the group's
+  coefficient bus to the tile's shadow register;
+* the commit: one strobe reaches all eight tiles on the same cycle.
+
+**New coefficients apply from block cycle 192.** The first sample corrected
+with the new set is the one taken at edge S + 256b + 192. Every earlier
+sample of block b uses the old set. The snapshot counter ``SNAP_COUNT``
+advances by one when the sweep has written the whole snapshot.
+
+A ``CMD.LOAD`` accepted in block b sends the master set unchanged to the
+tiles in block b+1, in the update sweep's slots, and commits it so that it
+applies from block cycle 192 of block b+1. A load is accepted only while
+ADAPT is clear.
+
+Busy window and waits
+---------------------
+
+``STATUS.BUSY`` is set from a block boundary that starts an update sweep, or
+from the acceptance of a load, until the commit at block cycle 192. It is
+also set from the end of a compute reset until the zero sweep (below) ends.
+While it is set, every register access but ``ID`` and ``STATUS`` waits,
+with wait states on the bus, and completes after it clears. So a coefficient
+write never meets the sweep that steps the same register, a freeze set
+during a sweep takes effect at the next boundary, and a snapshot read never
+returns a half-written set.
+
+Memories
+--------
+
+Four ``fakeregfile_64x64`` macros (1R1W, 64 words of 64 bits, one cycle read
+latency) hold the accumulators. Bank A serves tiles 0-3, bank B tiles 4-7,
+and each bank has an active and a snapshot macro. A word holds one 48-bit
+accumulator in bits 47:0. Bits 63:48 are written zero.
+
+The word address is 16*(tile mod 4) + 4*phase + slot, with slots 0 to TAPS-1
+for the taps and slot 3 for the power. At TAPS = 2 slot 2 is unused, and it
+stays zero. At TAPS = 4 the 20 partial sums of a tile do not fit: the taps
+fill slots 0 to 3 and the power accumulators and their snapshot move into
+flops in ``mec_acc``.
+
+The macros have no reset. After every compute reset a zero sweep writes zero
+to all 64 words of all four macros in block cycles 0 to 63 of block 0. The
+snapshot therefore reads zero until the first update, and unused words stay
+zero. In shift mode the macros' enables are held low by ``scan_en``.
+
+Tile interface timing
+---------------------
+
+The tile is a hardened partition, so its port timing is part of this
+specification. Tile edges are the same clock edges, and a sample taken at
+the ADC pins at edge n is on ``smp_data`` at the tile's edge n + 2.
+
+================== =========================================================
+port               rule
+================== =========================================================
+``smp_data``,      sampled every cycle at stage 3
+``smp_valid``
+``blk_start``      high for one cycle, sampled with the first sample of a
+                   block (edge S + 256b + 2), in every block including 0
+``psum_*``         for a ``blk_start`` sampled at edge t, partial sum i of the
+                   block that just ended is driven from edge t + 8 + 4i to
+                   t + 11 + 4i with ``psum_valid`` high, i = 0 to
+                   4*(TAPS+1) - 1; ``psum_addr`` = (TAPS+1)*phase + slot,
+                   with slot TAPS for the power
+``coef_wr``        writes ``coef_data`` into shadow register ``coef_addr``
+                   (4*phase + j - 1); at least four cycles before any commit
+                   that is to carry it
+``coef_commit``    high for one cycle; sampled at edge t, the shadow set
+                   applies to the sample taken at the tile at edge t + 2
+                   and later
+``out_*``          a sample taken at the tile at edge t leaves the tile's
+                   output register after edge t + 4
+================== =========================================================
+
+The tile's reset port ``rst_n`` is synchronous, and the tile registers it
+once before use.
+
+Clocks and resets
+-----------------
+
+Every flop resets synchronously, because ASAP7's scan flops have no
+asynchronous reset, and both clocks run during reset.
+
+``rst_n`` enters a two-flop synchronizer in the west control block and
+reaches every unit through a pipelined tree of equal depth. Every unit leaves
+reset at the same edge, and S = R + 5. It must be held low for at least 8
+``clk`` cycles. A compute reset alone clears the tiles, the strips, the
+accumulator and update engines, all registers that software sees (they live
+in the ``clk`` domain), and the ``clk`` side of the bus crossing. ADC samples
+are dropped from the edge at which the reset reaches the feeder until S.
+``ddc_valid`` is low during reset. An AHB access while the compute domain is
+in reset ends with ERROR and has no effect.
+
+``ahb_hresetn`` follows the AHB rule: its release is synchronous to ``hclk``
+and takes effect directly, and its assertion passes through a two-flop
+synchronizer, since AHB lets it assert asynchronously. It must be held low
+for at least 8 ``hclk`` cycles. A fabric reset alone clears the AHB slave
+and the ``hclk`` side of the crossing, and leaves the compute domain running.
+An access in the first cycle after the fabric reset ends is accepted and
+completes after a short settling time with wait states.
+
+Bus crossing
+------------
+
+Every register that software sees lives in the ``clk`` domain. ``mec_ahb``
+in the ``hclk`` domain holds the address, direction and write data in
+registers that have no reset and load only while the handshake is idle, then
+raises a request. The ``clk`` side synchronizes the request, copies the
+payload, performs the access when ``STATUS.BUSY`` allows, holds the read data
+and response, and raises an acknowledge. ``hclk`` synchronizes the
+acknowledge, completes the transfer and drops the request, and the ``clk``
+side then drops the acknowledge (a four-phase handshake).
+
+Each side also sees the other's reset through a synchronizer:
+
+* The ``clk`` side abandons a request that it has not yet carried out when it
+  sees the fabric reset, so a transfer that the reset cuts short either
+  completes intact or does not happen. After its own reset it ignores the
+  request until the request has been seen low, so nothing is replayed.
+* After a fabric reset the ``hclk`` side starts no transfer until the
+  ``clk`` side has seen that reset and the acknowledge is low.
+* The ``hclk`` side ends a transfer in progress with ERROR when it sees the
+  compute reset, and answers ERROR to every access until the reset is over.
+
+Crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one
+``clk`` period with ``set_false_path -hold``.
+
+Scan and clock gating
+---------------------
+
+Full scan with separate chains for ``clk`` and ``hclk``. Each tile has four
+chains, and the top's own flops form six ``clk`` chains and one ``hclk``
+chain, none over about 1,000 flops and none ending on a synchronizer's first
+stage. The scan ports stand in the RTL of both levels with the outputs tied
+low. The flow swaps flops after the floorplan and stitches by location after
+global placement. ``scan_en`` drives every clock gate's test enable.
+
+Clock gates (``mec_clock_gate`` on the ASAP7 ICG) hold the shadow and active
+coefficient registers, the estimator's holding register, the master
+coefficients and the configuration registers. Every gate's enable includes
+its domain's reset, so gated registers see the reset. The streaming datapath
+is not gated.
