@@ -81,34 +81,42 @@ Registers
 All registers are 32 bits wide and live in the ``clk`` domain. Unused bits
 read as zero and ignore writes. Reset values apply after a compute reset.
 
-====== ============= ==== ============ ==========================================
-offset name          type reset        fields
-====== ============= ==== ============ ==========================================
-0x000  ``ID``        RO   0x4D45_0300  [31:16] 0x4D45, [15:8] TAPS, [7:0] 0
-0x004  ``CTRL``      RW   0            [0] ADAPT, [1] FREEZE
-0x008  ``CONFIG``    RW   0            [4:0] SHIFT, [15:8] BLOCKS
-0x00C  ``CMD``       WO   --           [0] LOAD; reads as zero
-0x010  ``STATUS``    RO   0            [0] BUSY, [1] PERIOD (a period is in
-                                       progress), [2] FROZEN (the last update
-                                       skipped the snapshot)
-0x014  ``SNAP_COUNT`` RO  0            number of complete snapshots since reset
-0x400  ``COEF[i]``   RW   0            [11:0] coefficient, reads sign-extended;
-to                                     i = 16*tile + 4*phase + (j - 1)
-0x5FC                                  for tap j; words with j > TAPS are
-                                       outside the map
-0x800  ``SNAP[w]``   RO   0            w = 16*tile + 4*phase + slot, two words
-to                                     each: +0 bits 31:0, +4 bits 47:32
-0xBFC                                  sign-extended; address 0x800 + 8w + 4h
-====== ============= ==== ============ ==========================================
+====== ================= ==== ============ ======================================
+offset name              type reset        fields
+====== ================= ==== ============ ======================================
+0x000  ``ID``            RO   0x4D45_0300  [31:16] 0x4D45, [15:8] TAPS, [7:0] 0
+0x004  ``CTRL``          RW   0            [0] ADAPT, [1] FREEZE
+0x008  ``CONFIG``        RW   0            [4:0] SHIFT, [15:8] BLOCKS
+0x00C  ``CMD``           WO   --           [0] LOAD, reads as zero
+0x010  ``STATUS``        RO   0            [0] BUSY, [1] PERIOD (a period is
+                                           in progress), [2] FROZEN (the last
+                                           update skipped the snapshot)
+0x014  ``SNAP_COUNT``    RO   0            complete snapshots since reset
+0x400  ``COEF[i]``       RW   0            [11:0] coefficient, read
+to                                         sign-extended, i = 16*tile +
+0x5FC                                      4*phase + (j - 1) for tap j; words
+                                           with j > TAPS are outside the map
+0x800  ``SNAP[w]``       RO   0            w = 16*tile + 4*phase + slot,
+to                                         address 0x800 + 8w + 4h, h = 0 for
+0xBFC                                      bits 31:0, h = 1 for bits 47:32
+                                           sign-extended
+0xC00  ``SNAPPOW[v]``    RO   0            TAPS = 4 only: power snapshot,
+to                                         v = 4*tile + phase, address
+0xCFC                                      0xC00 + 8v + 4h, halves as ``SNAP``;
+                                           outside the map at TAPS 2 and 3
+====== ================= ==== ============ ======================================
 
 ``COEF`` holds the master coefficients. The tiles use them only after an
 update sweep or a load has sent them and committed them.
 
 ``SNAP`` words hold the accumulators of the last period whose update wrote
-the snapshot. Slots 0 to TAPS-1 are the correlations of taps 1 to TAPS, slot
-3 the power. A read of the low half (h = 0) latches bits 47:32 of the same
-word, and a read of a high half returns the bits latched by the most recent
-low-half read, whatever its address. Before any low-half read since reset,
+the snapshot. Slots 0 to TAPS-1 are the correlations of taps 1 to TAPS. At
+TAPS 2 and 3 slot 3 is the power, and at TAPS 2 slot 2 reads zero. At
+TAPS = 4 slot 3 is tap 4 and the power is read from ``SNAPPOW``.
+
+A read of the low half (h = 0) latches bits 47:32 of the same word, and a
+read of a high half returns the bits latched by the most recent low-half
+read, whatever its address. Before any low-half read since reset,
 a high-half read returns zero.
 
 Timing of register effects
@@ -144,18 +152,20 @@ read
 Resets
 ------
 
-============== ============ =====================================================
-reset          minimum      effect of this reset alone
-============== ============ =====================================================
-``rst_n``      8 ``clk``    clears the compute domain: tiles, strips, engines,
-               cycles       all registers, the ``clk`` side of the crossing;
-                            starts the zero sweep (BUSY for 64 cycles from S);
-                            bus accesses end with ERROR meanwhile
-``ahb_hresetn`` 8 ``hclk``  clears the AHB slave and the ``hclk`` side of the
-               cycles       crossing; an access in flight completes intact on
-                            the ``clk`` side or not at all, and its bus transfer
-                            is cut off by the reset; the compute domain runs on
-============== ============ =====================================================
+================ ============ ================================================
+reset            minimum      effect of this reset alone
+================ ============ ================================================
+``rst_n``        8 ``clk``    clears the compute domain (tiles, strips,
+                 cycles       engines, all registers, the ``clk`` side of the
+                              crossing) and starts the zero sweep, BUSY for
+                              64 cycles from S; bus accesses end with ERROR
+                              meanwhile
+``ahb_hresetn``  8 ``hclk``   clears the AHB slave and the ``hclk`` side of
+                 cycles       the crossing; an access in flight completes
+                              intact on the ``clk`` side or not at all, and
+                              its bus transfer is cut off by the reset; the
+                              compute domain runs on
+================ ============ ================================================
 
 After ``ahb_hresetn`` rises, the slave accepts a transfer in the first cycle
 and completes it after about four ``hclk`` cycles of settling. After

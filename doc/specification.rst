@@ -44,7 +44,7 @@ ADC sample x               12       0            -2048 to 2047
 coefficient c              12       14           -2048 to 2047 (x 2^-14)
 corrected sample y         14       2            -8192 to 8191 (x 2^-2)
 residual operand r         9        see below    odd values -255 to 255
-regressor operand g        8        see below    -127 to 127
+regressor operand g        8        see below    -128 to 127
 partial sum                24       0            never overflows
 accumulator                48       0            never overflows
 ========================== ======== ============ =============================
@@ -85,11 +85,11 @@ regressor operand and sums the products over a block of 256 cycles:
   r[k] * g[k-j].
 * pow[p] = sum over valid samples k of phase p in the block of g[k]^2.
 
-Both operands are symmetric about zero, so uncorrelated input gives a zero
-mean. Flooring the residual, or flooring the regressor, adds a bias that
-drives a quiet channel's coefficients to the rail. The bounds
-255 x 127 x 256 and 127^2 x 256 are both below 2^23, so the 24-bit partial
-sums cannot overflow. The top adds each partial sum, sign-extended, into a
+Both operands are symmetric about zero (g = -128 only for x = -2048), so
+uncorrelated input gives a zero mean. Flooring the residual, or flooring the
+regressor, adds a bias that drives a quiet channel's coefficients to the
+rail. The bounds 255 x 128 x 256 and 128^2 x 256 are both below 2^23, so the
+24-bit partial sums cannot overflow. The top adds each partial sum, sign-extended, into a
 48-bit accumulator. A period of at most 256 blocks gives at most 2^31, so
 the accumulators cannot overflow either.
 
@@ -198,7 +198,9 @@ Busy window and waits
 from the acceptance of a load, until the commit at block cycle 192. It is
 also set from the end of a compute reset until the zero sweep (below) ends.
 While it is set, every register access but ``ID`` and ``STATUS`` waits,
-with wait states on the bus, and completes after it clears. So a coefficient
+with wait states on the bus, and completes after it clears. This includes
+accesses that end with ERROR, and the check of ``CTRL.ADAPT`` for a load is
+made when the access is carried out. So a coefficient
 write never meets the sweep that steps the same register, a freeze set
 during a sweep takes effect at the next boundary, and a snapshot read never
 returns a half-written set.
@@ -215,7 +217,8 @@ The word address is 16*(tile mod 4) + 4*phase + slot, with slots 0 to TAPS-1
 for the taps and slot 3 for the power. At TAPS = 2 slot 2 is unused, and it
 stays zero. At TAPS = 4 the 20 partial sums of a tile do not fit: the taps
 fill slots 0 to 3 and the power accumulators and their snapshot move into
-flops in ``mec_acc``.
+flops in ``mec_acc``, read through a window of their own (*MEC interface*,
+``SNAPPOW``).
 
 The macros have no reset. After every compute reset a zero sweep writes zero
 to all 64 words of all four macros in block cycles 0 to 63 of block 0. The

@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it
+and got only the requirements and the plan. Each finding below was shown with
+a failing case and led to a change of the plan, now part of the
+specification. A second reading of the plan added D1 to D5. The last column
+names the bench run (``+test=NAME``), model test or flow check that covers
+the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Both estimator operands floored to 8 bits add +1/4 to every product.
+       A quiet channel (x uniform over -8 to 7, c = 0) sums about +64 per
+       block and drives every coefficient to +2047.
+     - Residual taken at the centre of its step, {y[13:6], 1}.
+     - ``quiet``; model test of the estimator mean
+   * - R2
+     - high
+     - The SRAMs have no reset. The first accumulation adds partial sums to
+       unknown words and the first update steps every coefficient to X.
+     - Zero sweep of all four macros after every compute reset. The first
+       accumulation of a period writes without reading.
+     - ``snapshot`` (zero before the first update), ``resets``
+       (mid-period compute reset), gate-level runs from random states
+   * - R3
+     - high
+     - Clock gates closed during reset leave about 8,450 gated flops
+       unreset, and outputs unknown until the first commit.
+     - Every gate's enable includes its domain's reset.
+     - ``resets`` (outputs known after reset), four-state run
+   * - R4
+     - high
+     - With a synchronizer on the AHB reset, the slave is still in reset two
+       cycles after the bus leaves it, and drops a first-cycle write.
+     - ``ahb_hresetn`` released directly, and only its assertion
+       synchronized.
+     - ``resets`` (first-cycle access after each reset)
+   * - R5
+     - medium
+     - A 48-bit snapshot word read in two halves across a sweep mixes two
+       periods (0x0001_FFFF_FFF0 for 0x0000_FFFF_FFF0).
+     - A low-half read latches bits 47:32, and a snapshot freeze bit and
+       counter were added.
+     - ``snapshot``
+   * - R6
+     - medium
+     - An AHB coefficient write in the cycles where the sweep steps that
+       register is lost after an OKAY.
+     - Coefficient writes wait while a sweep runs, and a load command
+       commits the master set without a step.
+     - ``load``
+   * - R7
+     - medium
+     - Booth rows and all seven carry-save levels in one stage took about
+       855 ps of cells at SS, leaving too little for wires.
+     - Stage 4 ends after about five carry-save levels. Stage 5 takes the
+       rest and the carry-propagate add, stage 6 rounds and saturates.
+     - placed timing of the tile at SS, by stage
+   * - R8
+     - medium
+     - Regressor flops drive 32 sinks and one block-strobe flop clears 384
+       accumulator bits, against the 20-sink rule.
+     - One regressor copy per tap, an estimator copy of the residual bits,
+       and a replicated block strobe.
+     - fanout script on the routed tile and top
+   * - R9
+     - medium
+     - TAPS = 4 gives 20 partial sums per tile, beyond a 4-bit address and
+       64 words per bank.
+     - ``psum_addr`` is five bits, and at TAPS = 4 the power accumulators
+       move into flops.
+     - elaboration at TAPS = 2, 3 and 4
+   * - R10
+     - medium
+     - Sizing the tile from the netlist before the scan swap puts it at 62%
+       instead of 58% utilization.
+     - Outlines are sized with every flop at its scan flop's footprint.
+     - floorplan check in CI
+   * - D1
+     - medium
+     - The floored update shift gives -1 for every negative sum and 0 for
+       every positive one, so a converged tap falls by half an LSB per
+       update, and a weakly driven tap reaches -2048.
+     - The step is rounded half up: 2^(s-1) is added before the shift.
+     - model test of the rounded step, ``quiet``
+   * - D2
+     - medium
+     - With only the residual centred, a quiet channel of -1, 0 and +1 has
+       a residual mean of +1/3 and a floored regressor mean of -1/3, so
+       each product averages -1/9 and the coefficients go to the rail.
+     - The regressor's top bits are truncated toward zero.
+     - ``quiet``; model test of the estimator mean
+   * - D3
+     - medium
+     - A software coefficient set takes about 960 ns to write, during which
+       several update sweeps commit a mixture of old and new values.
+     - A control bit ADAPT, sampled at block boundaries, stops every sweep.
+       A load is accepted only while it is clear.
+     - ``load``, ``regs``
+   * - D4
+     - medium
+     - A fabric reset in the middle of a crossing can reset address and
+       data on a different edge from the request, so a mixed word is
+       written.
+     - Crossing payloads have no reset and load only while the handshake is
+       idle. The assertion of ``ahb_hresetn`` is synchronized, and after a
+       fabric reset no transfer starts until the compute side has seen it.
+     - ``resets`` (fabric reset in each cycle of a transfer)
+   * - D5
+     - medium
+     - A freeze set in the middle of an update sweep leaves a snapshot mixed
+       from two periods under one counter value.
+     - Freeze writes wait until the sweep has ended, and the counter
+       advances only for a complete snapshot.
+     - ``snapshot``
