@@ -84,7 +84,7 @@ read as zero and ignore writes. Reset values apply after a compute reset.
 ====== ================= ==== ============ ======================================
 offset name              type reset        fields
 ====== ================= ==== ============ ======================================
-0x000  ``ID``            RO   0x4D45_0300  [31:16] 0x4D45, [15:8] TAPS, [7:0] 0
+0x000  ``ID``            RO   0x4D45_0400  [31:16] 0x4D45, [15:8] TAPS, [7:0] 0
 0x004  ``CTRL``          RW   0            [0] ADAPT, [1] FREEZE
 0x008  ``CONFIG``        RW   0            [4:0] SHIFT, [15:8] BLOCKS
 0x00C  ``CMD``           WO   --           [0] LOAD, reads as zero

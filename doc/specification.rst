@@ -5,8 +5,8 @@ The memory-effect canceller (MEC) removes the sample-and-hold kickback and
 memory effect of eight four-way time-interleaved ADCs in a direct-RF
 receiver. Each channel delivers four 12-bit samples per cycle of the 1.0 GHz
 compute clock, 32 GS/s in all. One tile per channel subtracts a short
-correction, built from the three preceding samples, from every sample and
-measures how well the correction works. The top feeds the tiles, sums their
+correction, built from the samples just before it in time, from every sample
+and measures how well the correction works. The top feeds the tiles, sums their
 measurements in four SRAMs, steps the coefficients and commits the new set to
 all tiles on one cycle.
 
@@ -30,9 +30,19 @@ resets                     ``rst_n`` (compute, asynchronous at the pin),
                            ``ahb_hresetn`` (fabric, AHB HRESETn)
 modes                      ``func``, and ``shift`` (scan shift, both clocks
                            at 100 MHz)
-sizing parameter           ``TAPS``, taps per phase, 2 to 4, set to 3
+sizing parameter           ``TAPS``, taps per phase, 2 to 4, set to 4
 SRAM macro                 ``fakeregfile_64x64`` behind ``mec_sram_64x64``
 ========================== ==================================================
+
+Size
+----
+
+Trial synthesis at SS with LVT cells gave 9,033 cells per tile at TAPS = 2,
+11,983 at TAPS = 3 (2,616 flops) and 15,273 at TAPS = 4 (3,218 flops). TAPS
+= 4 comes nearest the planned 24,000 cells and is the setting. The tile is
+still about 36% under that estimate. Nothing is added to reach it. At
+TAPS = 4 the top holds 1,536 master coefficient bits, and a commit reaches
+as many active coefficient registers in the tiles.
 
 Number formats
 --------------
@@ -174,7 +184,7 @@ cycles:
 
 * the accumulation sweep: one read-modify-write per bank and cycle, tile m
   of each group in the m-th cycle of each four-cycle slot, ending before
-  block cycle 80;
+  block cycle 104;
 * the update sweep: each active word is read, copied to the snapshot bank
   unless FREEZE was set at the boundary, and for a correlation word the
   master coefficient is stepped, written back and sent on the group's
@@ -254,14 +264,22 @@ port               rule
                    output register after edge t + 4
 ================== =========================================================
 
+Partial sum i has ``psum_addr`` = i. Outside these cycles ``psum_valid`` is
+low and ``psum_data`` and ``psum_addr`` are zero.
+
 The tile's reset port ``rst_n`` is synchronous, and the tile registers it
-once before use.
+once before use. The block sums and active coefficients clear through their
+data paths, so the tile needs at least six cycles of reset, which the minimum
+length at ``rst_n`` covers.
 
 Clocks and resets
 -----------------
 
-Every flop resets synchronously, because ASAP7's scan flops have no
-asynchronous reset, and both clocks run during reset.
+Every flop that holds state resets synchronously, because ASAP7's scan flops
+have no asynchronous reset, and both clocks run during reset. The streaming
+data registers (sample copies, compressor tree, products, output data) have
+no reset. The valid flags that qualify them do, so the data outputs are zero
+from the third cycle of a reset.
 
 ``rst_n`` enters a two-flop synchronizer in the west control block and
 reaches every unit through a pipelined tree of equal depth. Every unit leaves
