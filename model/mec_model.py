@@ -29,6 +29,8 @@ COEF_BASE = 0x400
 COEF_LIMIT = 0x600
 SNAP_BASE = 0x800
 SNAP_LIMIT = 0xC00
+SNAPPOW_BASE = 0xC00
+SNAPPOW_LIMIT = 0xD00
 
 WORD_MASK = 0xFFFF_FFFF
 
@@ -156,7 +158,7 @@ class Result:
 
 
 class Canceller:
-    def __init__(self, taps=3):
+    def __init__(self, taps=4):
         if taps not in TAPS_ACCEPTED:
             raise ValueError(f"TAPS must be one of {TAPS_ACCEPTED}")
         self.taps = taps
@@ -266,12 +268,20 @@ class Canceller:
     def waits(self, operation):
         return operation.address not in (ADDRESS_ID, ADDRESS_STATUS) and self.busy()
 
+    # at TAPS = 4 the taps fill every slot and the power has its own window
     def snapshot_word(self, channel, phase, slot):
         if slot < self.taps:
             return self.correlation_snapshot[channel][phase][slot]
         if slot == SLOTS - 1:
             return self.power_snapshot[channel][phase]
         return 0
+
+    # one latch serves both snapshot windows
+    def read_half(self, address, value):
+        if address & 4:
+            return (True, to_signed(self.high_latch, 16) & WORD_MASK)
+        self.high_latch = (value >> 32) & 0xFFFF
+        return (True, value & WORD_MASK)
 
     def access(self, write, address, data=0):
         error = (False, 0)
@@ -326,11 +336,13 @@ class Canceller:
             if write:
                 return error
             word = (address - SNAP_BASE) >> 3
-            value = self.snapshot_word(word >> 4, (word >> 2) & 3, word & 3)
-            if address & 4:
-                return (True, to_signed(self.high_latch, 16) & WORD_MASK)
-            self.high_latch = (value >> 32) & 0xFFFF
-            return (True, value & WORD_MASK)
+            return self.read_half(address, self.snapshot_word(word >> 4, (word >> 2) & 3, word & 3))
+
+        if SNAPPOW_BASE <= address < SNAPPOW_LIMIT and self.taps == SLOTS:
+            if write:
+                return error
+            word = (address - SNAPPOW_BASE) >> 3
+            return self.read_half(address, self.power_snapshot[word >> 2][word & 3])
 
         return error
 
@@ -428,7 +440,7 @@ def read_lines(path, digits):
     return lines
 
 
-def replay(folder, taps=3):
+def replay(folder, taps=4):
     folder = Path(folder)
     length = int(read_lines(folder / "length.hex", 8)[0], 16)
     stimulus = [unpack_stimulus(line) for line in read_lines(folder / "stim.hex", STIMULUS_DIGITS)]
@@ -468,7 +480,7 @@ def replay(folder, taps=3):
 def main(arguments=None):
     parser = argparse.ArgumentParser(description="Replay test cases through the MEC reference model.")
     parser.add_argument("cases", nargs="+", type=Path)
-    parser.add_argument("--taps", type=int, default=3, choices=TAPS_ACCEPTED)
+    parser.add_argument("--taps", type=int, default=4, choices=TAPS_ACCEPTED)
     options = parser.parse_args(arguments)
     failed = 0
     for folder in options.cases:

@@ -30,11 +30,18 @@ FREEZE = 2
 LOAD = 1
 BUSY_BIT = 1
 FROZEN_BIT = 4
-UNTIMED_TARGETS = (model.ADDRESS_ID, model.COEF_BASE, model.SNAP_BASE)
+
+MEMORY_RANGES = ((200, 900), (-400, 400), (-250, 250), (-150, 150))
 
 
 def config(shift, blocks):
     return shift | blocks << 8
+
+
+def untimed(address):
+    if address == model.ADDRESS_ID:
+        return True
+    return model.COEF_BASE <= address < model.COEF_LIMIT or model.SNAP_BASE <= address < model.SNAPPOW_LIMIT
 
 
 def coef_address(channel, phase, tap):
@@ -43,6 +50,12 @@ def coef_address(channel, phase, tap):
 
 def snap_address(channel, phase, slot, high=False):
     return model.SNAP_BASE + 8 * (16 * channel + 4 * phase + slot) + 4 * high
+
+
+def power_address(taps, channel, phase, high=False):
+    if taps == SLOTS:
+        return model.SNAPPOW_BASE + 8 * (4 * channel + phase) + 4 * high
+    return snap_address(channel, phase, SLOTS - 1, high)
 
 
 # sample sources
@@ -54,7 +67,7 @@ class Kickback:
         self.rng = rng
         self.amplitude = amplitude
         self.memory = memory
-        self.history = [0, 0, 0]
+        self.history = [0] * len(memory[0])
 
     def next(self, phase):
         drive = self.rng.randint(-self.amplitude, self.amplitude) + self.rng.randint(-self.amplitude, self.amplitude)
@@ -110,12 +123,16 @@ class Extremes:
         return self.rng.randrange(-2048, 2048)
 
 
-def random_memory(rng):
-    return [[rng.randint(200, 900), rng.randint(-400, 400), rng.randint(-250, 250)] for _ in range(PHASES)]
+def random_memory(rng, taps):
+    return [[rng.randint(low, high) for low, high in MEMORY_RANGES[:taps]] for _ in range(PHASES)]
 
 
-def kickback_sources(rng, amplitude=700):
-    return [Kickback(rng, amplitude, random_memory(rng)) for _ in range(CHANNELS)]
+def kickback_sources(rng, taps, amplitude=700):
+    return [Kickback(rng, amplitude, random_memory(rng, taps)) for _ in range(CHANNELS)]
+
+
+def first_tap_memory(taps, weight):
+    return [[weight] + [0] * (taps - 1) for _ in range(PHASES)]
 
 
 def always_valid(cycles):
@@ -216,7 +233,7 @@ class Case:
             if complete >= self.cycles:
                 raise ValueError(f"{where} ends after the stimulus")
             if not operation.flags:
-                if operation.address & ~0x3FF not in UNTIMED_TARGETS:
+                if not untimed(operation.address):
                     raise ValueError(f"{where} must be timed")
                 if any(canceller.busy_cycles[min(result.cycle, begin):complete + 1]):
                     raise ValueError(f"{where} may meet a busy window")
@@ -242,6 +259,12 @@ class Case:
             if block in canceller.sweep_blocks and first < block * BLOCK_CYCLES + COMMIT_CYCLE + 2:
                 mask &= ~FROZEN_BIT
         return mask
+
+    def result_at(self, block, cycle):
+        start = block * BLOCK_CYCLES + cycle
+        matches = [result for operation, result in zip(self.operations, self.results) if operation.start == start]
+        require(len(matches) == 1, f"{self.name}: no single operation starts at {start}")
+        return matches[0]
 
     def save(self, folder):
         model.write_case(folder, self.stimulus, self.outputs, self.operations, self.results)
@@ -271,7 +294,7 @@ def workload(taps):
     case.read(7, 16, coef_address(5, 3, 2))
     case.read(9, 16, coef_address(7, 0, taps))
     case.read(10, 16, model.ADDRESS_SNAP_COUNT)
-    case.fill(kickback_sources(case.rng), always_valid(case.cycles))
+    case.fill(kickback_sources(case.rng, taps), always_valid(case.cycles))
     canceller = case.simulate()
     require(canceller.snap_count == 9, "workload: nine updates expected")
     return case
@@ -306,8 +329,11 @@ def adapt(taps):
     case.read(12, 16, snap_address(7, 2, taps - 1))
     case.read(12, 64, snap_address(7, 2, taps - 1, high=True))
     case.read(12, 112, model.ADDRESS_STATUS)
+    case.read(12, 160, power_address(taps, 6, 1))
     case.read(13, 16, model.ADDRESS_SNAP_COUNT)
     case.read(13, 64, coef_address(6, 1, 1))
+    case.read(13, 112, power_address(taps, 7, 2))
+    case.read(13, 160, power_address(taps, 7, 2, high=True))
 
     # abandon the period that started at boundary 14 and start another
     case.write(14, 16, model.ADDRESS_CONFIG, config(4, 1))
@@ -321,7 +347,7 @@ def adapt(taps):
     case.read(17, 112, snap_address(3, 3, 0))
     case.read(17, 160, snap_address(3, 3, 0, high=True))
 
-    case.fill(kickback_sources(case.rng), always_valid(case.cycles))
+    case.fill(kickback_sources(case.rng, taps), always_valid(case.cycles))
     canceller = case.simulate()
     require(canceller.sweep_blocks == {3, 5, 8, 9, 10, 14}, f"adapt: sweeps in blocks {sorted(canceller.sweep_blocks)}")
     require(canceller.period is not None and canceller.period.index == 0, "adapt: a new period should run at the end")
@@ -336,11 +362,14 @@ def gaps(taps):
         case.read(block, 16, coef_address(block % CHANNELS, block % PHASES, 1 + block % taps))
     for block in (2, 4, 6, 8):
         channel = (3 * block) % CHANNELS
-        case.read(block, 64, snap_address(channel, block % PHASES, 3))
+        if block in (2, 6):
+            case.read(block, 64, snap_address(channel, block % PHASES, SLOTS - 1))
+        else:
+            case.read(block, 64, power_address(taps, channel, 3))
         case.read(block, 112, snap_address(channel, 1, 0))
         case.read(block, 160, snap_address(channel, 1, 0, high=True))
     valid = gapped_valid(case.rng, case.cycles)
-    case.fill(kickback_sources(case.rng), valid)
+    case.fill(kickback_sources(case.rng, taps), valid)
     canceller = case.simulate()
     counts = [sum(mask >> channel & 1 for mask in valid) for channel in range(CHANNELS)]
     require(all(0 < count < case.cycles for count in counts), f"gaps: valid counts {counts}")
@@ -373,6 +402,7 @@ def saturate(taps):
     for channel in (2, 5):
         address = snap_address(channel, 3 - channel % PHASES, channel % taps)
         reads += [address, address + 4]
+    reads += [power_address(taps, 3, 0), power_address(taps, 3, 0, high=True)]
     for number, address in enumerate(reads):
         case.read(block + number // 4, 16 + 48 * (number % 4), address)
 
@@ -387,8 +417,8 @@ def saturate(taps):
 
 
 def quiet(taps):
-    case = Case("quiet", taps, 21, 1005)
-    memory = [[[0, 0, 0] for _ in range(PHASES)] for _ in range(CHANNELS)]
+    case = Case("quiet", taps, 22, 1005)
+    memory = [[[0] * taps for _ in range(PHASES)] for _ in range(CHANNELS)]
     for channel in range(2, 5):
         for phase in range(PHASES):
             memory[channel][phase][0] = case.rng.randint(300, 1200)
@@ -406,7 +436,8 @@ def quiet(taps):
     # twelve updates with a read after each, the rest once adaptation is off
     reads = [coef_address(0, phase, tap) for phase in range(PHASES) for tap in range(1, taps + 1)]
     reads += [snap_address(0, 1, slot) for slot in range(SLOTS)]
-    reads += [snap_address(1, 0, 0), snap_address(1, 3, 3)]
+    reads += [snap_address(1, 0, 0), snap_address(1, 3, SLOTS - 1)]
+    reads += [power_address(taps, 0, 2), power_address(taps, 1, 2)]
     reads += [coef_address(1, phase, 1) for phase in range(PHASES)]
     reads += [coef_address(2, phase, 1) for phase in range(2)]
     first = after + 3
@@ -430,19 +461,22 @@ def quiet(taps):
 
 
 def load(taps):
-    case = Case("load", taps, 21, 1006)
+    case = Case("load", taps, 22, 1006)
     case.write(0, FIRST_START, model.ADDRESS_CONFIG, config(9, 0))
     case.write(0, 88, model.ADDRESS_CTRL, ADAPT)
     case.write(1, 16, model.ADDRESS_CMD, LOAD)
     case.read(1, 64, model.ADDRESS_STATUS)
+
+    # refused only after waiting for the update
+    case.write(2, 16, model.ADDRESS_CMD, LOAD)
 
     # one coefficient write per update, walking through the busy window
     positions = range(16, COMMIT_CYCLE + 1, 22)
     for number, cycle in enumerate(positions):
         channel = number % CHANNELS
         address = coef_address(channel, (number // 2) % PHASES, 1 + number % taps)
-        case.write(2 + number, cycle, address, case.rng.randint(-1500, 1500) & WORD_MASK)
-    block = 2 + len(positions)
+        case.write(3 + number, cycle, address, case.rng.randint(-1500, 1500) & WORD_MASK)
+    block = 3 + len(positions)
     case.write(block, 16, model.ADDRESS_CTRL, 0)
 
     # a new set while adaptation is off, then the load
@@ -459,25 +493,28 @@ def load(taps):
     case.read(after + 2, 16, coef_address(6, 0, 1))
     case.read(after + 2, 64, model.ADDRESS_STATUS)
 
-    case.fill(kickback_sources(case.rng), always_valid(case.cycles))
+    case.fill(kickback_sources(case.rng, taps), always_valid(case.cycles))
     canceller = case.simulate()
     require(after + 3 <= case.cycles // BLOCK_CYCLES, "load: the case is too short for its schedule")
     require(canceller.tiles[6].coefficients[0][0] != canceller.master[6][0][0], "load: the late write should miss the load")
-    require(case.results[2].okay is False, "load: a load while ADAPT is set must fail")
+    require(not case.result_at(1, 16).okay, "load: a load while ADAPT is set must fail")
+    waited = case.result_at(2, 16)
+    require(not waited.okay and waited.cycle == 2 * BLOCK_CYCLES + COMMIT_CYCLE, "load: the refused load should wait")
     return case
 
 
 def snapshot(taps):
-    case = Case("snapshot", taps, 17, 1007)
+    case = Case("snapshot", taps, 19, 1007)
 
-    # tile 5 keeps a positive first-tap correlation, and tile 6 flips the
-    # sign of its first-tap memory at block 5, so that its first correlation
-    # word turns from negative to positive
-    positive = [[5000, 0, 0] for _ in range(PHASES)]
-    negative = [[-5000, 0, 0] for _ in range(PHASES)]
-    sources = kickback_sources(case.rng)
+    # tile 5 keeps a positive first-tap correlation and tile 7 a negative
+    # one, and tile 6 flips the sign of its first-tap memory at block 5, so
+    # that its first correlation word turns from negative to positive
+    positive = first_tap_memory(taps, 5000)
+    negative = first_tap_memory(taps, -5000)
+    sources = kickback_sources(case.rng, taps)
     sources[5] = Kickback(case.rng, 700, positive)
     sources[6] = Switching(case.rng, 700, negative, positive, 5 * BLOCK_CYCLES * PHASES)
+    sources[7] = Kickback(case.rng, 700, negative)
 
     case.read(0, FIRST_START, snap_address(3, 2, 1, high=True))
     case.write(0, 88, model.ADDRESS_CONFIG, config(9, 1))
@@ -485,7 +522,9 @@ def snapshot(taps):
     case.read(1, 16, snap_address(0, 0, 0))
     case.read(1, 64, model.ADDRESS_STATUS)
     case.read(1, 112, model.ADDRESS_SNAP_COUNT)
+    case.read(1, 160, power_address(taps, 0, 0, high=True))
     case.read(2, 16, snap_address(0, 0, 0, high=True))
+    case.read(2, 64, power_address(taps, 1, 2))
     case.read(3, 16, model.ADDRESS_SNAP_COUNT)
 
     # the latch follows the last low read, whatever the address
@@ -500,11 +539,11 @@ def snapshot(taps):
     case.read(7, 16, snap_address(6, 0, 0, high=True))
     case.read(8, 16, snap_address(6, 0, 0))
     case.read(8, 64, snap_address(6, 0, 0, high=True))
-    case.read(8, 112, model.ADDRESS_SNAP_COUNT)
+    case.read(8, 112, power_address(taps, 6, 0))
     case.write(8, 160, model.ADDRESS_CTRL, ADAPT | FREEZE)
 
     # the update in block 9 skips the snapshot
-    case.read(9, 16, snap_address(6, 1, 0))
+    case.read(9, 16, power_address(taps, 6, 1))
     case.read(10, 16, model.ADDRESS_STATUS)
     case.read(10, 64, model.ADDRESS_SNAP_COUNT)
     case.read(10, 112, snap_address(2, 3, 2))
@@ -526,19 +565,32 @@ def snapshot(taps):
     case.read(15, 16, model.ADDRESS_STATUS)
     case.write(15, 64, snap_address(1, 1, 1), 0x1234)
     case.read(15, 112, 0x018)
-    case.read(15, 160, coef_address(0, 0, 4) if taps < 4 else 0x3FC)
+    case.read(15, 160, coef_address(0, 0, 4) if taps < SLOTS else 0x3FC)
     case.write(16, 16, model.ADDRESS_ID, 0)
     case.read(16, 64, model.ADDRESS_CMD)
     case.write(16, 112, model.ADDRESS_STATUS, 0)
     case.write(16, 160, model.ADDRESS_SNAP_COUNT, 0)
 
+    # one latch for both windows, and the power window's edges
+    case.read(17, 16, snap_address(7, 0, 0))
+    case.read(17, 64, power_address(taps, 7, 0, high=True))
+    case.read(17, 112, power_address(taps, 7, 1))
+    case.read(17, 160, snap_address(7, 0, 0, high=True))
+    case.read(18, 16, model.SNAPPOW_BASE + 0xF8)
+    case.read(18, 64, model.SNAPPOW_BASE + 0xFC)
+    case.write(18, 112, model.SNAPPOW_BASE + 0x10, 0x1234)
+    case.read(18, 160, model.SNAPPOW_LIMIT)
+
     case.fill(sources, always_valid(case.cycles))
     canceller = case.simulate()
     require(canceller.sweep_blocks == {3, 5, 7, 9, 11, 13}, f"snapshot: sweeps in {sorted(canceller.sweep_blocks)}")
     require(canceller.snap_count == 4 and canceller.frozen, "snapshot: four snapshots and FROZEN expected")
-    high_reads = [result.data for operation, result in zip(case.operations, case.results)
-                  if operation.address in (snap_address(6, 0, 0, high=True), snap_address(5, 0, 0, high=True))]
+    high_reads = [case.result_at(block, cycle).data for block, cycle in ((4, 64), (4, 160), (7, 16), (8, 64))]
     require(high_reads == [WORD_MASK, 0, WORD_MASK, 0], f"snapshot: high halves {high_reads}")
+    shared = [case.result_at(17, cycle).data for cycle in (64, 160)]
+    require(shared == [WORD_MASK, 0], f"snapshot: halves across the two windows {shared}")
+    window = [case.result_at(18, cycle).okay for cycle in (16, 64, 112, 160)]
+    require(window == [taps == SLOTS, taps == SLOTS, False, False], f"snapshot: power window responses {window}")
     return case
 
 
@@ -556,7 +608,7 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser(description="Write the MEC test cases from the reference model.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
-    parser.add_argument("--taps", type=int, default=3, choices=model.TAPS_ACCEPTED)
+    parser.add_argument("--taps", type=int, default=4, choices=model.TAPS_ACCEPTED)
     parser.add_argument("--out", type=Path, default=CASES_FOLDER)
     options = parser.parse_args()
     names = options.names or list(CASES)

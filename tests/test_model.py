@@ -14,6 +14,7 @@ sys.path.insert(0, str(TESTS.parent / "model"))
 import mec_model as model
 from mec_model import BLOCK_CYCLES, CHANNELS, PHASES, Canceller, Operation, Tile
 
+TAPS = 4
 CASE_NAMES = ("workload", "adapt", "gaps", "saturate", "quiet", "load", "snapshot")
 CASE_FILES = ("length.hex", "stim.hex", "expect.hex", "bus.hex")
 
@@ -67,9 +68,9 @@ def test_correction_matches_exact_arithmetic(taps):
 
 
 def test_correction_saturates_both_ways():
-    assert model.correct(2047, [2047] * 3, [-2048] * 3) == 8191
-    assert model.correct(-2048, [-2048] * 3, [-2048] * 3) == -8192
-    assert model.correct(123, [0, 0, 0], [0, 0, 0]) == 492
+    assert model.correct(2047, [2047] * TAPS, [-2048] * TAPS) == 8191
+    assert model.correct(-2048, [-2048] * TAPS, [-2048] * TAPS) == -8192
+    assert model.correct(123, [0] * TAPS, [0] * TAPS) == 492
 
 
 @pytest.mark.parametrize("taps", model.TAPS_ACCEPTED)
@@ -113,12 +114,13 @@ def test_operands_follow_their_bit_definitions():
         assert model.residual_operand(corrected) == expected
 
 
-def test_estimator_mean_is_zero_for_quiet_input():
+@pytest.mark.parametrize("taps", model.TAPS_ACCEPTED)
+def test_estimator_mean_is_zero_for_quiet_input(taps):
     rng = random.Random(20)
-    tile = Tile(3)
+    tile = Tile(taps)
     samples = quiet_samples(rng, 4 * BLOCK_CYCLES * 8)
-    floored = [[0] * 3 for _ in range(PHASES)]
-    history = [0, 0, 0]
+    floored = [[0] * taps for _ in range(PHASES)]
+    history = [0] * taps
     for block in range(8):
         for cycle in range(BLOCK_CYCLES):
             start = 4 * (block * BLOCK_CYCLES + cycle)
@@ -127,11 +129,11 @@ def test_estimator_mean_is_zero_for_quiet_input():
             window = history + group
             for phase in range(PHASES):
                 residual = model.residual_operand(outputs[phase])
-                for j in range(1, 4):
-                    floored[phase][j - 1] += residual * (window[3 + phase - j] >> 4)
-            history = window[-3:]
+                for j in range(1, taps + 1):
+                    floored[phase][j - 1] += residual * (window[taps + phase - j] >> 4)
+            history = window[-taps:]
         correlation, power = tile.end_block()
-        assert correlation == [[0] * 3 for _ in range(PHASES)]
+        assert correlation == [[0] * taps for _ in range(PHASES)]
         assert power == [0] * PHASES
 
     # a floored regressor would make every product -1/9 on average here
@@ -141,17 +143,18 @@ def test_estimator_mean_is_zero_for_quiet_input():
             assert total / count == pytest.approx(-1 / 9, abs=0.03)
 
 
-def test_estimator_mean_is_near_zero_for_symmetric_input():
+@pytest.mark.parametrize("taps", model.TAPS_ACCEPTED)
+def test_estimator_mean_is_near_zero_for_symmetric_input(taps):
     rng = random.Random(21)
-    tile = Tile(3)
-    totals = [[0] * 3 for _ in range(PHASES)]
+    tile = Tile(taps)
+    totals = [[0] * taps for _ in range(PHASES)]
     blocks = 16
     for _ in range(blocks):
         for _ in range(BLOCK_CYCLES):
             tile.cycle(True, [rng.randint(-300, 300) for _ in range(PHASES)])
         correlation, _ = tile.end_block()
         for phase in range(PHASES):
-            for j in range(3):
+            for j in range(taps):
                 totals[phase][j] += correlation[phase][j]
 
     # operands spread by about 22 and 11, so 4 sigma of a 4096-sample mean is about 15
@@ -171,14 +174,15 @@ def test_partial_sums_only_count_valid_samples():
 
 # bounds
 
-def test_partial_sum_and_accumulator_bounds():
-    tile = Tile(3)
+@pytest.mark.parametrize("taps", model.TAPS_ACCEPTED)
+def test_partial_sum_and_accumulator_bounds(taps):
+    tile = Tile(taps)
     tile.cycle(True, [-2048] * PHASES)
     tile.end_block()
     for _ in range(BLOCK_CYCLES):
         tile.cycle(True, [-2048] * PHASES)
     correlation, power = tile.end_block()
-    assert correlation == [[255 * 128 * 256] * 3 for _ in range(PHASES)]
+    assert correlation == [[255 * 128 * 256] * taps for _ in range(PHASES)]
     assert power == [128 * 128 * 256] * PHASES
 
     for _ in range(BLOCK_CYCLES):
@@ -188,8 +192,8 @@ def test_partial_sum_and_accumulator_bounds():
     assert correlation[1][0] == correlation[3][0] == -255 * 127 * 256
     assert 255 * 128 * 256 < 1 << 23
 
-    canceller = Canceller(3)
-    worst = ([[255 * 128 * 256] * 3 for _ in range(PHASES)], [128 * 128 * 256] * PHASES)
+    canceller = Canceller(taps)
+    worst = ([[255 * 128 * 256] * taps for _ in range(PHASES)], [128 * 128 * 256] * PHASES)
     canceller.partials = [worst] * CHANNELS
     canceller.accumulate(overwrite=True)
     for _ in range(255):
@@ -197,7 +201,7 @@ def test_partial_sum_and_accumulator_bounds():
     assert canceller.correlation_bank[0][0][0] == 256 * 255 * 128 * 256
     assert canceller.correlation_bank[0][0][0] < 1 << 31
 
-    tile.correlation[1][2] = 1 << 23
+    tile.correlation[1][taps - 1] = 1 << 23
     with pytest.raises(OverflowError):
         tile.end_block()
     canceller.correlation_bank[0][0][0] = (1 << 47) - 1 - 255 * 128 * 256
@@ -240,7 +244,7 @@ def test_update_is_exact_for_wide_accumulators():
 
 def test_quiet_channel_keeps_its_coefficients_over_many_periods():
     rng = random.Random(30)
-    canceller = Canceller(3)
+    canceller = Canceller(TAPS)
     operations = [Operation(40, True, model.ADDRESS_CONFIG, 2),
                   Operation(100, True, model.ADDRESS_CTRL, 1)]
 
@@ -257,21 +261,21 @@ def test_quiet_channel_keeps_its_coefficients_over_many_periods():
 
 
 def test_first_block_of_a_period_overwrites_the_bank():
-    canceller = Canceller(3)
+    canceller = Canceller(TAPS)
     for channel in range(CHANNELS):
         for phase in range(PHASES):
-            canceller.correlation_bank[channel][phase] = [12345, -777, 99]
+            canceller.correlation_bank[channel][phase] = [12345, -777, 99, -5]
             canceller.power_bank[channel][phase] = 4242
     operations = [Operation(100, True, model.ADDRESS_CTRL, 1)]
     run_schedule(canceller, 3 * BLOCK_CYCLES, operations)
     assert canceller.snap_count == 1
-    assert canceller.correlation_snapshot == [[[0] * 3 for _ in range(PHASES)] for _ in range(CHANNELS)]
+    assert canceller.correlation_snapshot == [[[0] * TAPS for _ in range(PHASES)] for _ in range(CHANNELS)]
     assert canceller.power_snapshot == [[0] * PHASES for _ in range(CHANNELS)]
-    assert canceller.master == [[[0] * 3 for _ in range(PHASES)] for _ in range(CHANNELS)]
+    assert canceller.master == [[[0] * TAPS for _ in range(PHASES)] for _ in range(CHANNELS)]
 
 
 def test_new_coefficients_apply_from_block_cycle_192():
-    canceller = Canceller(3)
+    canceller = Canceller(TAPS)
     address = model.COEF_BASE + 4 * (16 * 2 + 4 * 1 + 0)
     operations = [Operation(40, True, address, 1024), Operation(100, True, model.ADDRESS_CMD, 1)]
 
@@ -287,7 +291,7 @@ def test_new_coefficients_apply_from_block_cycle_192():
 
 
 def test_periods_latch_length_and_shift_and_abandon():
-    canceller = Canceller(3)
+    canceller = Canceller(TAPS)
     operations = [Operation(40, True, model.ADDRESS_CONFIG, 1 << 8 | 4),
                   Operation(100, True, model.ADDRESS_CTRL, 1),
                   Operation(3 * BLOCK_CYCLES + 16, True, model.ADDRESS_CONFIG, 0),
@@ -308,10 +312,12 @@ def test_periods_latch_length_and_shift_and_abandon():
     assert sweeps == [(3, 4), (5, 4), (6, 0), (10, 0), (11, 0)]
 
 
-def test_busy_waits_and_load_rules():
-    canceller = Canceller(3)
+@pytest.mark.parametrize("taps", model.TAPS_ACCEPTED)
+def test_busy_waits_and_load_rules(taps):
+    canceller = Canceller(taps)
     address = model.COEF_BASE
     operations = [Operation(10, False, model.ADDRESS_ID),
+                  Operation(10, False, 0x018),
                   Operation(10, False, address),
                   Operation(100, True, model.ADDRESS_CTRL, 1),
                   Operation(120, True, model.ADDRESS_CMD, 1),
@@ -320,14 +326,30 @@ def test_busy_waits_and_load_rules():
                   Operation(165, False, model.ADDRESS_STATUS),
                   Operation(170, True, address, 77)]
     _, results = run_schedule(canceller, 2 * BLOCK_CYCLES, operations)
-    assert [result.cycle for result in results[:2]] == [10, 64]
-    assert results[0].data == 0x4D45_0300
-    assert results[3].okay is False
-    assert results[5].okay is True
-    assert results[6].cycle == 165 and results[6].data == 1
-    assert results[7].cycle == 256 + 192
+    assert [result.cycle for result in results[:3]] == [10, 64, 64]
+    assert results[0].data == 0x4D45_0000 | taps << 8
+    assert results[1].okay is False
+    assert results[4].okay is False
+    assert results[6].okay is True
+    assert results[7].cycle == 165 and results[7].data == 1
+    assert results[8].cycle == 256 + 192
     assert canceller.tiles[0].coefficients[0][0] == 0
     assert canceller.master[0][0][0] == 77
+
+
+def test_refused_load_waits_for_the_update():
+    canceller = Canceller(TAPS)
+    operations = [Operation(40, True, model.ADDRESS_CTRL, 1),
+                  Operation(2 * BLOCK_CYCLES + 16, True, model.ADDRESS_CMD, 1),
+                  Operation(2 * BLOCK_CYCLES + 20, False, model.ADDRESS_STATUS),
+                  Operation(2 * BLOCK_CYCLES + 200, True, model.ADDRESS_CTRL, 0),
+                  Operation(3 * BLOCK_CYCLES + 16, True, model.ADDRESS_CMD, 1)]
+    _, results = run_schedule(canceller, 5 * BLOCK_CYCLES, operations)
+    assert [result.okay for result in results] == [True, False, True, True, True]
+    assert results[1].cycle == results[2].cycle == 2 * BLOCK_CYCLES + 192
+    assert results[2].data == 0b010
+    assert results[4].cycle == 3 * BLOCK_CYCLES + 16
+    assert not canceller.load_accepted and canceller.snap_count == 1
 
 
 def test_register_map_and_snapshot_latch():
@@ -356,6 +378,80 @@ def test_register_map_and_snapshot_latch():
     for address in (model.ADDRESS_ID, model.ADDRESS_STATUS, model.ADDRESS_SNAP_COUNT):
         assert canceller.access(True, address, 0) == (False, 0)
     assert canceller.access(False, model.ADDRESS_CMD) == (True, 0)
+
+
+def test_power_window_and_fourth_tap():
+    canceller = Canceller(4)
+    canceller.block = 1
+    canceller.correlation_snapshot[7][3][3] = -(1 << 35) + 6
+    canceller.power_snapshot[7][3] = 3 << 32 | 0x1234
+    canceller.power_snapshot[0][1] = 99
+    snap = model.SNAP_BASE + 8 * (16 * 7 + 4 * 3 + 3)
+    power = model.SNAPPOW_BASE + 8 * (4 * 7 + 3)
+    assert (snap, power) == (0xBF8, 0xCF8)
+
+    # the two windows share the high-half latch
+    assert canceller.access(False, power + 4) == (True, 0)
+    assert canceller.access(False, snap) == (True, 6)
+    assert canceller.access(False, power + 4) == (True, 0xFFFF_FFF8)
+    assert canceller.access(False, power) == (True, 0x1234)
+    assert canceller.access(False, snap + 4) == (True, 3)
+    assert canceller.access(False, model.SNAPPOW_BASE + 8) == (True, 99)
+    assert canceller.access(False, snap + 4) == (True, 0)
+
+    assert canceller.access(True, power, 1) == (False, 0)
+    assert canceller.access(False, model.SNAPPOW_LIMIT) == (False, 0)
+    coefficient = model.COEF_BASE + 4 * (16 * 7 + 4 * 3 + 3)
+    assert coefficient == 0x5FC
+    assert canceller.access(True, coefficient, 0xFFFF_FC01) == (True, 0)
+    assert canceller.access(False, coefficient) == (True, 0xFFFF_FC01)
+    assert canceller.master[7][3][3] == -1023
+    assert canceller.access(False, model.ADDRESS_ID) == (True, 0x4D45_0400)
+
+
+@pytest.mark.parametrize("taps", (2, 3))
+def test_power_window_is_unmapped_below_four_taps(taps):
+    canceller = Canceller(taps)
+    canceller.power_snapshot[7][3] = 1234
+    for address in (model.SNAPPOW_BASE, model.SNAPPOW_BASE + 4, model.SNAPPOW_LIMIT - 8, model.SNAPPOW_LIMIT - 4):
+        assert canceller.access(False, address) == (False, 0)
+    assert canceller.access(False, model.SNAP_BASE + 8 * (16 * 7 + 4 * 3 + 3)) == (True, 1234)
+    assert canceller.access(False, model.COEF_BASE + 4 * (16 * 7 + 4 * 3 + 3)) == (False, 0)
+    assert canceller.access(False, model.ADDRESS_ID) == (True, 0x4D45_0000 | taps << 8)
+
+
+@pytest.mark.parametrize("taps", model.TAPS_ACCEPTED)
+def test_power_snapshot_follows_updates_and_freeze(taps):
+    canceller = Canceller(taps)
+    if taps == 4:
+        power = model.SNAPPOW_BASE + 8 * (4 * 2 + 1)
+    else:
+        power = model.SNAP_BASE + 8 * (16 * 2 + 4 * 1 + 3)
+    operations = [Operation(40, True, model.ADDRESS_CTRL, 1),
+                  Operation(BLOCK_CYCLES + 16, False, power),
+                  Operation(2 * BLOCK_CYCLES + 16, False, power),
+                  Operation(2 * BLOCK_CYCLES + 100, True, model.ADDRESS_CTRL, 3),
+                  Operation(3 * BLOCK_CYCLES + 16, False, power),
+                  Operation(3 * BLOCK_CYCLES + 20, False, model.ADDRESS_STATUS),
+                  Operation(3 * BLOCK_CYCLES + 200, True, model.ADDRESS_CTRL, 1),
+                  Operation(4 * BLOCK_CYCLES + 16, False, power),
+                  Operation(4 * BLOCK_CYCLES + 20, False, model.ADDRESS_STATUS)]
+
+    # regressor level of channel 2 in each block
+    levels = (10, 50, 100, 20, 20)
+    lines = iter(range(len(levels) * BLOCK_CYCLES))
+
+    def source():
+        samples = [[0] * PHASES for _ in range(CHANNELS)]
+        samples[2] = [16 * levels[next(lines) // BLOCK_CYCLES]] * PHASES
+        return (0xFF, samples)
+
+    _, results = run_schedule(canceller, len(levels) * BLOCK_CYCLES, operations, source)
+    assert all(result.okay for result in results)
+    assert [results[number].data for number in (1, 2, 4, 7)] == [0, 256 * 50 * 50, 256 * 50 * 50, 256 * 20 * 20]
+    assert results[4].cycle == 3 * BLOCK_CYCLES + 192
+    assert results[5].data == 0b110 and results[8].data == 0b010
+    assert canceller.snap_count == 2
 
 
 # case file layout
@@ -390,10 +486,26 @@ def test_cases_replay_through_the_model():
     found = sorted(path.name for path in folder.iterdir() if path.is_dir())
     assert found == sorted(CASE_NAMES)
     for name in CASE_NAMES:
-        assert model.replay(folder / name) == []
+        assert model.replay(folder / name, TAPS) == []
         lines = (folder / name / "stim.hex").read_text().splitlines()
         assert len(lines) <= 6000
         assert all(len(line) == model.STIMULUS_DIGITS for line in lines)
+
+
+def test_cases_reach_every_window():
+    records = []
+    for name in CASE_NAMES:
+        for line in (TESTS / "cases" / name / "bus.hex").read_text().splitlines():
+            records.append(model.unpack_bus(line))
+    reads = [address for _, _, kind, address, _, _ in records if kind == model.KIND_READ]
+    refused = [address for _, _, kind, address, _, _ in records if kind in (model.KIND_READ_ERROR, model.KIND_WRITE_ERROR)]
+    assert model.ADDRESS_ID in reads
+    assert any(model.SNAPPOW_BASE <= address < model.SNAPPOW_LIMIT and address & 4 for address in reads)
+    assert any(model.SNAPPOW_BASE <= address < model.SNAPPOW_LIMIT and not address & 4 for address in reads)
+    assert any(model.SNAP_BASE <= address < model.SNAP_LIMIT and (address >> 3) & 3 == 3 for address in reads)
+    assert any(model.COEF_BASE <= address < model.COEF_LIMIT and (address >> 2) & 3 == 3 for address in reads)
+    assert model.SNAPPOW_LIMIT in refused
+    assert any(model.SNAPPOW_BASE <= address < model.SNAPPOW_LIMIT for address in refused)
 
 
 def test_cases_are_current(tmp_path):
