@@ -1,7 +1,7 @@
 Tile floorplan
 ==============
 
-The tile ``mec_tile`` is a hard macro of 43.74 x 87.48 um, twice as tall as
+The tile ``mec_tile`` is a hard macro of 48.87 x 97.74 um, twice as tall as
 wide. Samples, coefficients and strobes enter on the south edge, corrected
 samples and partial sums leave on the north edge, and the logic is placed
 so that data flows from south to north: input and coefficient registers
@@ -13,7 +13,7 @@ straps, on which the level above lands its vias.
 Outline
 -------
 
-The outline was sized from the trial synthesis at ``TAPS`` = 3, at the slow
+The outline was sized from the trial synthesis at ``TAPS`` = 4, at the slow
 corner, with every flop counted at the size of the scan flop that replaces
 it after the floorplan (a ``DFFHQNx1`` of 0.2916 um2 becomes an ``SDFHx1``
 of 0.3645 um2).
@@ -21,23 +21,23 @@ of 0.3645 um2).
 =================================== ===================
 figure                              value
 =================================== ===================
-cells of the trial synthesis        12,385
-flops                               2,574
-cell area as synthesized            1,879.4 um2
-cell area with scan flops           2,067.1 um2
-core at 58% utilization             3,564 um2
-core as drawn                       41.58 x 85.32 um
-utilization of the core as drawn    58.3%
+cells of the trial synthesis        15,346
+flops                               3,218
+cell area as synthesized            2,356.0 um2
+cell area with scan flops           2,590.5 um2
+core at 58% utilization             4,466 um2
+core as drawn                       46.71 x 95.58 um
+utilization of the core as drawn    58.0%
 margin, core to die, each side      1.08 um
-die                                 43.74 x 87.48 um
+die                                 48.87 x 97.74 um
 =================================== ===================
 
 With a margin m on each side and a core width w, a die of ratio 1:2 has a
-core height of 2w + 2m. Solving w (2w + 2m) = 3,564 um2 for m = 1.08 um
-gives w = 41.6 um, which is rounded to 41.58 um, a whole number of row
+core height of 2w + 2m. Solving w (2w + 2m) = 4,466 um2 for m = 1.08 um
+gives w = 46.72 um, which is rounded to 46.71 um, a whole number of row
 heights (0.27 um). The core width then falls on the site grid (0.054 um),
 the core height on the row grid, and the die is exactly 1:2. The core holds
-316 rows of 770 sites. ``make tile-outline`` repeats this calculation on the
+354 rows of 865 sites. ``make tile-outline`` repeats this calculation on the
 current netlist.
 
 The margin of 1.08 um (4 rows, 20 sites) holds no cells. It takes the pin
@@ -53,22 +53,22 @@ phase's samples lie under its corrected outputs, phase 0 to the west.
 ===== ===== ======== =============================================================
 edge  pins  pitch    order, west to east
 ===== ===== ======== =============================================================
-south 75    0.554 um ``scan_in[0]``, ``smp_data[11:0]``, ``scan_in[1]``,
+south 75    0.623 um ``scan_in[0]``, ``smp_data[11:0]``, ``scan_in[1]``,
                      ``smp_data[23:12]``, ``smp_valid``, ``blk_start``,
                      ``coef_wr``, ``coef_addr[3:0]``, ``coef_data[3:0]``,
                      ``clk``, ``rst_n``, ``coef_data[11:4]``, ``coef_commit``,
                      ``scan_en``, ``smp_data[35:24]``, ``scan_in[2]``,
                      ``smp_data[47:36]``, ``scan_in[3]``
-north 91    0.457 um ``scan_out[0]``, ``out_data[13:0]``, ``scan_out[1]``,
+north 91    0.513 um ``scan_out[0]``, ``out_data[13:0]``, ``scan_out[1]``,
                      ``out_data[27:14]``, ``out_valid``, ``psum_valid``,
                      ``psum_addr[4:0]``, ``psum_data[23:0]``,
                      ``out_data[41:28]``, ``scan_out[2]``,
                      ``out_data[55:42]``, ``scan_out[3]``
 ===== ===== ======== =============================================================
 
-Buses run from their lowest bit westwards. The pitch is 41.58 um over the
-pin count, about 11 M5 tracks (0.048 um) on the south edge and 9 on the
-north edge. ``clk`` and ``rst_n`` sit at the middle of the south edge, so
+Within a bus the lowest bit lies furthest west. The pitch is 46.71 um over
+the pin count, about 13 M5 tracks (0.048 um) on the south edge and 10 on
+the north edge. ``clk`` and ``rst_n`` sit at the middle of the south edge, so
 the clock tree starts at the centre of the tile, and the coefficient bus and
 the strobes, which reach all four phases, sit beside them. The partial sums
 take the middle of the north edge for the same reason.
@@ -108,7 +108,7 @@ placement the flops are split into four stripes of equal count, west to
 east, and chain k is stitched through stripe k from ``scan_in[k]`` at the
 south edge to ``scan_out[k]`` at the north edge, in bands of four rows
 that run alternately east and west. A buffer beside the last flop drives
-the scan output. Each chain holds about 650 flops, under the limit of
+the scan output. Each chain holds about 805 flops, under the limit of
 about 1,000.
 
 Placement

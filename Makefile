@@ -1,0 +1,145 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+include tools/flow.mk
+include flow/common/cells.mk
+
+# each level adds itself to LEVELS with its own settings
+LEVELS :=
+include $(wildcard flow/*/level.mk)
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# steps of the flow that a changed script restarts
+STEPS := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route
+
+define level_rules
+$(1)_RTL ?= $$(call design_files,$$($(1)_DESIGN))
+$(1)_SDC ?= constraints/$$($(1)_TOP).sdc
+$(1)_BUILD := build/$$($(1)_TOP)
+$(1)_RESULTS := $$(call flow_results,$(1))
+$(1)_NETLIST := $$($(1)_BUILD)/synth/$$($(1)_TOP).v
+$(1)_START := $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc \
+  $$(foreach step,$$(STEPS),$$($(1)_BUILD)/restart/$$(step))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-check \
+  $(1)-picture $(1)-outline $(1)-equiv $(1)-equiv-synth $(1)-views $(1)-early $(1)-clean
+
+$(1)-synth: $$($(1)_NETLIST)
+
+$$($(1)_NETLIST): $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl flow/common/cells.mk flow/$$($(1)_TOP)/level.mk $$($(1)_MACRO_LIBS) | $$($(1)_DEPENDS)
+	$$(call synthesize,$(1))
+
+# the flow reads the netlist as if its own synthesis had written it, and
+# starts again from its first step whenever either file differs
+$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_NETLIST) FORCE
+	mkdir -p $$(dir $$@)
+	cmp -s $$< $$@ || { cp -p $$< $$@; rm -f $$($(1)_RESULTS)/1_synth.odb; }
+
+$$($(1)_RESULTS)/1_2_yosys.sdc: $$($(1)_SDC) FORCE
+	mkdir -p $$(dir $$@)
+	cmp -s $$< $$@ || { cp -p $$< $$@; rm -f $$($(1)_RESULTS)/1_synth.odb; }
+
+$(1)-floorplan: $$($(1)_START)
+	$$(call flow_call,$(1)) floorplan
+	$$(MAKE) --no-print-directory $$($(1)_RESULTS)/2_floorplan.def
+
+$(1)-place: $$($(1)_START)
+	$$(call flow_call,$(1)) place
+	$$(MAKE) --no-print-directory $$($(1)_RESULTS)/2_floorplan.def $$($(1)_RESULTS)/3_place.def
+
+$(1)-cts: $$($(1)_START)
+	$$(call flow_call,$(1)) cts
+	$$(MAKE) --no-print-directory $$($(1)_RESULTS)/4_cts.def
+
+$(1)-grt: $$($(1)_START)
+	$$(call flow_call,$(1)) grt
+
+$(1)-route: $$($(1)_START)
+	$$(call flow_call,$(1)) route
+	$$(MAKE) --no-print-directory $$($(1)_RESULTS)/5_route.def
+
+$$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb flow/common/export.tcl
+	EXPORT_ODB=$$< EXPORT_DEF=$$@ EXPORT_NETLIST=$$(@:.def=.v) $$(layout_script) flow/common/export.tcl
+
+$(1)-check: $(1)-place
+	python3 tests/check_floorplan.py --config flow/$$($(1)_TOP)/config.mk \
+	  --limits signoff/$$($(1)_TOP).limits.toml \
+	  --floorplan $$($(1)_RESULTS)/2_floorplan.def --placed $$($(1)_RESULTS)/3_place.def \
+	  --lef $$(call layout_lefs,$$($(1)_LAYOUT_VT)) $$($(1)_MACRO_LEFS)
+
+$(1)-picture: $(1)-place
+	PICTURE_DEF=$$($(1)_RESULTS)/3_place.def PICTURE=$$($(1)_BUILD)/place.png \
+	  PICTURE_LEFS='$$(call layout_lefs,$$($(1)_LAYOUT_VT)) $$($(1)_MACRO_LEFS)' \
+	  $$(open_script) flow/common/picture.tcl
+
+$(1)-outline: $$($(1)_NETLIST)
+	OUTLINE_NETLIST=$$< OUTLINE_TOP=$$($(1)_TOP) OUTLINE_LEFS='$$(call layout_lefs,$$($(1)_SYNTH_VT)) $$($(1)_MACRO_LEFS)' \
+	  OUTLINE_UTILIZATION=$$($(1)_UTILIZATION) OUTLINE_MARGIN=$$($(1)_MARGIN) $$(open_script) flow/common/outline.tcl
+
+$(1)-equiv: $(1)-place
+	$$(call equivalence,$(1),$$($(1)_RESULTS)/3_place.v,$$(realpath build)/$$($(1)_TOP)/equiv)
+
+$(1)-equiv-synth: $$($(1)_NETLIST)
+	$$(call equivalence,$(1),$$<,$$(realpath build)/$$($(1)_TOP)/equiv_synth)
+
+$(1)-timing-%: $$($(1)_RESULTS)/%.odb
+	REPORT_SLOW_LIBS='$$(call slow_libs,$$($(1)_LAYOUT_VT))' REPORT_FAST_LIBS='$$(call fast_libs,$$($(1)_LAYOUT_VT))' \
+	  REPORT_ODB=$$< REPORT_SDC=$$($(1)_RESULTS)/$$*.sdc REPORT_RC=$$(PLATFORM_DIR)/setRC.tcl \
+	  REPORT_UNITS='$$($(1)_UNITS)' $$(layout_script) flow/common/report_timing.tcl > $$($(1)_BUILD)/timing_$$*.txt 2>&1
+	grep -E '^(tns|wns|worst slack)' $$($(1)_BUILD)/timing_$$*.txt
+
+# views for the level above, from the clock tree step until the level is routed
+$(1)_VIEW_STEP ?= 4_cts
+
+$(1)-views: $$($(1)_RESULTS)/$$($(1)_VIEW_STEP).odb
+	mkdir -p $$($(1)_BUILD)/views
+	$$(call timing_view,$(1),slow,$$(call slow_libs,$$($(1)_LAYOUT_VT)),VIEW_LEF=$$($(1)_BUILD)/views/$$($(1)_TOP).lef)
+	$$(call timing_view,$(1),fast,$$(call fast_libs,$$($(1)_LAYOUT_VT)))
+
+$(1)-early: $(1)-place
+	signoff run signoff/$$($(1)_TOP).toml --early $$($(1)_RESULTS)/3_place.def
+
+$(1)-clean:
+	rm -rf $$($(1)_BUILD)
+endef
+
+# a timing view of level $(1) at one corner
+define timing_view
+	VIEW_LIBS='$(3)' VIEW_ODB=$< VIEW_SDC=$($(1)_SDC) VIEW_RC=$(PLATFORM_DIR)/setRC.tcl TIMING_VIEW=1 \
+	  VIEW_NAME=$($(1)_TOP)_$(2) VIEW_LIB=$($(1)_BUILD)/views/$($(1)_TOP)_$(2).lib $(4) \
+	  $(layout_script) flow/common/views.tcl
+endef
+
+# a step's result goes when one of its scripts is newer, and the flow then
+# redoes that step and every later one
+define restart_rule
+$$($(1)_BUILD)/restart/$(2): $$($(1)_RESTART_$(2))
+	mkdir -p $$(dir $$@)
+	rm -f $$($(1)_RESULTS)/$(2).odb
+	touch $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach step,$(STEPS),$(eval $(call restart_rule,$(level),$(step)))))
+
+FORCE:
+
+# sign-off's quick groups at every level, then the main partition through
+# placement, held to its plan, its constraints and its RTL
+CI_SIGNOFF ?= $(wildcard signoff/mec_top.toml signoff/mec_tile.toml)
+CI_LEVELS ?= tile
+
+.PHONY: ci ci-function
+ci: ci-function $(foreach level,$(CI_LEVELS),$(level)-place $(level)-check $(level)-equiv $(level)-early)
+
+ci-function:
+	for config in $(CI_SIGNOFF); do signoff run $$config --only lock,design,bench || exit 1; done
+
+help:
+	@echo "levels: $(LEVELS)"
+	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-cts LEVEL-grt LEVEL-route"
+	@echo "         LEVEL-check LEVEL-equiv LEVEL-equiv-synth LEVEL-early LEVEL-timing-STEP"
+	@echo "         LEVEL-views LEVEL-picture LEVEL-outline LEVEL-clean, ci"
