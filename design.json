@@ -1,6 +1,7 @@
 {
   "top": "mec_top",
   "files": [
+    "rtl/mec_pkg.sv",
     "rtl/mec_clock_gate.sv",
     "rtl/mec_sync.sv",
     "rtl/mec_reset_sync.sv",
@@ -19,24 +20,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "mec_tb",
-    "files": ["sim/fakeregfile_64x64.sv", "tb/mec_tb.sv"],
+    "files": [
+      "sim/fakeregfile_64x64.sv",
+      "tb/mec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mec_model.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/mec_top/config.mk", "sdc": ["constraints/mec_top.sdc"]},
-  "goal": {"figure": "bench_gsps", "claimed": 32.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mec_top/config.mk",
+    "sdc": [
+      "constraints/mec_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gsps",
+    "claimed": 32.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

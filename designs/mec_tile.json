@@ -1,6 +1,7 @@
 {
   "top": "mec_tile",
   "files": [
+    "rtl/mec_pkg.sv",
     "rtl/mec_clock_gate.sv",
     "rtl/mec_correct.sv",
     "rtl/mec_coef_regs.sv",
@@ -8,8 +9,18 @@
     "rtl/mec_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "mec_tb",
     "instance": "dut.u_tile0",
@@ -28,15 +39,30 @@
       "tb/mec_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mec_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/mec_tile/config.mk", "sdc": ["constraints/mec_tile.sdc"]},
-  "goal": {"figure": "bench_gsps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mec_tile/config.mk",
+    "sdc": [
+      "constraints/mec_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gsps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

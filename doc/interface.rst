@@ -53,7 +53,8 @@ phase, and there is no back-pressure.
 
 Samples taken from the edge at which a compute reset reaches the feeder
 until edge S - 1 are dropped. ``ddc_valid`` is low while the compute domain
-is in reset and for eight cycles after S.
+is in reset and until edge S + 7. The first output that can be valid is
+sampled downstream at edge S + 8.
 
 Bus protocol
 ------------
@@ -79,7 +80,8 @@ Registers
 ---------
 
 All registers are 32 bits wide and live in the ``clk`` domain. Unused bits
-read as zero and ignore writes. Reset values apply after a compute reset.
+read as zero and ignore writes. Reset values apply after a compute reset,
+except that ``STATUS.BUSY`` reads 1 until the zero sweep ends (1).
 
 ====== ================= ==== ============ ======================================
 offset name              type reset        fields
@@ -88,7 +90,7 @@ offset name              type reset        fields
 0x004  ``CTRL``          RW   0            [0] ADAPT, [1] FREEZE
 0x008  ``CONFIG``        RW   0            [4:0] SHIFT, [15:8] BLOCKS
 0x00C  ``CMD``           WO   --           [0] LOAD, reads as zero
-0x010  ``STATUS``        RO   0            [0] BUSY, [1] PERIOD (a period is
+0x010  ``STATUS``        RO   0 (1)        [0] BUSY, [1] PERIOD (a period is
                                            in progress), [2] FROZEN (the last
                                            update skipped the snapshot)
 0x014  ``SNAP_COUNT``    RO   0            complete snapshots since reset

@@ -162,7 +162,8 @@ relative to the block, given in the tile interface below, so the whole
 schedule is fixed in cycles.
 
 At each block boundary b (b >= 1), the top samples ``CTRL.ADAPT`` and
-``CTRL.FREEZE``:
+``CTRL.FREEZE``, at the last edge of block b-1 (block cycle 255), and a
+pending load with them:
 
 1. ADAPT clear: any period in progress is abandoned. Nothing is accumulated
    or stepped, and no period starts.
@@ -250,8 +251,9 @@ port               rule
 ``blk_start``      high for one cycle, sampled with the first sample of a
                    block (edge S + 256b + 2), in every block including 0
 ``psum_*``         for a ``blk_start`` sampled at edge t, partial sum i of the
-                   block that just ended is driven from edge t + 8 + 4i to
-                   t + 11 + 4i with ``psum_valid`` high, i = 0 to
+                   block that just ended is loaded into the output register
+                   at edge t + 8 + 4i and held until edge t + 12 + 4i, with
+                   ``psum_valid`` high, i = 0 to
                    4*(TAPS+1) - 1; ``psum_addr`` = (TAPS+1)*phase + slot,
                    with slot TAPS for the power
 ``coef_wr``        writes ``coef_data`` into shadow register ``coef_addr``

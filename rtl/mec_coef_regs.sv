@@ -1,5 +1,5 @@
 module mec_coef_regs #(
-  parameter int TAPS = 4
+  parameter int TAPS = mec_pkg::TAPS
 ) (
   input  logic clk,
   input  logic rst_n,

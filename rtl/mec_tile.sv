@@ -1,6 +1,6 @@
-module mec_tile #(
-  parameter int TAPS = 4
-) (
+module mec_tile
+  import mec_pkg::TAPS;
+(
   input  logic clk,
   input  logic rst_n,
   input  logic [47:0] smp_data,
