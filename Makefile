@@ -24,7 +24,7 @@ $(1)_NETLIST := $$($(1)_BUILD)/synth/$$($(1)_TOP).v
 $(1)_START := $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc \
   $$(foreach step,$$(STEPS),$$($(1)_BUILD)/restart/$$(step))
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-check \
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-check \
   $(1)-picture $(1)-outline $(1)-equiv $(1)-equiv-synth $(1)-views $(1)-early $(1)-clean
 
 $(1)-synth: $$($(1)_NETLIST)
@@ -60,6 +60,18 @@ $(1)-grt: $$($(1)_START)
 $(1)-route: $$($(1)_START)
 	$$(call flow_call,$(1)) route
 	$$(MAKE) --no-print-directory $$($(1)_RESULTS)/5_route.def
+
+# finished layout, copied to final/ under the level's name
+# The flow merges the GDS again on every call, with a new time stamp in it.
+# It is copied only with a changed DEF, so that the file judged at sign-off
+# stays the same.
+$(1)-final: $$($(1)_START)
+	$$(call flow_call,$(1)) finish
+	mkdir -p $$($(1)_BUILD)/final
+	cmp -s $$($(1)_RESULTS)/6_final.def $$($(1)_BUILD)/final/$$($(1)_TOP).def && test -f $$($(1)_BUILD)/final/$$($(1)_TOP).gds \
+	  || cp $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/final/$$($(1)_TOP).gds
+	for kind in def v sdc; do cmp -s $$($(1)_RESULTS)/6_final.$$$$kind $$($(1)_BUILD)/final/$$($(1)_TOP).$$$$kind \
+	  || cp $$($(1)_RESULTS)/6_final.$$$$kind $$($(1)_BUILD)/final/$$($(1)_TOP).$$$$kind || exit 1; done
 
 $$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb flow/common/export.tcl
 	EXPORT_ODB=$$< EXPORT_DEF=$$@ EXPORT_NETLIST=$$(@:.def=.v) $$(layout_script) flow/common/export.tcl
@@ -140,6 +152,6 @@ ci-function:
 
 help:
 	@echo "levels: $(LEVELS)"
-	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-cts LEVEL-grt LEVEL-route"
+	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-cts LEVEL-grt LEVEL-route LEVEL-final"
 	@echo "         LEVEL-check LEVEL-equiv LEVEL-equiv-synth LEVEL-early LEVEL-timing-STEP"
 	@echo "         LEVEL-views LEVEL-picture LEVEL-outline LEVEL-clean, ci"

@@ -30,13 +30,11 @@ if {!$scan_free} {
 # port electrical
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
-set driven [all_inputs]
-if {[info exists ::env(TIMING_VIEW)]} {
-  # a timing view counts the clock port's driver into every arc of the tile,
-  # so the views for the level above are written without it
-  set driven $inputs
+if {![info exists ::env(TIMING_VIEW)]} {
+  # a timing view counts the port drivers into its arcs, the clock's into
+  # every one, so the views for the level above are written without them
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $driven
 set_load 10 $outputs
 
 # port budgets of 350 ps each way, from the mean clock arrival at the registers

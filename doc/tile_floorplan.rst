@@ -80,17 +80,18 @@ Power grid
 layer              width    pitch    direction  use
 ================== ======== ======== ========== ============================
 M1, M2             0.018 um 0.27 um  across     rails along the cell rows
-M5                 0.12 um  4.32 um  up         straps, VDD and VSS 2.16 um
+M5                 0.216 um 2.16 um  up         straps, VDD and VSS 1.08 um
                                                 apart
-M6                 0.16 um  4.32 um  across     straps and supply pins, VDD
-                                                and VSS 2.16 um apart
+M6                 0.16 um  2.16 um  across     straps and supply pins, VDD
+                                                and VSS 1.08 um apart
 ================== ======== ======== ========== ============================
 
-Vias join M1 to M2, M2 to M5 and M5 to M6. A pitch of 4.32 um is 16 rows
-and 80 sites. Each pair of straps blocks about 9% of the M5 tracks and 12%
-of the M6 tracks. The tile's share of the static drop is 1.0% of the
-supply. The drop is measured at sign-off with the supplies fed at the M6
-pins.
+Vias join M1 to M2, M2 to M5 and M5 to M6. A pitch of 2.16 um is 8 rows and
+40 sites. Each pair of straps blocks about 27% of the M5 tracks and 24% of
+the M6 tracks. With straps at 4.32 um the via stacks from the rails and the
+M5 straps dropped about 1.6% at 60 mW, so the pitch was halved and the M5
+straps widened. The tile's share of the static drop is 1.0% of the supply.
+The drop is measured at sign-off with the supplies fed at the M6 pins.
 
 Taps
 ----

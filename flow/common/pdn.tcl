@@ -9,8 +9,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 2.0 -pitch 4.32 -offset 1.08
+
+# VDD and VSS straps alternate every 1.08 um on M5 and M6, so that each via
+# stack from the rails feeds only a short stretch of row. At 4.32 um the
+# stacks and the M5 straps dropped about 1.6% at 60 mW, over the tile's share.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.92 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -5,7 +5,14 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_ODB)
 source $::env(VIEW_RC)
-estimate_parasitics -placement
+
+# a routed step has its extracted parasitics beside it
+set spef [file rootname $::env(VIEW_ODB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
