@@ -8,6 +8,7 @@ include flow/common/cells.mk
 # each level adds itself to LEVELS with its own settings
 LEVELS :=
 include $(wildcard flow/*/level.mk)
+include tests/checks.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 

@@ -37,7 +37,9 @@ the case.
      - Clock gates closed during reset leave about 8,450 gated flops
        unreset, and outputs unknown until the first commit.
      - Every gate's enable includes its domain's reset.
-     - ``resets`` (outputs known after reset), four-state run
+     - gate-level runs from random start states, ``resets``; the
+       four-state run does not show it, because an unknown gate enable
+       still loads the known reset value
    * - R4
      - high
      - With a synchronizer on the AHB reset, the slave is still in reset two
