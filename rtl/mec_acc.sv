@@ -190,7 +190,7 @@ module mec_acc #(
 
   // partial-sum capture at the north strip
   logic [1:0]       capture_strobe;
-  logic [1:0][3:0]  collect_select;
+  logic [1:0][1:0][3:0] collect_select;
   logic [7:0][23:0] capture;
 
   always_ff @(posedge clk) begin
@@ -222,10 +222,12 @@ module mec_acc #(
     assign capture[tile] = captured;
   end
 
-  // one-hot tile select, one copy per group
+  // one-hot tile select, one copy per group and half word
   always_ff @(posedge clk) begin
     for (int group = 0; group < 2; group++) begin
-      collect_select[group] <= 4'b0001 << word_read[5:4];
+      for (int half = 0; half < 2; half++) begin
+        collect_select[group][half] <= 4'b0001 << word_read[5:4];
+      end
     end
   end
 
@@ -251,8 +253,11 @@ module mec_acc #(
     always_ff @(posedge clk) begin
       collected <= '0;
       for (int tile = 0; tile < 4; tile++) begin
-        if (collect_select[group][tile]) begin
-          collected <= capture[4*group + tile];
+        if (collect_select[group][0][tile]) begin
+          collected[11:0] <= capture[4*group + tile][11:0];
+        end
+        if (collect_select[group][1][tile]) begin
+          collected[23:12] <= capture[4*group + tile][23:12];
         end
       end
     end

@@ -70,7 +70,7 @@ module mec_update #(
   logic [7:0]       period_last;
   logic [4:0]       period_shift;
   logic [1:0][4:0]  update_shift;
-  logic [1:0][31:0] shift_select;
+  logic [1:0][1:0][31:0] shift_select;
   logic [1:0][34:0] sign_mask;
 
   assign decision = block_cycle == DECISION_CYCLE;
@@ -128,7 +128,9 @@ module mec_update #(
   // bits that must equal the sign for the step to fit in 15 bits
   always_ff @(posedge clk) begin
     for (int group = 0; group < 2; group++) begin
-      shift_select[group] <= 32'd1 << update_shift[group];
+      for (int half = 0; half < 2; half++) begin
+        shift_select[group][half] <= 32'd1 << update_shift[group];
+      end
       for (int bit_index = 0; bit_index < 35; bit_index++) begin
         sign_mask[group][bit_index] <= 6'(bit_index) >= {1'b0, update_shift[group]};
       end
@@ -266,7 +268,7 @@ module mec_update #(
       for (int position = 0; position < 15; position++) begin
         scaled[position] = 1'b0;
         for (int amount = 0; amount < 32; amount++) begin
-          scaled[position] = scaled[position] | (shift_select[group][amount] & doubled[position + amount]);
+          scaled[position] = scaled[position] | (shift_select[group][position / 8][amount] & doubled[position + amount]);
         end
       end
     end
