@@ -14,6 +14,7 @@ FLOW_SEED ?= 1
 
 vt_tag = $(patsubst %VT,%,$(1))
 fast_libs = $(subst _SS_,_FF_,$(call slow_libs,$(1)))
+typical_libs = $(subst _SS_,_TT_,$(call slow_libs,$(1)))
 slow_libs = $(foreach vt,$(1),$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group)))
 
