@@ -111,6 +111,7 @@ $(1)-views: $$($(1)_RESULTS)/$$($(1)_VIEW_STEP).odb
 	mkdir -p $$($(1)_BUILD)/views
 	$$(call timing_view,$(1),slow,$$(call slow_libs,$$($(1)_LAYOUT_VT)),VIEW_LEF=$$($(1)_BUILD)/views/$$($(1)_TOP).lef)
 	$$(call timing_view,$(1),fast,$$(call fast_libs,$$($(1)_LAYOUT_VT)))
+	$$(call timing_view,$(1),typical,$$(call typical_libs,$$($(1)_LAYOUT_VT)))
 
 $(1)-early: $(1)-place
 	signoff run signoff/$$($(1)_TOP).toml --early $$($(1)_RESULTS)/3_place.def

@@ -32,13 +32,14 @@ port                width  dir   edge  function
 ``ahb_hreadyout``   1      out   W     slave ready
 ``ahb_hresp``       1      out   W     0 OKAY, 1 ERROR
 ``scan_en``         1      in    S     scan shift enable
-``scan_in``         39     in    S     chains: 4c+k tile c chain k, 32 to 37
-                                       top ``clk`` chains, 38 top ``hclk`` chain
-``scan_out``        39     out   N     as ``scan_in``
+``scan_in``         41     in    S     chains: 4c+k tile c chain k, 32 to 39
+                                       top ``clk`` chains, 40 top ``hclk`` chain
+``scan_out``        41     out   N     as ``scan_in``
 =================== ====== ===== ===== =========================================
 
-All inputs are sampled on the rising edge of their clock; ``adc_``, ``ddc_``
-and ``scan_`` belong to ``clk``, ``ahb_`` to ``hclk``. In functional mode
+All inputs are sampled on the rising edge of their clock. ``adc_``,
+``ddc_`` and ``scan_`` belong to ``clk``, except ``scan_in[40]`` and
+``scan_out[40]``, which belong to ``hclk`` like the ``ahb_`` ports. In functional mode
 ``scan_en`` is low. In the RTL the scan outputs are tied low and the chains
 exist only after the flow has stitched them.
 

@@ -331,8 +331,8 @@ Scan and clock gating
 ---------------------
 
 Full scan with separate chains for ``clk`` and ``hclk``. Each tile has four
-chains, and the top's own flops form six ``clk`` chains and one ``hclk``
-chain, none over about 1,000 flops and none ending on a synchronizer's first
+chains, and the top's own flops form eight ``clk`` chains (about 7,500 flops
+at TAPS = 4) and one ``hclk`` chain, none over about 1,000 flops and none ending on a synchronizer's first
 stage. The scan ports stand in the RTL of both levels with the outputs tied
 low. The flow swaps flops after the floorplan and stitches by location after
 global placement. ``scan_en`` drives every clock gate's test enable.

@@ -1,7 +1,7 @@
 Top floorplan
 =============
 
-The top ``mec_top`` is a hard macro of 427.572 x 102.6 um. The eight tiles
+The top ``mec_top`` is a hard macro of 489.294 x 112.86 um. The eight tiles
 ``u_tile0`` to ``u_tile7`` stand in one row from west to east, with the
 top's own logic in three places around them: a south strip under the row,
 a north strip over it and a control block at the west end. Samples enter
@@ -16,16 +16,16 @@ Outline
 =============================== =============================================
 figure                          value
 =============================== =============================================
-tile outline                    43.74 x 87.48 um
-tile pitch                      47.088 um (109 steps of 0.432 um)
-channel between tiles           3.348 um
-tile row                        373.356 um wide, x 53.136 to 426.492 um
-control block                   52.056 um wide, full core height
+tile outline                    48.87 x 97.74 um
+tile pitch                      52.272 um (121 steps of 0.432 um)
+channel between tiles           3.402 um
+tile row                        414.774 um wide, x 73.44 to 488.214 um
+control block                   72.36 um wide, full core height
 south strip                     4.32 um (16 rows)
 north strip                     8.64 um (32 rows)
 margin, core to die             1.08 um on each side
-core                            425.412 x 100.44 um, 372 rows of 7,878 sites
-die                             427.572 x 102.6 um
+core                            487.134 x 110.7 um, 410 rows of 9,021 sites
+die                             489.294 x 112.86 um
 =============================== =============================================
 
 The die width is the sum of the margins, the control block and the tile
@@ -33,7 +33,7 @@ row. The row is seven tile pitches plus one tile, and it ends flush with
 the core's east edge. The height is the sum of the margins, the two strips
 and the tile. The tiles stand on a 0.432 um grid, the common multiple of
 the site (0.054 um) and the M5 track (0.048 um), so that the tiles' M5 pins
-fall on the top's own tracks. A pitch of 109 grid steps is the least that
+fall on the top's own tracks. A pitch of 121 grid steps is the least that
 leaves a channel of 3 um or more.
 
 The outline follows the tile. If the tile outline changes, ``DIE_AREA``
@@ -55,7 +55,7 @@ Strips
 The south strip holds the feeder, whose capture and alignment registers are
 785 flops, the last stages of the two coefficient buses and the strobe
 pipelines. Its eight rows under the tile row (2.16 um) hold these at about
-46% utilization, and the 2.16 um between the rows and the tiles is left to
+44% utilization, and the 2.16 um between the rows and the tiles is left to
 the wires that enter the tiles' south pins.
 
 The north strip holds the output registers (464 flops) and the partial-sum
@@ -76,23 +76,29 @@ macros stand upright and back to back, so that both face their logic.
 ============================= ======== ================= ================
 macro                         orient   lower left (um)   pins face
 ============================= ======== ================= ================
-``u_bank_a_snapshot.u_macro`` R0       17.28, 15.12      west, registers
-``u_bank_a_active.u_macro``   MY       25.64, 15.12      east, engines
-``u_bank_b_snapshot.u_macro`` R0       17.28, 60.48      west, registers
-``u_bank_b_active.u_macro``   MY       25.64, 60.48      east, engines
+``u_bank_a_snapshot.u_macro`` R0       17.28, 17.28      west, registers
+``u_bank_a_active.u_macro``   MY       25.64, 17.28      east, engines
+``u_bank_b_snapshot.u_macro`` R0       17.28, 66.96      west, registers
+``u_bank_b_active.u_macro``   MY       25.64, 66.96      east, engines
 ============================= ======== ================= ================
 
-A pair is 16.72 um wide. The rows beside a pair must be at least 14 um long,
-or they get no tap, and a 2 um halo is kept around each macro and the tile
-row. The block is therefore at least 14 + 2 + 16.72 + 2 + 14 + 2 = 50.72 um
-wide, and 52.056 um once the row starts on its grid. Bank A is the southern
-pair and bank B the northern one. The three gaps of about 14.8 um above,
-between and below the pairs take the logic that serves both banks.
+The block is sized by its cells. At ``TAPS`` = 4 they take about
+2,980 um2 with every flop at scan size, most of them the master
+coefficients and the power accumulators and their snapshot, which live in
+flops at this setting. A block of 72.36 um by the core height, less the two
+pairs and their 2 um halos (1,326 um2), leaves 6,684 um2, so the cells fill
+about 45% of it before the clock tree and hold repair. The rows beside a
+pair must also be at least 14 um long, or they get no tap. The pairs stand
+16 um in from the west edge, which leaves 14.2 um of rows to the west for
+the registers and the AHB slave and 35.4 um to the east for the engines.
+Bank A is the southern pair and bank B the northern one. The three gaps of
+about 18.2 um above, between and below the pairs take the logic that serves
+both banks.
 
 Each macro has 62 live inputs, which need about five hold buffers each at
 the fast corner. These 310 buffers per macro take about 23 um2 within 5 um
-of the pin edge. The block's placed cells fill about a third of its free
-rows, which leaves that room and more for the clock tree.
+of the pin edge. The placed block fills
+about 45% of its free rows, which leaves that room.
 
 Pins
 ----
@@ -112,23 +118,23 @@ ports                      edge  place
 ``clk``                    south middle of the tile row, between ``u_tile3``
                                  and ``u_tile4``
 ``scan_en``                south four M5 tracks east of ``clk``
-``scan_in[32:34]``,        south over the control block, x 6 to 12 um
-``scan_in[38]``
-``scan_out[32:34]``,       north over the control block, x 6 to 12 um
-``scan_out[38]``
-``scan_in[35:37]``         south middle of the west, centre and east third
-                                 of the tile row
-``scan_out[35:37]``        north as ``scan_in[35:37]``
+``scan_in[32:38]``,        south over the control block, x 6 to 20 um
+``scan_in[40]``
+``scan_out[32:38]``,       north over the control block, x 6 to 20 um
+``scan_out[40]``
+``scan_in[39]``            south 2 um west of the middle of the tile row
+``scan_out[39]``           north 2 um west of the middle of the tile row
 ``rst_n``, ``hclk``,       west  south to north: ``rst_n``, ``ahb_hresetn``,
 ``ahb_*``                        the AHB controls and address, ``hclk``,
                                  write data, read data, ``ahb_hreadyout``,
                                  ``ahb_hresp``, at 0.96 um
 ========================== ===== ============================================
 
-The stitcher splits the top's ``clk`` flops into six stripes of equal count
-from west to east. About two thirds of them stand in the control block, so
-chains 32 to 34 lie over it and chains 35 to 37 each take about a third of
-the strips.
+The stitcher splits the top's ``clk`` flops into eight stripes of equal
+count from west to east. About seven eighths of them stand in the control
+block, so chains 32 to 38 lie over it and chain 39 takes both strips. Each
+chain holds about 930 flops at ``TAPS`` = 4, within the specification's
+limit of about 1,000.
 
 M7 reservation
 --------------
@@ -141,11 +147,11 @@ tiles.
 =============================== =============================================
 figure                          value
 =============================== =============================================
-M7 tracks over the die          6,681 (pitch 0.064 um)
-one third                       2,227 tracks
-band per tile                   279 tracks, 17.856 um
-reserved in all                 2,232 tracks (33.4%)
-free M7 over each tile          12.94 um on either side of its band
+M7 tracks over the die          7,645 (pitch 0.064 um)
+one third                       2,549 tracks
+band per tile                   319 tracks, 20.416 um
+reserved in all                 2,552 tracks (33.4%)
+free M7 over each tile          14.23 um on either side of its band
 =============================== =============================================
 
 The top puts no M7 wire and no via pad with M7 metal in a band, and its
@@ -164,7 +170,7 @@ M1, M2       0.018 um  0.27 um   across   rails along the cell rows
 M5           0.12 um   4.32 um   up       straps, VDD and VSS 2.16 um apart
 M6           0.288 um  about     across   straps, VDD and VSS 1.056 um apart,
                        4.32 um            one pair in the middle of each strip
-M7           0.544 um  7.848 um  up       six pairs per tile pitch, in step with
+M7           0.544 um  8.712 um  up       six pairs per tile pitch, in step with
                                           the tile row, none in the bands
 M8           1.6 um    10.8 um   across   straps
 M9           1.6 um    10.8 um   up       straps and supply pins
@@ -181,21 +187,24 @@ layers. The M5 straps pass over the SRAMs and land on their M4 supply
 lines.
 
 The top's share of the static drop is 2.0% of the supply, and the tile's
-1.0%. With the supplies fed over the M9 straps, 2 mW per SRAM, the top's
-cells at an activity of 0.2 and each tile at 8.3 mW, the drop estimated on
-the placed top is 0.74% on VDD and 0.47% on VSS, at the snapshot SRAMs. At
-20 mW per tile it is 1.13%, at the tiles. The tile's power is that of its
-own placed netlist at the same activity. Both figures are estimates from
-the tile's abstract and the SRAM's typical view. The run record
-*Top power grid* gives the comparison with a grid whose M7 pitch ignored
-the tiles.
+1.0%. With the supplies fed over the M9 straps, 2 mW per SRAM, each tile at
+8.3 mW (its own placed netlist at an activity of 0.2) and the top's cells
+at the same activity, the drop estimated on the placed top is 0.27% at
+the tiles (0.66% at 20 mW per tile), 1.5% in the control block, and 2.04%
+at one cell, the clock gate of the power snapshot. The estimate clocks
+that gate's 768 flops every cycle, where in operation it opens once a
+period. These are estimates from the tile's views and the SRAM's typical
+view. If sign-off's drop on the workload's activity exceeds the budget, a
+second set of M5 straps over the control block halves its strap pitch
+without touching the strips or the tiles. The run record *Top power grid*
+gives the comparison with a grid whose M7 pitch ignored the tiles.
 
 Clock tree
 ----------
 
 The clock tree is built in a later step of the flow. ``clk`` enters at
-the middle of the south edge, so the trunk runs along the south strip, 187
-um east to ``u_tile7`` and 240 um west to the far side of the control block.
+the middle of the south edge, so the trunk runs along the south strip, 207
+um east to ``u_tile7`` and 281 um west to the far side of the control block.
 The tree will treat each tile's ``clk`` pin as a sink that carries the
 tile's own insertion delay, which the tile's timing view gives
 (``max_clock_tree_path``), so that the tiles' registers line up with the

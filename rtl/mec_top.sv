@@ -20,8 +20,8 @@ module mec_top
   output logic         ahb_hreadyout,
   output logic         ahb_hresp,
   input  logic         scan_en,
-  input  logic [38:0]  scan_in,
-  output logic [38:0]  scan_out
+  input  logic [40:0]  scan_in,
+  output logic [40:0]  scan_out
 );
 
   // compute reset tree, with one branch per unit and the leaf inside the unit
@@ -245,7 +245,7 @@ module mec_top
     .scan_out   (scan_out[31:28])
   );
 
-  assign scan_out[38:32] = '0;
+  assign scan_out[40:32] = '0;
 
   // accumulator banks
   logic             active_read_enable;

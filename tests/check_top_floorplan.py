@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Holds the placed or routed top to its floorplan: the tile row and its
-channels, macro orientation, pin sides, the M7 reservation and the routing
-layers. Exits 1 on the first list of faults, and 2 on input it cannot read."""
-
 import argparse
 import math
 import re
@@ -135,7 +131,7 @@ def wiring(body, dbu, widths, vias, special):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description='the top floorplan on a placed or routed DEF')
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--config', required=True)
     parser.add_argument('--lef', action='append', required=True)
@@ -198,14 +194,14 @@ def main():
     if len(tiles) == len(TILES):
         if len({round(box.y0, 3) for _, box in tiles}) != 1:
             faults.append('the tiles do not stand in one row')
-        channels = []
+        channels, gaps = [], []
         for (west_name, west), (east_name, east) in zip(tiles, tiles[1:]):
             gap = east.x0 - west.x1
+            gaps.append(gap)
             if gap <= 0 or gap > MAX_CHANNEL_UM:
                 faults.append(f'channel {west_name} to {east_name} is {gap:.3f} um, not within 0 to {MAX_CHANNEL_UM}')
             channels.append(Rect(west.x1, min(west.y0, east.y0), east.x0, max(west.y1, east.y1)))
-        print(f'tile row: {len(tiles)} tiles, channels {min(c.x1 - c.x0 for c in channels):.3f} to '
-              f'{max(c.x1 - c.x0 for c in channels):.3f} um')
+        print(f'tile row: {len(tiles)} tiles, channels {min(gaps):.3f} to {max(gaps):.3f} um')
         for name, (master, orient, box) in components.items():
             if master not in (TILE_MASTER, SRAM_MASTER) and any(box.overlaps(c) for c in channels):
                 faults.append(f'cell {name} stands in a channel')
@@ -216,8 +212,7 @@ def main():
                        and b.y1 >= channel.y1 - 0.001 for b in blocked):
                 faults.append(f'channel at x {channel.x0:.3f} has no placement blockage')
 
-    # SRAMs
-    # Upright only. Side by side pairs stand back to back, pins outwards.
+    # SRAM pairs
     srams = sorted((box.y0, box.x0, name, orient, box) for name, (master, orient, box) in components.items()
                    if master == SRAM_MASTER)
     if len(srams) != 4:

@@ -24,8 +24,8 @@ module fourstate_tb;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic         scan_en = 1'b0;
-  logic [38:0]  scan_in = '0;
-  logic [38:0]  scan_out;
+  logic [40:0]  scan_in = '0;
+  logic [40:0]  scan_out;
 
   mec_top dut (
     .clk          (clk),

@@ -27,10 +27,11 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# a register type without a scan twin would leave a hole in the chains
+# a register type without a scan twin would leave a hole in the chains;
+# macros (SRAMs, hardened tiles) bring their own test access
 foreach register [all_registers -cells] {
   set cell [get_property $register ref_name]
-  if {![string match SDFH* $cell]} {
+  if {![string match SDFH* $cell] && ![[$db findMaster $cell] isBlock]} {
     error "[get_full_name $register] ($cell) has no scan twin"
   }
 }
