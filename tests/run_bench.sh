@@ -1,0 +1,51 @@
+#!/bin/sh
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build="$root/build/tb"
+cells=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+period_ns=1.0
+mkdir -p "$build"
+
+# the platform models only the RVT clock gate, which behaves as the LVT cell in the RTL
+cat > "$build/clock_gate_cell.sv" <<'CELL'
+module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+CELL
+
+cd "$root"
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
+echo "building the testbench"
+if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module mec_tb \
+    $rtl sim/fakeregfile_64x64.sv "$build/clock_gate_cell.sv" "$cells" \
+    tb/mec_tb_pkg.sv tb/mec_tb.sv \
+    -Mdir "$build/obj" -o mec_tb > "$build/build.log" 2>&1; then
+  tail -n 20 "$build/build.log"
+  echo "build failed, see $build/build.log"
+  exit 1
+fi
+
+status=0
+total=0
+while read -r plusargs; do
+  [ -z "$plusargs" ] && continue
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  log="$build/$name.log"
+  start=$(date +%s%N)
+  timeout 300 "$build/obj/mec_tb" $plusargs +period_ns=$period_ns > "$log" 2>&1
+  code=$?
+  finish=$(date +%s%N)
+  milliseconds=$(( (finish - start) / 1000000 ))
+  total=$(( total + milliseconds ))
+  # Verilator's own closing lines start with "- "
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ "$last" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' "$log" || [ $code -ne 0 ]; then
+    status=1
+    [ $code -ne 0 ] && last="$last (exit $code)"
+  fi
+  printf '%-22s %6d ms  %s\n' "$name" "$milliseconds" "$last"
+  grep '^FIGURE' "$log" | sed 's/^/                                 /'
+done < tb/runs.txt
+printf '%-22s %6d ms\n' "all runs" "$total"
+exit $status
