@@ -47,6 +47,7 @@
     "top": "mec_tb",
     "files": [
       "sim/fakeregfile_64x64.sv",
+      "tb/mec_tb_pkg.sv",
       "tb/mec_tb.sv"
     ],
     "inc": [],
@@ -55,13 +56,25 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=adapt",
+      "+test=gaps",
+      "+test=saturate",
+      "+test=quiet",
+      "+test=load",
+      "+test=snapshot",
+      "+test=latency +seed=1",
+      "+test=regs +seed=1",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/mec_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "mec_tile"
   ],
   "platform": "asap7",
   "flow": {

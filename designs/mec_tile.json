@@ -36,6 +36,7 @@
       "rtl/mec_ahb.sv",
       "rtl/mec_top.sv",
       "sim/fakeregfile_64x64.sv",
+      "tb/mec_tb_pkg.sv",
       "tb/mec_tb.sv"
     ],
     "inc": [],
@@ -44,8 +45,19 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=adapt",
+      "+test=gaps",
+      "+test=saturate",
+      "+test=quiet",
+      "+test=load",
+      "+test=snapshot",
+      "+test=latency +seed=1",
+      "+test=regs +seed=1",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/mec_model.py",

@@ -53,7 +53,9 @@ are zero after edge n + 7. The latency is the same on every channel and
 phase, and there is no back-pressure.
 
 Samples taken from the edge at which a compute reset reaches the feeder
-until edge S - 1 are dropped. ``ddc_valid`` is low while the compute domain
+until edge S - 1 are dropped. With A the first edge at which ``rst_n`` is
+sampled low, ``ddc_valid`` is low and ``ddc_data`` is zero from edge A + 8
+at the latest. ``ddc_valid`` is low while the compute domain
 is in reset and until edge S + 7. The first output that can be valid is
 sampled downstream at edge S + 8.
 
@@ -126,7 +128,8 @@ Timing of register effects
 --------------------------
 
 ``CTRL`` and ``CONFIG`` are sampled at block boundaries (specification,
-*Blocks, periods and sweeps*). Every access but ``ID`` and ``STATUS`` waits
+*Blocks, periods and sweeps*). ``STATUS.PERIOD`` changes at the block
+boundary, and ``STATUS.FROZEN`` with ``SNAP_COUNT`` at the commit. Every access but ``ID`` and ``STATUS`` waits
 while ``STATUS.BUSY`` is set. The outcome wherever two requests meet on one
 register or resource:
 
@@ -170,7 +173,8 @@ reset            minimum      effect of this reset alone
                               compute domain runs on
 ================ ============ ================================================
 
-After ``ahb_hresetn`` rises, the slave accepts a transfer in the first cycle
+While the slave is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp``
+is OKAY. After ``ahb_hresetn`` rises, the slave accepts a transfer in the first cycle
 and completes it after about four ``hclk`` cycles of settling. After
 ``rst_n`` rises, a transfer may end with ERROR until the ``hclk`` side has
 seen the end of the compute reset, at most 12 ``hclk`` cycles after R; from

@@ -279,9 +279,11 @@ Clocks and resets
 
 Every flop that holds state resets synchronously, because ASAP7's scan flops
 have no asynchronous reset, and both clocks run during reset. The streaming
-data registers (sample copies, compressor tree, products, output data) have
-no reset. The valid flags that qualify them do, so the data outputs are zero
-from the third cycle of a reset.
+data registers (compressor tree, products, output data) have no reset. The
+sample history is cleared through its data path during reset, and the valid
+flags that qualify the data are reset, so the data outputs are zero within
+eight cycles of the reset reaching the pin (*MEC interface*, section *ADC to
+DDC*).
 
 ``rst_n`` enters a two-flop synchronizer in the west control block and
 reaches every unit through a pipelined tree of equal depth. Every unit leaves
