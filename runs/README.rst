@@ -1,0 +1,113 @@
+Runs
+====
+
+Every layout run that decided something, in order, with its record. Setup
+slack is at SS (0.63 V, 100 C) with 5% OCV and 30 ps uncertainty, hold at
+FF with 8 ps. Placement figures use placement parasitics and ideal clocks,
+global route figures the router's estimate, and routed figures sign-off's
+extraction. Figures that rest on the SRAM's typical-only view or on a
+stand-in tile abstract are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial synthesis, TAPS = 3
+     - tile
+     - synthesis
+     - -8 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 1,879
+     - *Tile trial synthesis*
+   * - trial synthesis, TAPS = 4
+     - tile
+     - synthesis
+     - -3 (estimate)
+     - --
+     - --
+     - --
+     - --
+     - 2,356
+     - *Tile trial synthesis*
+   * - place, TAPS = 3
+     - tile
+     - global route
+     - +58
+     - 0
+     - +10
+     - 0
+     - not run
+     - 2,165
+     - *First tile placement, TAPS = 3*
+   * - place, TAPS = 4
+     - tile
+     - global route
+     - +67
+     - 0
+     - +10
+     - 0
+     - not run
+     - 2,719
+     - *Tile placement, TAPS = 4*
+   * - route, first grid
+     - tile
+     - GDS, sign-off
+     - +77
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 2,693
+     - *Tile routing and sign-off*
+   * - route, dense grid
+     - tile
+     - GDS, sign-off
+     - +80
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 2,692
+     - *Tile routing and sign-off*
+   * - first placements
+     - top
+     - placement
+     - -45, then +113
+     - -557, then 0
+     - --
+     - 4
+     - not run
+     - --
+     - *First top placements*
+   * - north strip drafts
+     - top
+     - global route
+     - +58 / +65
+     - 0
+     - --
+     - 0
+     - not run
+     - --
+     - *Top north strip*
+   * - grid drafts
+     - top
+     - placement
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Top power grid*
