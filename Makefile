@@ -141,16 +141,30 @@ $(foreach level,$(LEVELS),$(foreach step,$(STEPS),$(eval $(call restart_rule,$(l
 
 FORCE:
 
-# sign-off's quick groups at every level, then the main partition through
-# placement, held to its plan, its constraints and its RTL
-CI_SIGNOFF ?= $(wildcard signoff/mec_top.toml signoff/mec_tile.toml)
+# the model's own tests, sign-off's quick groups at every level (mutants at
+# the top, whose bench tests the tiles in place), then the main partition
+# through placement, held to its plan, its constraints and its RTL, and the
+# top's constraints on its synthesized netlist
 CI_LEVELS ?= tile
 
-.PHONY: ci ci-function
-ci: ci-function $(foreach level,$(CI_LEVELS),$(level)-place $(level)-check $(level)-equiv $(level)-early)
+.PHONY: ci ci-model ci-function ci-top-early
+ci: ci-model ci-function $(foreach level,$(CI_LEVELS),$(level)-place $(level)-check $(level)-equiv $(level)-early) ci-top-early
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
 
 ci-function:
-	for config in $(CI_SIGNOFF); do signoff run $$config --only lock,design,bench || exit 1; done
+	signoff run signoff/mec_top.toml --only lock,design,bench,mutants --out build/signoff/ci_mec_top
+	signoff run signoff/mec_tile.toml --only lock,design,bench --out build/signoff/ci_mec_tile
+
+# without the routed tile's views the top is synthesized with the tile as an
+# empty box, which is all that the early constraint check needs
+CI_TOP_NETLIST := build/ci_top/synth/mec_top.v
+
+ci-top-early:
+	$(MAKE) --no-print-directory top-synth top_NETLIST=$(CI_TOP_NETLIST) \
+	  top_MACRO_LIBS=$(LIB_DIR)/fakeregfile_64x64.lib top_MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+	signoff run signoff/mec_top.toml --early $(CI_TOP_NETLIST) --out build/signoff/ci_mec_top.early
 
 help:
 	@echo "levels: $(LEVELS)"

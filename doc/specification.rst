@@ -42,7 +42,10 @@ Trial synthesis at SS with LVT cells gave 9,033 cells per tile at TAPS = 2,
 = 4 comes nearest the planned 24,000 cells and is the setting. The tile is
 still about 36% under that estimate. Nothing is added to reach it. At
 TAPS = 4 the top holds 1,536 master coefficient bits, and a commit reaches
-as many active coefficient registers in the tiles.
+as many active coefficient registers in the tiles. The top's own logic came to
+16,974 cells (7,539 registers) at TAPS = 4, against the planned 14,000,
+because the power accumulators and their snapshot move into flops at that
+setting.
 
 Number formats
 --------------
