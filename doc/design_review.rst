@@ -81,7 +81,8 @@ the case.
        64 words per bank.
      - ``psum_addr`` is five bits, and at TAPS = 4 the power accumulators
        move into flops.
-     - elaboration at TAPS = 2, 3 and 4
+     - ``taps_sweep.sh``: elaboration and four bench runs at TAPS = 2, 3
+       and 4
    * - R10
      - medium
      - Sizing the tile from the netlist before the scan swap puts it at 62%
