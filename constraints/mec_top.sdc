@@ -34,6 +34,9 @@ if {$scan_free} {
   set_multicycle_path 10 -setup -from [get_ports scan_en]
   # the hold check of scan_en stays at its launch edge
   set_multicycle_path 9 -hold -from [get_ports scan_en]
+  # the one-period bound on the crossings below would override the
+  # multicycle on the way to the AHB slave's hclk flops
+  set_max_delay [expr {10 * $clk_period}] -from [get_ports scan_en] -to [get_clocks hclk]
 } else {
   # scan_en is low in functional operation and high while the chains shift
   set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]

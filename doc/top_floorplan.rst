@@ -76,10 +76,10 @@ macros stand upright and back to back, so that both face their logic.
 ============================= ======== ================= ================
 macro                         orient   lower left (um)   pins face
 ============================= ======== ================= ================
-``u_bank_a_snapshot.u_macro`` R0       17.28, 17.28      west, registers
-``u_bank_a_active.u_macro``   MY       25.64, 17.28      east, engines
-``u_bank_b_snapshot.u_macro`` R0       17.28, 66.96      west, registers
-``u_bank_b_active.u_macro``   MY       25.64, 66.96      east, engines
+``u_bank_a_snapshot.u_macro`` R0       18.144, 17.28     west, registers
+``u_bank_a_active.u_macro``   MY       26.504, 17.28     east, engines
+``u_bank_b_snapshot.u_macro`` R0       18.144, 66.96     west, registers
+``u_bank_b_active.u_macro``   MY       26.504, 66.96     east, engines
 ============================= ======== ================= ================
 
 The block is sized by its cells. At ``TAPS`` = 4 they take about
@@ -89,8 +89,11 @@ flops at this setting. A block of 72.36 um by the core height, less the two
 pairs and their 2 um halos (1,326 um2), leaves 6,684 um2, so the cells fill
 about 45% of it before the clock tree and hold repair. The rows beside a
 pair must also be at least 14 um long, or they get no tap. The pairs stand
-16 um in from the west edge, which leaves 14.2 um of rows to the west for
-the registers and the AHB slave and 35.4 um to the east for the engines.
+at least 16 um in from the west edge, on the first 0.432 um grid point
+where both macros of a pair are crossed by two M5 straps of each supply
+(see Power grid). That point is 17.064 um from the core edge, which leaves
+15.06 um of rows to the west for the registers and the AHB slave and
+34.58 um to the east for the engines.
 Bank A is the southern pair and bank B the northern one. The three gaps of
 about 18.2 um above, between and below the pairs take the logic that serves
 both banks.
@@ -184,7 +187,10 @@ on each side land on the tile's M6 supply pins, three of each net per tile.
 The cuts between M6 and M7 stand at 0.08 um and those between M8 and M9 at
 0.114 um, since the default via arrays break the spacing rules of those cut
 layers. The M5 straps pass over the SRAMs and land on their M4 supply
-lines.
+lines. Each macro draws its power through 19 M4 lines of each supply, and
+with one VDD strap across it a snapshot macro dropped 2.02% at sign-off.
+The pairs are therefore placed where every macro spans two straps of each
+net, which brought the drop to 1.52% on VDD and 1.58% on VSS.
 
 The top's share of the static drop is 2.0% of the supply, and the tile's
 1.0%. With the supplies fed over the M9 straps, 2 mW per SRAM, each tile at
@@ -194,26 +200,44 @@ the tiles (0.66% at 20 mW per tile), 1.5% in the control block, and 2.04%
 at one cell, the clock gate of the power snapshot. The estimate clocks
 that gate's 768 flops every cycle, where in operation it opens once a
 period. These are estimates from the tile's views and the SRAM's typical
-view. If sign-off's drop on the workload's activity exceeds the budget, a
-second set of M5 straps over the control block halves its strap pitch
-without touching the strips or the tiles. The run record *Top power grid*
-gives the comparison with a grid whose M7 pitch ignored the tiles.
+view. On the routed top and the workload's activity (40.3 mW at TT),
+sign-off reads 1.52% on VDD and 1.58% on VSS, both at the SRAMs. That
+figure counts the SRAMs and the tiles only with the power that their
+Liberty views and the limits state, so it is an estimate too. The run
+record *Top power grid* gives the comparison with a grid whose M7 pitch
+ignored the tiles.
 
 Clock tree
 ----------
 
-The clock tree is built in a later step of the flow. ``clk`` enters at
-the middle of the south edge, so the trunk runs along the south strip, 207
-um east to ``u_tile7`` and 281 um west to the far side of the control block.
-The tree will treat each tile's ``clk`` pin as a sink that carries the
-tile's own insertion delay, which the tile's timing view gives
-(``max_clock_tree_path``), so that the tiles' registers line up with the
-strips' registers. The SRAMs' clock pins will be taken off the tree before
-it is built and joined to the register tree afterwards, so that the macros
-are clocked with the flops beside them. ``hclk`` reaches only the AHB slave
-and its synchronizers, at the west end. The port budgets count from the
-mean clock arrival at the top's own registers, so the constraints are read
-again once the tree is built.
+``clk`` enters at the middle of the south edge, so the trunk runs along
+the south strip, 207 um east to ``u_tile7`` and 281 um west to the far side
+of the control block. Each tile's ``clk`` pin is a sink that carries the
+tile's own insertion delay, which its timing view gives
+(``max_clock_tree_path``, about 130 to 160 ps at SS), so the tree reaches
+the tile pins about that much earlier than the top's own registers, and
+the tiles' registers line up with the strips' registers.
+
+The SRAMs' clock pins are taken off the net before the tree is built,
+since the tree builder would otherwise put them on the tiles' early
+branches. Once the tree stands, each macro gets a buffer of its own beside
+its clock pins, of the same cell as the nearest leaf buffer and driven by
+the same net, so that the macro is clocked at the depth of the flops around
+it. Joined to a leaf net directly, the pins and their wire slowed that
+leaf's edges to 130 ps at TT, over the 60 ps limit. ``hclk`` reaches only
+the AHB slave and its synchronizers, at the west end.
+
+=========================================== ========= ========= =========
+figure, routed top                          SS        TT        FF
+=========================================== ========= ========= =========
+mean arrival at the top's ``clk`` registers 278 ps    213 ps    176 ps
+skew at the ``clk`` port registers          15 ps     16 ps     18 ps
+largest clock slew at a register                      24 ps
+=========================================== ========= ========= =========
+
+The port budgets count from the mean clock arrival at the top's own
+registers, so the constraints are read again once the tree is built, and
+timing is repaired after that at the slow and the fast corner.
 
 Checks
 ------
@@ -226,4 +250,6 @@ ADC or DDC bit lies outside its tile's span, ``clk`` is more than 5 um from
 the middle of the row, the bands hold less than a third of the M7 tracks or
 are not full height, any M7 metal lies in a band, or a signal is routed
 above M7 or a supply above M9. It reads the DEF that the flow writes after
-placement, and it works on a routed DEF as well.
+placement. ``make top-route-check`` runs the same rules on the detailed
+router's DEF, since the finish step takes the routing blockages, and with
+them the bands, out of the final DEF.

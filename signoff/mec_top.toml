@@ -64,7 +64,7 @@ reason = "request and fabric reset state of the four-phase handshake, hclk to cl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.acknowledge", "u_regs.running", "u_regs.fabric_seen"]
+from = ["u_regs.acknowledge", "u_regs.running", "u_regs.u_fabric_reset_sync.chain[1]"]
 reason = "acknowledge, compute reset state and the returned fabric reset state, clk to hclk"
 
 [[crossing]]
@@ -76,3 +76,12 @@ reason = "held while the request is high; the clk side copies it after the synch
 scheme = "qualified"
 from = ["u_regs.response_data", "u_regs.response_error"]
 reason = "held while the acknowledge is high; the hclk side takes it after the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+  "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+  "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "the slave takes NONSEQ and SEQ alike, so only htrans[1] is read, and no writable field lies above bit 15 (the interface, section Registers)"

@@ -43,3 +43,16 @@ export SCAN_MAX_LENGTH = 1050
 export SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_NO_END = *_sync.chain\[0\]* u_reset_sync.first*
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/detail_place_post.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(PROJECT)/flow/mec_top/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/mec_top/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# finish
+# The SRAM has an abstract and no layout, so the merge leaves its cell
+# empty. The tile's own GDS is merged in.
+export GDS_ALLOW_EMPTY = fakeregfile.*
+export ADDITIONAL_GDS = $(PROJECT)/build/mec_tile/final/mec_tile.gds
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/mec_top/final_report.tcl

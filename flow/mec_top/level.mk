@@ -23,10 +23,24 @@ top_RESTART_2_3_floorplan_tapcell := flow/common/tapcell.tcl
 top_RESTART_2_4_floorplan_pdn := flow/mec_top/bands.tcl flow/mec_top/pdn.tcl
 top_RESTART_3_3_place_gp := flow/common/global_place_post.tcl flow/common/scan_stitch.tcl flow/common/flow_checks.tcl
 top_RESTART_3_5_place_dp := flow/common/detail_place_post.tcl
-top_RESTART_4_1_cts := flow/common/cts.tcl flow/common/post_cts.tcl
+top_RESTART_4_1_cts := flow/common/cts.tcl flow/common/post_cts.tcl flow/mec_top/cts.tcl flow/mec_top/post_cts.tcl
 
 # the top's own floorplan rules, on the placed design
 .PHONY: top-floorplan-check
 top-floorplan-check: top-place
 	python3 tests/check_top_floorplan.py --def $(top_RESULTS)/3_place.def --config flow/mec_top/config.mk \
+	  $(foreach lef,$(call layout_lefs,$(top_LAYOUT_VT)) $(top_MACRO_LEFS),--lef $(lef))
+
+# the routed top for the README, about 1,000 pixels wide
+.PHONY: top-layout-picture
+top-layout-picture: build/mec_top/final/mec_top.def
+	PICTURE_DEF=$< PICTURE=runs/mec_top_layout.png PICTURE_RESOLUTION=0.49 \
+	  PICTURE_LEFS='$(call layout_lefs,$(top_LAYOUT_VT)) $(top_MACRO_LEFS)' \
+	  $(open_script) flow/common/picture.tcl
+
+# the same rules on the routed top; the finish step takes routing blockages,
+# the M7 bands among them, out of the final DEF, so the router's own is read
+.PHONY: top-route-check
+top-route-check: top-route
+	python3 tests/check_top_floorplan.py --def $(top_RESULTS)/5_route.def --config flow/mec_top/config.mk \
 	  $(foreach lef,$(call layout_lefs,$(top_LAYOUT_VT)) $(top_MACRO_LEFS),--lef $(lef))

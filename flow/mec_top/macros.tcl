@@ -55,6 +55,29 @@ set sram_master [[ord::get_db] findMaster fakeregfile_64x64]
 set sram_width [expr {[$sram_master getWidth] / $dbu}]
 set sram_height [expr {[$sram_master getHeight] / $dbu}]
 set pair_west [expr {ceil(($core_west + 16.0) / $grid) * $grid}]
+
+# Each macro draws its 2 mW through 19 M4 lines of each supply, which meet
+# the M5 straps of the grid (VDD on multiples of 4.32 um, VSS halfway
+# between). A snapshot macro crossed by one VDD strap dropped 2.02%, so the
+# pairs move east until both macros span two straps of each net.
+proc straps_across {west east first} {
+  expr {int(floor(($east - $first) / 4.32)) - int(ceil(($west - $first) / 4.32)) + 1}
+}
+while {1} {
+  set fed 1
+  foreach west [list $pair_west [expr {$pair_west + $sram_width}]] {
+    set east [expr {$west + $sram_width - 0.096}]
+    set west [expr {$west + 0.096}]
+    if {[straps_across $west $east 0.0] < 2 || [straps_across $west $east 2.16] < 2} {
+      set fed 0
+    }
+  }
+  if {$fed} {
+    break
+  }
+  set pair_west [expr {$pair_west + $grid}]
+}
+
 set gap [expr {($core_north - $core_south - 2 * $sram_height) / 3}]
 set pair_south(a) [expr {floor(($core_south + $gap) / 2.16) * 2.16}]
 set pair_south(b) [expr {ceil(($core_north - $gap - $sram_height) / 2.16) * 2.16}]
