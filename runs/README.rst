@@ -111,3 +111,23 @@ stand-in tile abstract are estimates.
      - --
      - --
      - *Top power grid*
+   * - clock tree, first and final
+     - top
+     - clock tree
+     - -43, then +108
+     - -3,247, then 0
+     - +2.0, then +3.3
+     - --
+     - --
+     - 3,896 (placed)
+     - *Top clock tree*
+   * - route, first and final
+     - top
+     - GDS, sign-off
+     - +147, then +184
+     - 0
+     - +8.0, then +5.0
+     - 0
+     - 0
+     - 4,880, then 4,904
+     - *Top routing and sign-off*
