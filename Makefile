@@ -166,6 +166,19 @@ ci-top-early:
 	  top_MACRO_LIBS=$(LIB_DIR)/fakeregfile_64x64.lib top_MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 	signoff run signoff/mec_top.toml --early $(CI_TOP_NETLIST) --out build/signoff/ci_mec_top.early
 
+# the whole sign-off: every level rebuilt to GDS, the tile first since the
+# top is timed and placed by its views, then the command and the project's
+# own checks at each level
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory tile-final tile-views
+	signoff run signoff/mec_tile.toml -j $(FLOW_THREADS)
+	$(MAKE) --no-print-directory -k check-tile
+	$(MAKE) --no-print-directory top-final
+	signoff run signoff/mec_top.toml -j $(FLOW_THREADS)
+	$(MAKE) --no-print-directory -k check-top
+	tests/taps_sweep.sh
+
 help:
 	@echo "levels: $(LEVELS)"
 	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-cts LEVEL-grt LEVEL-route LEVEL-final"
