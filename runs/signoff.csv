@@ -1,0 +1,14 @@
+name,figure,value
+mec_tile,bench_gsps,32
+mec_tile,cell_area_um2,2691.48
+mec_tile,core_area_um2,4464.54
+mec_tile,die_area_um2,4776.55
+mec_tile,excepted_endpoints,0
+mec_tile,exceptions,1
+mec_tile,hold_slack_ns,0.009359
+mec_tile,period_ns,1
+mec_tile,power_mw,9.45568
+mec_tile,setup_slack_ns,0.079785
+mec_tile,synth_cells,15338
+mec_tile,timed_endpoints,13148
+mec_tile,wire_length_um,61788.2
