@@ -1198,6 +1198,31 @@ module mec_tb;
     end
   endtask
 
+  // an ID read cut by a compute reset in each clk cycle ends with ERROR, or with OKAY and
+  // the ID value
+  task automatic compute_reset_during_read();
+    for (int step = seed % 2; step <= 24; step += 2) begin
+      bus_status_t status;
+      logic [31:0] value;
+      realtime first_rise;
+      move_hclk_phase();
+      wait_block_window(70, 200);
+      first_rise = next_hclk_rise;
+      fork
+        bus_transfer(1'b0, ID_OFFSET, '0, 3'b010, status, value);
+        begin
+          wait_until_time(first_rise + ((step - 2) * 0.8 + 0.6 * random_fraction()) * clk_period);
+          compute_reset(8);
+        end
+      join
+      if (status == BUS_OKAY && value != ID_VALUE)
+        fail($sformatf("ID read cut by a compute reset at step %0d ended OKAY with 0x%08h", step, value));
+      else if (status != BUS_OKAY && status != BUS_ERROR)
+        fail($sformatf("ID read cut by a compute reset at step %0d ended %s", step, status_name(status)));
+      wait_compute_seen();
+    end
+  endtask
+
   // a write that waits for the zero sweep when a second compute reset comes ends with ERROR
   // and is never carried out
   task automatic compute_reset_during_wait();
@@ -1312,7 +1337,9 @@ module mec_tb;
   endtask
 
   // with no valid cycle between a compute reset and a commit, the first samples after it are
-  // corrected against a history of zeros, not against the samples taken before the reset
+  // corrected against a history of zeros, not against the samples taken before the reset.
+  // Every coefficient is loaded at half scale or more and the new samples are kept small, so
+  // one history copy left uncleared shows at the output without saturating.
   task automatic history_after_reset();
     set_traffic(100, 100, 12, 12);
     adc_mode = ADC_RANDOM;
@@ -1321,11 +1348,15 @@ module mec_tb;
     compute_reset(8);
     wait_compute_seen();
     for (int tile = 0; tile < CHANNELS; tile++)
-      for (int tap = 1; tap <= TAPS; tap++)
-        register_write(coef_offset(tile, 0, tap), extend(12'(random_sample(12))));
+      for (int phase = 0; phase < PHASES; phase++)
+        for (int tap = 1; tap <= TAPS; tap++) begin
+          int magnitude = random_range(1024, 2047);
+          register_write(coef_offset(tile, phase, tap), extend(12'(random32() % 2 == 1 ? magnitude : -magnitude)));
+        end
     wait_block_window(32, 160);
     register_write(CMD_OFFSET, 32'h1);
     wait_until_edge(model.commit_edge(model.load_block) + 4);
+    set_traffic(100, 100, 9, 9);
     adc_mode = ADC_RANDOM;
     wait_until_edge(clk_edges + 40);
     set_traffic(50, 100, 4, 12);
@@ -1402,6 +1433,7 @@ module mec_tb;
     fabric_reset_sweep();
     fabric_reset_during_wait();
     compute_reset_sweep();
+    compute_reset_during_read();
     compute_reset_during_wait();
     long_compute_reset();
     both_resets();
