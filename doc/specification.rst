@@ -314,7 +314,9 @@ in the ``hclk`` domain holds the address, direction and write data in
 registers that have no reset and load only while the handshake is idle, then
 raises a request. The ``clk`` side synchronizes the request, copies the
 payload, performs the access when ``STATUS.BUSY`` allows, holds the read data
-and response, and raises an acknowledge. ``hclk`` synchronizes the
+and response in registers that have no reset, and raises an acknowledge. A
+transfer acknowledged just before a compute reset therefore completes with
+its own result. ``hclk`` synchronizes the
 acknowledge, completes the transfer and drops the request, and the ``clk``
 side then drops the acknowledge (a four-phase handshake).
 

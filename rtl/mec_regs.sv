@@ -131,13 +131,13 @@ module mec_regs #(
   assign power_read_index = access_address[5:1];
 
   // access sequence
+  // response_data and response_error keep their value through a reset, so a
+  // transfer acknowledged just before a compute reset ends with its own result
   always_ff @(posedge clk) begin
     if (!running) begin
       state <= IDLE;
       armed <= 1'b0;
       acknowledge <= 1'b0;
-      response_data <= '0;
-      response_error <= 1'b0;
       write_ctrl <= 1'b0;
       write_config <= 1'b0;
       load_request <= 1'b0;
