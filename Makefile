@@ -9,6 +9,7 @@ include flow/common/cells.mk
 LEVELS :=
 include $(wildcard flow/*/level.mk)
 include tests/checks.mk
+include tests/flat.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -177,10 +178,12 @@ signoff:
 	$(MAKE) --no-print-directory top-final
 	signoff run signoff/mec_top.toml -j $(FLOW_THREADS)
 	$(MAKE) --no-print-directory -k check-top
+	$(MAKE) --no-print-directory flat-timing handoff
 	tests/taps_sweep.sh
 
 help:
 	@echo "levels: $(LEVELS)"
 	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-cts LEVEL-grt LEVEL-route LEVEL-final"
 	@echo "         LEVEL-check LEVEL-equiv LEVEL-equiv-synth LEVEL-early LEVEL-timing-STEP"
-	@echo "         LEVEL-views LEVEL-picture LEVEL-outline LEVEL-clean, ci"
+	@echo "         LEVEL-views LEVEL-picture LEVEL-outline LEVEL-clean, check-LEVEL,"
+	@echo "         flat-timing, handoff, ci, signoff"

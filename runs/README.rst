@@ -131,3 +131,13 @@ stand-in tile abstract are estimates.
      - 0
      - 4,880, then 4,904
      - *Top routing and sign-off*
+   * - flat timing, both levels
+     - block
+     - sign-off extraction
+     - +79.5
+     - 0
+     - +6.7
+     - --
+     - --
+     - --
+     - *Flat timing*

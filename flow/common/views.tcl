@@ -6,9 +6,11 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(VIEW_ODB)
 source $::env(VIEW_RC)
 
-# a routed step has its extracted parasitics beside it
+# a routed step has its extracted parasitics beside it, unless others are named
 set spef [file rootname $::env(VIEW_ODB)].spef
-if {[file exists $spef]} {
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} elseif {[file exists $spef]} {
   read_spef $spef
 } else {
   estimate_parasitics -placement
@@ -16,7 +18,12 @@ if {[file exists $spef]} {
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
-write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)
+if {[info exists ::env(VIEW_LIB)]} {
+  write_timing_model -library_name $::env(VIEW_NAME) $::env(VIEW_LIB)
+}
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
+if {[info exists ::env(VIEW_CONSTRAINTS)]} {
+  write_sdc $::env(VIEW_CONSTRAINTS)
 }
