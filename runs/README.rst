@@ -140,4 +140,4 @@ stand-in tile abstract are estimates.
      - --
      - --
      - --
-     - *Flat timing*
+     - *Flat timing and hand-off views*
