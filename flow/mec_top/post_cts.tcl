@@ -2,7 +2,8 @@ set block [ord::get_db_block]
 
 # register tree
 # Leaf nets of each root's tree, found by walking down its buffers and
-# inverters; clock gates end the walk, so their nets are left out, and so
+# inverters (the tree builder may use the clock inverters CKINVDC); clock
+# gates end the walk, so their nets are left out, and so
 # are nets behind an odd number of inverters.
 proc clock_leaves {root} {
   set leaves {}
@@ -16,10 +17,10 @@ proc clock_leaves {root} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[regexp {^(BUF|INV)} [$master getName] -> kind]} {
+      if {[regexp {^(BUF|INV|CKINV)} [$master getName] -> kind]} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [list [$output getNet] [expr {$inverted ^ ($kind eq "INV")}]]
+            lappend queue [list [$output getNet] [expr {$inverted ^ ($kind ne "BUF")}]]
           }
         }
       } elseif {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
