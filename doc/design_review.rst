@@ -126,3 +126,24 @@ the case.
      - Freeze writes wait until the sweep has ended, and the counter
        advances only for a complete snapshot.
      - ``snapshot``
+   * - P1
+     - medium
+     - Found by a bench test after the review. An ID read acknowledged just
+       before a compute reset ends OKAY with zero data, because the reset
+       clears the held response while the fabric side has already seen the
+       acknowledge. A refused write cut the same way ends OKAY.
+     - The held response, like the request payload, has no reset.
+     - ``resets`` (a read cut by a compute reset in each ``clk`` cycle)
+
+Mutants that survive the bench are listed with the reason that no test at
+the ports reaches them. A coefficient shadow register of tile 3 written on
+any bus cycle with its address is overwritten by the tile's own word, which
+the fixed sweep order always sends last in its group. Two guards of the bus
+crossing's reset handling (the fabric side's wait for the compute side to
+see its reset, and the compute side's wait for the request to fall) change
+no result at the specified minimum reset lengths and clock rates; they
+cover a synchronizer that loses a cycle to metastability, which a
+simulation with ideal flops cannot show. The tile's sign-off run also
+leaves the coefficient unit's reset copy stuck at one undetected, since
+every consumer of those registers is cleared by the reset path of the
+data it holds.
