@@ -144,6 +144,5 @@ see its reset, and the compute side's wait for the request to fall) change
 no result at the specified minimum reset lengths and clock rates; they
 cover a synchronizer that loses a cycle to metastability, which a
 simulation with ideal flops cannot show. The tile's sign-off run also
-leaves the coefficient unit's reset copy stuck at one undetected, since
-every consumer of those registers is cleared by the reset path of the
-data it holds.
+leaves the coefficient unit's reset copy (``control_reset_n_q``) stuck at
+one undetected. It has not been analysed yet and has no test.
