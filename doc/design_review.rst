@@ -145,4 +145,9 @@ no result at the specified minimum reset lengths and clock rates; they
 cover a synchronizer that loses a cycle to metastability, which a
 simulation with ideal flops cannot show. The tile's sign-off run also
 leaves the coefficient unit's reset copy (``control_reset_n_q``) stuck at
-one undetected. It has not been analysed yet and has no test.
+one undetected. That copy only clears the write and commit strobes, and
+the top holds those low over the same edges, so the outputs can differ
+only after a tile reset of one cycle with a strobe high, which a reset of
+at least 8 cycles at the pin cannot give. A proof of the coefficient unit
+with the top's reset tree and a pin held low for at least 8 cycles showed
+no difference, and the same proof with a pin low for one cycle found it.

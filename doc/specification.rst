@@ -275,7 +275,9 @@ low and ``psum_data`` and ``psum_addr`` are zero.
 The tile's reset port ``rst_n`` is synchronous, and the tile registers it
 once before use. The block sums and active coefficients clear through their
 data paths, so the tile needs at least six cycles of reset, which the minimum
-length at ``rst_n`` covers.
+length at ``rst_n`` covers. ``coef_wr`` and ``coef_commit`` are ignored while the tile's
+``rst_n`` is low and at the first edge at which it is sampled high, and the
+top holds them low over the same edges.
 
 Clocks and resets
 -----------------
