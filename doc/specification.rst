@@ -351,3 +351,11 @@ coefficient registers, the estimator's holding register, the master
 coefficients and the configuration registers. Every gate's enable includes
 its domain's reset, so gated registers see the reset. The streaming datapath
 is not gated.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``de741d4``, the RTL with which both levels
+passed their whole sign-off runs. A later change is made as an ECO on the
+routed databases, with any RTL or bench change kept as a patch that the
+build applies to a copy, so that the frozen design can still be rebuilt.

@@ -141,3 +141,23 @@ stand-in tile abstract are estimates.
      - --
      - --
      - *Flat timing and hand-off views*
+   * - whole sign-off, first
+     - tile, top
+     - sign-off
+     - +79.8, +183.8
+     - 0
+     - +9.4, +5.0
+     - 0
+     - 0
+     - 2,692, 4,904
+     - *Whole sign-off runs*
+   * - top rebuilt, whole sign-off
+     - tile, top
+     - SIGNOFF PASS
+     - +79.8, +138.1
+     - 0
+     - +9.4, +5.5
+     - 0
+     - 0
+     - 2,692, 4,930
+     - *Whole sign-off runs*
