@@ -66,3 +66,23 @@ the rebuilt top passed: SLVT 2.2%, largest flop fanout 7, all 41 scan
 chains, the four-state reset run, and the clock check (insertion 146 to
 268 ps, skew 108 ps at SS when the tiles' early clock pins are counted as
 sinks).
+
+Hold buffers
+------------
+
+The rebuilt top carries 9,480 hold buffers (4,400 after the clock tree and
+5,080 after global routing). A count of what each one drives on the routed
+database gives::
+
+  chained behind another hold buffer   4,372
+  SI of a scan flop                    3,121
+  D of a flop                          1,359
+  buffers and inverters                  972
+  SRAM data and address pins              36
+
+So most scan hops between neighbouring flops get two or three buffers. The
+tile, with the same hold margin and flop type, needed 382 for 3,218 flops.
+Whether the chain order (stitched by location before the tree exists)
+joins flops whose clocks part near the root, so that the 5% derate acts on
+most of the tree, or the margin itself, is the cause was not settled in
+this run.

@@ -59,8 +59,11 @@ through the SRAMs rest on the SRAM's typical-only view, and are estimates.
 - The top's hold repair added about 9,500 buffers (4,400 after the clock
   tree and 5,080 after global routing), far over the 1,200 planned at the
   SRAM inputs. They sit on scan hops and short register-to-register paths,
-  and most of the growth from 3,900 to 4,930 um2 of cells is theirs. The
-  cause has not been analysed yet.
+  and most of the growth from 3,900 to 4,930 um2 of cells is theirs. A
+  count on the routed top shows 3,121 of them ending on scan inputs and
+  1,359 on flop data inputs, with 4,372 more buffers in chains behind them,
+  so most scan hops need two or three. The cause (the divergence of
+  neighbouring chain flops in the tree, or the hold margin) is not settled.
 - Flat hold at FF is only +3.5 ps (a scan input into tile 0), and the tile's
   own hold margin is +9.4 ps.
 - Four mutants survive within the bars. Each is argued unreachable from the
