@@ -37,15 +37,20 @@ SRAM macro                 ``fakeregfile_64x64`` behind ``mec_sram_64x64``
 Size
 ----
 
-Trial synthesis at SS with LVT cells gave 9,033 cells per tile at TAPS = 2,
-11,983 at TAPS = 3 (2,616 flops) and 15,273 at TAPS = 4 (3,218 flops). TAPS
-= 4 comes nearest the planned 24,000 cells and is the setting. The tile is
-still about 36% under that estimate. Nothing is added to reach it. At
-TAPS = 4 the top holds 1,536 master coefficient bits, and a commit reaches
-as many active coefficient registers in the tiles. The top's own logic came to
-16,974 cells (7,539 registers) at TAPS = 4, against the planned 14,000,
-because the power accumulators and their snapshot move into flops at that
-setting.
+The planned sizes are about 15,500 cells per tile and about 17,000 cells in
+the top's own logic, so about 141,000 synthesized cells in all. These figures
+replace the first estimate of 24,000 per tile and 14,000 in the top (about
+206,000 in all), which came before TAPS was set. Trial synthesis at SS with
+LVT cells gave 9,033 cells per tile at TAPS = 2, 11,983 at TAPS = 3 (2,616
+flops) and 15,273 at TAPS = 4 (3,218 flops), and TAPS = 4 came nearest the
+first estimate. Nothing is added to reach a size. At TAPS = 4 the top holds
+1,536 master coefficient bits, and a commit reaches as many active
+coefficient registers in the tiles. The top's own logic came to 16,974 cells
+(7,539 registers) at TAPS = 4, because the power accumulators and their
+snapshot move into flops at that setting.
+
+The outlines are fixed at RTL freeze: the tile's die is at most 4,777 um2
+(1:2, 58% utilization) and the top's at most 55,222 um2.
 
 Number formats
 --------------

@@ -54,3 +54,8 @@ macro_mw.fakeregfile_64x64 = 2.0
 [[goal]]
 figure = "bench_gsps"
 min = 32.0
+
+# outline at RTL freeze: eight tiles in one row, the control block and two strips
+[[goal]]
+figure = "die_area_um2"
+max = 55222
