@@ -39,14 +39,24 @@ flat-timing-%: FORCE
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_NAME := $(HANDOFF)/$(top_TOP)
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow fast
 handoff_odb = $(call flow_results,top)/6_final.odb
 handoff_corner = $(if $(filter fast,$(1)),FF,SS)
+handoff_libs = $(call $(1)_libs,$(top_LAYOUT_VT)) $(subst _slow.lib,_$(1).lib,$(top_MACRO_LIBS))
+handoff_files = $(addprefix $(HANDOFF_NAME),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc))) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(tile_TOP)_$(corner).spef)
 
+# the constraints must hold no source, no helper and no pin inside the block
 .PHONY: handoff
-handoff: $(addprefix $(HANDOFF_NAME),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc) \
-  $(HANDOFF)/$(tile_TOP)_slow.spef $(HANDOFF)/$(tile_TOP)_fast.spef
+handoff: $(handoff_files)
 	python3 tests/lef_bands.py check --lef $(HANDOFF_NAME).lef --def $(HANDOFF_WORK)/route.def
+	klayout -b -rd gds=$(HANDOFF_NAME).gds -rd block=$(tile_BUILD)/final/$(tile_TOP).gds -rd cell=$(tile_TOP) -r tests/handoff_gds.py
+	@! grep -n -E '^ *source |reference_pin|mean_arrival|get_(pins|cells|nets) ' $(filter %.sdc,$^) \
+	  || { echo "FAIL hand-off constraints do not stand alone"; exit 1; }
 
+# The flow merges the tile's layout into the top's GDS, and the check above
+# holds it to the tile's own.
 $(HANDOFF_NAME).gds: build/$(top_TOP)/final/$(top_TOP).gds
 	mkdir -p $(dir $@)
 	cp $< $@
@@ -72,19 +82,24 @@ $(HANDOFF_WORK)/views.sdc: constraints/$(top_TOP).sdc
 	sed '/^ *set_driving_cell /d' $< > $@
 	! cmp -s $< $@ && ! grep -q set_driving_cell $@
 
-define handoff_view
-	VIEW_LIBS='$(3)' VIEW_ODB=$(handoff_odb) VIEW_SPEF=$(call level_spef,top,$(call handoff_corner,$(2))) \
-	  VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_RC=$(PLATFORM_DIR)/setRC.tcl \
-	  VIEW_NAME=$(top_TOP)_$(2) VIEW_LIB=$(HANDOFF_NAME)_$(2).lib $(4) \
-	  $(layout_script) flow/common/views.tcl > $(HANDOFF_WORK)/view_$(2).log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/view_$(2).log; exit 1; }
-endef
+# The timing models are written from the netlists of both levels with each
+# level's parasitics, as flat timing reads them. Written from the top with
+# the tiles by their views, the scan ports through the tiles read up to 5 ps
+# off flat timing.
+$(HANDOFF_NAME)_%.lib: $(flat_netlists) $(HANDOFF_WORK)/views.sdc flow/common/views.tcl
+	$(call check_exists,$(call level_spef,top,$(call handoff_corner,$*)) $(call level_spef,tile,$(call handoff_corner,$*)))
+	VIEW_LIBS='$(call corner_libs,$(call handoff_corner,$*))' VIEW_TOP=$(top_TOP) VIEW_BLOCK=$(tile_TOP) \
+	  VIEW_NETLISTS='$(word 2,$(flat_netlists)) $(word 1,$(flat_netlists))' \
+	  VIEW_SPEF=$(call level_spef,top,$(call handoff_corner,$*)) VIEW_BLOCK_SPEF=$(call level_spef,tile,$(call handoff_corner,$*)) \
+	  VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_NAME=$(top_TOP)_$* VIEW_LIB=$@ \
+	  $(layout_script) flow/common/views.tcl > $(HANDOFF_WORK)/view_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/view_$*.log; exit 1; }
 
-$(HANDOFF_NAME)_slow.lib $(HANDOFF_WORK)/$(top_TOP)_blocked.lef &: $(handoff_odb) $(HANDOFF_WORK)/views.sdc $(TILE_VIEWS)/mec_tile_slow.lib
-	$(call handoff_view,top,slow,$(call slow_libs,$(top_LAYOUT_VT)) $(top_MACRO_LIBS),VIEW_LEF=$(HANDOFF_WORK)/$(top_TOP)_blocked.lef)
-
-$(HANDOFF_NAME)_fast.lib: $(handoff_odb) $(HANDOFF_WORK)/views.sdc $(TILE_VIEWS)/mec_tile_fast.lib
-	$(call handoff_view,top,fast,$(call fast_libs,$(top_LAYOUT_VT)) $(subst _slow.lib,_fast.lib,$(top_MACRO_LIBS)))
+$(HANDOFF_WORK)/$(top_TOP)_blocked.lef: $(handoff_odb) $(HANDOFF_WORK)/views.sdc
+	VIEW_LIBS='$(call handoff_libs,slow)' VIEW_ODB=$(handoff_odb) VIEW_SPEF=$(call level_spef,top,SS) \
+	  VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_LEF=$@ \
+	  $(layout_script) flow/common/views.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 
 # The abstract blocks every layer that the top uses over the whole die, M7
 # too, so the bands are cut out of it again. They are read from the
@@ -97,10 +112,64 @@ $(HANDOFF_WORK)/route.def: $(call flow_results,top)/5_route.odb flow/common/expo
 $(HANDOFF_NAME).lef: $(HANDOFF_WORK)/$(top_TOP)_blocked.lef $(HANDOFF_WORK)/route.def
 	python3 tests/lef_bands.py open --lef $< --def $(word 2,$^) --output $@
 
-# the constraints of each mode as read on the routed top, clocks propagated
-$(HANDOFF_NAME)_%.sdc: $(handoff_odb) constraints/$(top_TOP).sdc
+# The constraints of each mode at each corner, as read on the routed top
+# with its clocks propagated. The port budgets follow the clock arrivals,
+# which differ by corner, so each corner has a file of its own.
+handoff_mode = $(firstword $(subst _, ,$*))
+handoff_sdc_corner = $(lastword $(subst _, ,$*))
+
+$(HANDOFF_NAME)_%.sdc: $(handoff_odb) constraints/$(top_TOP).sdc flow/common/views.tcl
 	mkdir -p $(HANDOFF_WORK)
-	SIGNOFF_MODE=$* VIEW_LIBS='$(call slow_libs,$(top_LAYOUT_VT)) $(top_MACRO_LIBS)' VIEW_ODB=$(handoff_odb) \
-	  VIEW_SPEF=$(call level_spef,top,SS) VIEW_SDC=constraints/$(top_TOP).sdc VIEW_RC=$(PLATFORM_DIR)/setRC.tcl \
-	  VIEW_CONSTRAINTS=$@ $(layout_script) flow/common/views.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	SIGNOFF_MODE=$(handoff_mode) VIEW_LIBS='$(call handoff_libs,$(handoff_sdc_corner))' VIEW_ODB=$(handoff_odb) \
+	  VIEW_SPEF=$(call level_spef,top,$(call handoff_corner,$(handoff_sdc_corner))) VIEW_SDC=constraints/$(top_TOP).sdc \
+	  VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_CONSTRAINTS=$@ $(layout_script) flow/common/views.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	grep -E '^port budgets' $(HANDOFF_WORK)/sdc_$*.log
+
+# The hand-off set loaded as the chip loads it, the block as a macro by its
+# abstract and timing model under a wrapper that takes every pin to a port,
+# with the mode's constraints for the block's ports. Its port figures are
+# held to flat timing of the block in the same mode and corner.
+HANDOFF_CHECK := build/handoff_check
+HANDOFF_CHECK_MODE := func
+
+# in ps, well under the 8 ps hold uncertainty and under the smallest hold
+# slack at a port (3.5 ps at FF, flat)
+HANDOFF_BOUND := 3.0
+
+# rst_n is bounded by a maximum delay that ignores clock latency, and a
+# timing model keeps the synchronizer's clock latency inside its check, so
+# the chip load reads that port later by the latency
+HANDOFF_UNBOUNDED := rst_n
+
+.PHONY: handoff-check
+handoff-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/chip_$(corner).txt $(HANDOFF_CHECK)/flat_$(corner).txt)
+	python3 tests/handoff_compare.py --bound $(HANDOFF_BOUND) --report $(HANDOFF_CHECK)/comparison.txt \
+	  $(foreach port,$(HANDOFF_UNBOUNDED),--unbounded $(port)) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_CHECK)/flat_$(corner).txt $(HANDOFF_CHECK)/chip_$(corner).txt)
+
+$(HANDOFF_CHECK)/chip.v: $(HANDOFF_NAME).lef tests/handoff_wrapper.py
+	mkdir -p $(dir $@)
+	python3 tests/handoff_wrapper.py --lef $< --block $(top_TOP) --output $@
+
+$(HANDOFF_CHECK)/chip_%.txt: $(HANDOFF_CHECK)/chip.v $(HANDOFF_NAME).lef $(HANDOFF_NAME)_%.lib \
+  $(HANDOFF_NAME)_$(HANDOFF_CHECK_MODE)_%.sdc tests/handoff_check.tcl FORCE
+	CHECK_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(HANDOFF_NAME).lef' \
+	  CHECK_LIBS='$(call corner_libs,$(call handoff_corner,$*)) $(HANDOFF_NAME)_$*.lib' CHECK_BLOCK=$(top_TOP) \
+	  CHECK_NETLIST=$(HANDOFF_CHECK)/chip.v CHECK_SDC=$(HANDOFF_NAME)_$(HANDOFF_CHECK_MODE)_$*.sdc CHECK_FIGURES=$@ \
+	  $(layout_script) tests/handoff_check.tcl > $(HANDOFF_CHECK)/chip_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_CHECK)/chip_$*.log; exit 1; }
+	grep -E '^(PASS|ports)' $(HANDOFF_CHECK)/chip_$*.log
+
+# flat timing as make flat-timing runs it, with the port figures written
+# at the end
+$(HANDOFF_CHECK)/flat_%.txt: tests/handoff_check.tcl FORCE
+	$(call check_exists,$(flat_netlists) $(call level_spef,top,$(call handoff_corner,$*)) $(call level_spef,tile,$(call handoff_corner,$*)))
+	mkdir -p $(HANDOFF_CHECK)/flat_$*
+	FLAT_MODE=$(HANDOFF_CHECK_MODE) FLAT_CORNER=$(call handoff_corner,$*) FLAT_LIBS='$(call corner_libs,$(call handoff_corner,$*))' \
+	  FLAT_TOP=$(top_TOP) FLAT_TOP_NETLIST=$(word 1,$(flat_netlists)) FLAT_TOP_SPEF=$(call level_spef,top,$(call handoff_corner,$*)) \
+	  FLAT_TILE=$(tile_TOP) FLAT_TILE_NETLIST=$(word 2,$(flat_netlists)) FLAT_TILE_SPEF=$(call level_spef,tile,$(call handoff_corner,$*)) \
+	  FLAT_SDC=$(FLAT_SDC) FLAT_OUT=$(HANDOFF_CHECK)/flat_$* CHECK_FIGURES=$@ \
+	  $(layout_script) tests/handoff_check.tcl > $(HANDOFF_CHECK)/flat_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_CHECK)/flat_$*.log; exit 1; }
+	grep -E '^(PASS|ports)' $(HANDOFF_CHECK)/flat_$*.log
