@@ -173,3 +173,9 @@ $(HANDOFF_CHECK)/flat_%.txt: tests/handoff_check.tcl FORCE
 	  $(layout_script) tests/handoff_check.tcl > $(HANDOFF_CHECK)/flat_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_CHECK)/flat_$*.log; exit 1; }
 	grep -E '^(PASS|ports)' $(HANDOFF_CHECK)/flat_$*.log
+
+# the outline, pin map, supply straps and M7 bands of the abstract, as the
+# integration notes give them
+.PHONY: handoff-pins
+handoff-pins: $(HANDOFF_NAME).lef $(HANDOFF_WORK)/route.def
+	python3 tests/handoff_pins.py --lef $< --def $(word 2,$^)
