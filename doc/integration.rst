@@ -1,0 +1,319 @@
+Integration notes
+=================
+
+``mec_top`` is delivered as one hard macro in ASAP7. It holds the eight
+tiles, the four SRAMs and the top's own logic, and the chip sees it only
+through its pins, its M9 supply straps and the M7 bands that it leaves
+open. ``make handoff`` writes the hand-off set into ``build/handoff``, and
+``make handoff-check`` loads that set as a chip would and holds its port
+timing to flat timing of the block. ``make handoff-pins`` prints the
+outline, pins, straps and bands given below from the abstract and the
+router's DEF.
+
+The figures come from the routed top of commit ``15a9dfe`` and the routed
+tile of commit ``8704194``. Sign-off figures are those of the run record
+*Whole sign-off runs*, and figures of the views are those of the run record
+*Hand-off views and their chip load*.
+
+Hand-off set
+------------
+
+=================================== =================================================
+file                                content
+=================================== =================================================
+``mec_top.gds``                     layout, with the tile's layout in each of its
+                                    8 placements (the SRAM cells are empty)
+``mec_top.lef``                     abstract with pins, M9 supply straps and
+                                    obstructions on M1 to M9, the M7 bands open
+``mec_top.v``                       routed netlist of the top with the tile's module
+``mec_top_slow.lib``,               timing models at SS and FF
+``mec_top_fast.lib``
+``mec_top_func_slow.sdc`` and       constraints of each mode at each corner, port
+three more                          budgets as numbers
+``mec_top_slow.spef``,              the top's parasitics
+``mec_top_fast.spef``
+``mec_tile_slow.spef``,             the tile's parasitics, read once for each copy
+``mec_tile_fast.spef``              (``read_spef -path u_tile0`` and so on)
+=================================== =================================================
+
+ASAP7 has one set of extraction rules, so both corners' parasitics are the
+same extraction. The netlist, parasitics and constraints together time the
+block flat. The abstract, the timing models and the constraints are what a
+chip that treats the block as a macro needs.
+
+Outline
+-------
+
+================================ ===========================================
+figure                           value
+================================ ===========================================
+size                             489.294 x 112.86 um
+origin                           lower left corner, at 0, 0
+class                            ``BLOCK``, no symmetry declared
+orientation                      upright (R0), as the pin sides below assume
+signal routing inside            M2 to M7, with M7 only outside the bands
+supply pins                      M9
+================================ ===========================================
+
+Pins
+----
+
+Every signal pin is a single shape on the die edge, 0.024 x 0.084 um on M5
+and 0.084 x 0.024 um on M4.
+
+====== ===== ===== ====================================== ====================== ==============
+edge   layer pins  ports                                  span                   pin step
+====== ===== ===== ====================================== ====================== ==============
+south  M5    435   ``adc_data`` (384), ``adc_valid`` (8), x 6.012 to 486.828 um  0.624 um
+                   ``scan_in`` (41), ``clk``, ``scan_en``
+north  M5    497   ``ddc_data`` (448), ``ddc_valid`` (8), x 6.012 to 486.876 um  0.528 or
+                   ``scan_out`` (41)                                             0.480 um
+west   M4    89    ``ahb_*`` (87), ``hclk``, ``rst_n``    y 14.172 to 98.652 um  0.960 um
+east   --    0
+====== ===== ===== ====================================== ====================== ==============
+
+The step is that between neighbouring pins within a group. Channel c's
+ADC pins lie from x = 75.468 + 52.272c to 120.300 + 52.272c um, under its
+tile, and its DDC pins over about the same span on the north edge. ``clk`` is at
+x = 280.812 um, the middle of the tile row, and ``scan_en`` 0.192 um east
+of it. The top's own chains 32 to 38 and chain 40 enter and leave over the
+control block (x 6 to 20 um), and chain 39 at x = 278.844 um. On the west
+edge ``rst_n`` is lowest (y = 14.172 um) and ``hclk`` is at y = 35.292 um.
+The order of every port is given in the top floorplan (*Top floorplan*,
+section *Pins*).
+
+Supplies
+--------
+
+The supply pins are the block's M9 straps, which run nearly the full
+height of the die.
+
+====== ====== ======= ======== ======== ============================= ===================
+net    layer  straps  width    pitch    centres                       height
+====== ====== ======= ======== ======== ============================= ===================
+VDD    M9     45      1.6 um   10.8 um  x 9.180 to 484.380 um         y 1.071 to 111.789
+VSS    M9     45      1.6 um   10.8 um  x 3.780 to 478.980 um         y 1.071 to 112.580
+====== ====== ======= ======== ======== ============================= ===================
+
+VDD and VSS alternate, 5.4 um apart. The abstract blocks M8 and M9 over
+the whole die, so the chip's supply lands on the straps from above, through
+V9 from the kit's pad layer. The straps stop 1.071 um short of the south
+edge and up to 1.071 um short of the north edge, so an M9 connection
+across the edge would have to cross the obstruction. The chip must reach
+every strap of each net. The sign-off drop analysis fed each net over all
+45 straps along their length, and a supply that feeds fewer straps, or
+feeds them at a few points only, has not been analysed.
+
+Static drop inside the block, at TT (0.7 V) with the workload's activity:
+
+======== ================== ================================ ======================
+level    net                worst drop                       limit
+======== ================== ================================ ======================
+top      VDD                1.52% (10.7 mV), at an SRAM      2.0%
+top      VSS                1.58% (11.0 mV), at an SRAM      2.0%
+tile     VDD                0.13% (0.92 mV)                  1.0%
+tile     VSS                0.12% (0.84 mV)                  1.0%
+======== ================== ================================ ======================
+
+The specification's limit is 3% per rail for the whole path from the chip's
+supply to a cell. Taking the worst point of both levels together, although
+the top's lies at the SRAMs and not under a tile, the block uses 1.66% on
+VDD and 1.70% on VSS, which leaves 1.34% and 1.30% (9.4 and 9.1 mV) to the
+chip's own grid up to the straps. The levels' own limits, 2.0% and 1.0%,
+would leave the chip nothing, so it is held to the measured figures. The
+drop counts each SRAM at 2 mW and each tile with the power of its own
+workload run, and is an estimate because of the SRAM's typical-only view.
+
+Reserved M7 bands
+-----------------
+
+One third of the M7 tracks over the block are left to the chip's transmit
+buses. They form eight bands of full height, one centred over each tile,
+in which the block has no metal and the abstract has no obstruction and no
+pin on M7. The rest of M7 is blocked. Every other layer is blocked over
+the bands too, so the buses must cross the block on M7 alone, from the
+south edge to the north edge.
+
+======= ======================= ======== =======
+band    x                       width    tracks
+======= ======================= ======== =======
+1       87.728 to 108.144 um    20.416   319
+2       139.952 to 160.368 um   20.416   319
+3       192.240 to 212.656 um   20.416   319
+4       244.528 to 264.944 um   20.416   319
+5       296.816 to 317.232 um   20.416   319
+6       349.040 to 369.456 um   20.416   319
+7       401.328 to 421.744 um   20.416   319
+8       453.616 to 474.032 um   20.416   319
+======= ======================= ======== =======
+
+The M7 track pitch is 0.064 um, and the bands hold 2,552 of the 7,645 M7
+tracks over the die (33.4%). ``make handoff`` fails when an M7 obstruction
+or pin lies in a band, when the bands hold less than a third of the tracks
+or are not full height, or when M7 outside them is not fully blocked.
+
+Clocks
+------
+
+``clk`` (1.0 GHz) and ``hclk`` (400 MHz) are asynchronous to each other,
+and every crossing between them lies inside the block. Each has a tree of
+its own inside the block, which the timing models give as the clock tree
+path from the pin to the earliest and the latest register, with the early
+and late derate:
+
+====== ====== ========================= =========================
+clock  corner earliest register, early   latest register, late
+====== ====== ========================= =========================
+clk    SS     262.7 ps                  364.3 ps
+clk    FF     159.4 ps                  217.0 ps
+hclk   SS     48.1 ps                   53.7 ps
+hclk   FF     30.8 ps                   34.2 ps
+====== ====== ========================= =========================
+
+The figures are for a rising edge of 20 ps at the pin. The models hold
+them for transitions from 0 to 319 ps.
+
+The chip's tree should take the block's clock pins as sinks that carry
+this insertion delay, as the top's own tree does with its tiles, so that
+the registers on the chip side of a port are clocked together with the
+block's registers. The port budgets count from one register of the block
+near the mean arrival, whose arrival the constraint files hold as numbers:
+
+====== ====== ============== ==============
+clock  corner early          late
+====== ====== ============== ==============
+clk    SS     271.7 ps       324.4 ps
+clk    FF     168.0 ps       198.9 ps
+hclk   SS     51.6 ps        61.9 ps
+hclk   FF     31.4 ps        37.0 ps
+====== ====== ============== ==============
+
+An input budget of 400 ps on ``adc_data`` at SS thus reads as 724.4 ps
+after the edge at ``clk``. The input and output budgets themselves are the
+specification's.
+
+Resets
+------
+
+Both resets are active low and must be held for the specification's
+minimum length. The specification (*MEC specification*, section *Clocks
+and resets*) and the interface (*MEC interface*, section *Resets*) give
+what is seen at the ports during and after each.
+
+================ ============== ============================== =========================================
+reset            minimum        assertion and release          clears alone
+================ ============== ============================== =========================================
+``rst_n``        8 ``clk``      asynchronous at the pin, then  the compute domain (tiles, strips,
+                 cycles         a two-flop synchronizer and a  accumulator and update engines, every
+                                tree of equal depth, so every  register that software sees) and the
+                                unit leaves reset at the same  ``clk`` side of the bus crossing
+                                edge (S = R + 5)
+``ahb_hresetn``  8 ``hclk``     assertion through a two-flop   the AHB slave and the ``hclk`` side of
+                 cycles         synchronizer, release          the crossing, while the compute domain
+                                synchronous to ``hclk``        runs on
+================ ============== ============================== =========================================
+
+``ahb_hresetn`` is timed as an AHB input, with the 1.1 ns budget of the
+bus. ``rst_n`` has no budget of its own. Its path to the synchronizer is
+bounded to one ``clk`` period, of which the block takes 46 ps at SS (flat
+timing). The timing model cannot hold that bound, since it keeps the
+synchronizer's clock latency inside the pin's check and so reads the pin
+about 270 ps late at SS. The chip should therefore bound its own wire to
+``rst_n`` to 950 ps. The release may come at any phase of ``clk``, so R is
+known only to within one cycle.
+
+Scan
+----
+
+The block has 41 chains: four in each tile, eight of the top's ``clk``
+flops and one of its ``hclk`` flops. Both clocks run at 100 MHz while the
+chains shift, and ``scan_en`` holds every clock gate open.
+
+======== =============== ======== =============================
+chains   place           clock    flops per chain
+======== =============== ======== =============================
+0 to 31  tile c, chain k ``clk``  805 (k = 0 to 2), 803 (k = 3)
+         (chain 4c + k)
+32 to 38 top             ``clk``  932
+39       top             ``clk``  930
+40       top, AHB slave  ``hclk`` 85
+======== =============== ======== =============================
+
+These are the counts of the flow's scan report for the routed top and
+tile. The longest chain takes 932 shift cycles (9.32 us at 100 MHz). A
+chain may return its pattern inverted, since the scan flop drives the
+chain from an inverted output, and the project's scan shift check
+(``make check-top``) prints which chains do.
+
+``scan_in`` and ``scan_out`` have the budgets of the ADC and DDC ports
+(400 ps in, 500 ps out), on ``hclk`` for chain 40 and on ``clk`` for the
+rest. ``scan_en`` is held low in functional mode and high in shift mode, so
+neither mode's constraints time it. Where the tester switches it between
+shift and capture, it must settle at every scan flop and clock gate before
+the next edge. The SS model gives it a setup of 841 to 852 ps before the
+edge at ``clk`` and a hold of 188 to 200 ps (442 to 463 ps and 127 to
+132 ps at FF), and a setup of 490 to 505 ps against ``hclk`` at SS.
+
+Timing views
+------------
+
+============== ============================================================
+item           views
+============== ============================================================
+corners        SS and FF of the kit, one corner a file
+modes          constraints for ``func`` and ``shift``, and one timing model
+               a corner for both
+timing models  written from the netlists of both levels with sign-off's
+               extraction of each, as flat timing reads them
+included       the 5% derate on cells and wires, each clock tree as clock
+               tree paths, the SRAMs' typical view with a 10% derate
+left out       port drivers (the chip's own drivers count), and the path
+               exceptions with ``-through`` or ``-to``, which bound the
+               crossings between the clocks inside the block
+============== ============================================================
+
+The models are written with ``scan_en`` free, so they hold the scan ports'
+arcs as well as those of ``scan_en``. A shift-mode model written once for
+comparison had the same arcs within 0.01 ps, so no separate one is
+delivered. The derate is inside every arc, so a chip timer that also
+derates the block's arcs counts it twice.
+
+``make handoff-check`` found the chip's load within 1.7 ps of flat timing
+at every port and both corners, in functional mode, for the setup and hold
+requirements at the inputs and the arrivals at the outputs, with
+``rst_n`` as the one exception above. Slack differs by more, because flat
+timing picks its budget reference over the tiles' registers as well, and
+because numbers cannot carry the reconvergence credit between a port's
+register and the reference. Output budgets as numbers are therefore up to
+37 ps stricter on hold than flat timing's.
+
+Paths through the SRAMs, the block's power and its static drop rest on the
+SRAM's typical-only view, and are estimates.
+
+Power
+-----
+
+On the testbench's workload run at TT, with ``clk`` at 1 ns and ``hclk`` at
+2.5 ns, sign-off reads 116 mW for the block:
+
+============================= ==========
+part                          power
+============================= ==========
+tiles and SRAMs               105.7 mW
+top's own cells               10.3 mW
+block                         116.0 mW
+============================= ==========
+
+Each tile counts with the 9.456 mW of its own workload run, and each SRAM
+only with what its Liberty view and the limit of 2 mW give, so the figure
+is an estimate. The activity comes from a run without cell delays, which
+leaves glitch power out.
+
+Ports and registers
+-------------------
+
+The function of every port, the bus protocol, the register map and the
+outcome of requests that meet are given in the interface (*MEC interface*,
+sections *Ports*, *ADC to DDC*, *Bus protocol*, *Registers* and *Timing of
+register effects*). Cycle numbers there follow the specification (*MEC
+specification*, section *Cycle numbering*).
