@@ -1,0 +1,390 @@
+MEC verification record
+=======================
+
+``mec_top`` is tested at its ports by the self-checking testbench
+``mec_tb``, which was written from the specification and the interface
+document (*MEC interface*). In every cycle after a reset it compares all
+eight ``ddc_valid`` bits and all 448 ``ddc_data`` bits with the expected
+outputs, so an invalid cycle must also give zero data. It checks every bus
+response and every read value against its own model of the registers. The
+seven generated cases in ``tests/cases`` carry expected outputs that the
+reference model computed. The latency, register and reset runs drive random
+traffic and predict the outputs with the testbench's own model of the
+specification. A run passes when its last line is ``BENCH PASS``. The tile
+has no testbench of its own and is tested in place, in all eight copies.
+
+Run of record
+-------------
+
+The figures below come from one run, made on 2026-12-25 between 04:53 and
+05:09 UTC at commit ``79b378c``, except the mutant figures, which come from
+the whole sign-off runs (*Whole sign-off runs*). The RTL, testbench and
+cases of commit ``79b378c`` are those of the RTL freeze (``de741d4``), and
+the netlists are those of the routed layouts that the whole sign-off runs
+judged. Commits that landed during the run changed hand-off and flow files
+only, none that the run read. Sign-off (version 1.6d) ran its bench,
+coverage and gate-level checks at each level, and the project's own scan
+shift and four-state checks and the model's tests ran after it::
+
+    signoff run signoff/mec_top.toml --only bench,coverage,gatesim --out build/verrec/top -j 4
+    signoff run signoff/mec_tile.toml --only bench,coverage,gatesim --out build/verrec/tile -j 4
+    make check-top-scan check-tile-scan check-top-four-state CHECKS_BUILD=$PWD/build/verrec/checks
+    python3 -m pytest tests/test_model.py
+
+Both sign-off runs ended ``SIGNOFF PARTIAL`` with every selected check
+passed, which is the verdict of any run limited by ``--only``. The logs are
+in ``build/verrec``. To refresh this record after a rebuild, repeat the
+commands into a new folder and replace the figures in the tables.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - run
+     - stimulus and checks
+     - review findings
+   * - ``workload``
+     - 12 blocks with every channel valid in every cycle, nine updates and
+       a load. It measures the throughput and gives the activity for power.
+     -
+   * - ``adapt``
+     - adaptation periods of 1 to 4 blocks with shifts of 5 to 9, and one
+       period abandoned
+     -
+   * - ``gaps``
+     - random gaps in each channel's valid, with an update every two blocks
+     -
+   * - ``saturate``
+     - coefficients loaded at both rails, then one period at shift 0 that
+       drives the updated coefficients and the outputs to both rails
+     -
+   * - ``quiet``
+     - a quiet channel, a low-level channel and six channels of kickback
+       traffic, three of them with a memory term, over twelve updates
+     - R1, D1, D2
+   * - ``load``
+     - coefficient writes through the busy window, a load refused while
+       ADAPT is set, and a new set loaded
+     - R6, D3
+   * - ``snapshot``
+     - snapshot reads before the first update, across updates and under
+       freeze, and the latched high half
+     - R2, R5, D5
+   * - ``latency``, seed 1
+     - one marker on each channel and phase, then random traffic with gaps
+       before and after a loaded coefficient set
+     -
+   * - ``regs``, seed 1
+     - reset values, reads and writes, each kind of bus error, IDLE and BUSY
+       transfers, pipelined transfers, waits while busy, loads, periods
+       with freeze and an abandoned period
+     - R2, D3
+   * - ``resets``, seeds 1 and 2
+     - the reset sequences given under *Resets*
+     - R2, R3, R4, D4, P1
+
+Each run prints the output cycles that it compared, those that mismatched
+and its bus transfers. A compared cycle holds 32 samples (eight channels,
+four phases), valid or not. The testbench does not print how many of them
+were valid. For the cases this was counted from the valid bits of the
+case's stimulus, and for the random runs it is not known. A case of n lines
+gives n + 2 compared cycles, because the two cycles after its last output
+are compared as idle.
+
+=================== ====== ======== ========= ========= ========== ========
+run                 result cycles   samples   valid     mismatched bus
+                           compared compared  samples   cycles     transfers
+=================== ====== ======== ========= ========= ========== ========
+workload            pass   3,074    98,368    98,304    0          13
+adapt               pass   4,610    147,520   147,456   0          40
+gaps                pass   2,562    81,984    53,632    0          22
+saturate            pass   3,586    114,752   114,688   0          50
+quiet               pass   5,634    180,288   180,224   0          46
+load                pass   5,634    180,288   180,224   0          53
+snapshot            pass   4,866    155,712   155,648   0          52
+latency, seed 1     pass   4,625    148,000   not known 0          129
+regs, seed 1        pass   26,816   858,112   not known 0          1,029
+resets, seed 1      pass   21,797   697,504   not known 0          592
+resets, seed 2      pass   22,002   704,064   not known 0          598
+=================== ====== ======== ========= ========= ========== ========
+
+Every output bit of every compared cycle matched in all eleven runs, and
+the same figures were printed at both levels' runs.
+
+Latency
+-------
+
+The latency from the ``adc_`` ports to the ``ddc_`` ports must be eight
+cycles on every channel and phase. The latency run puts a marker on one
+lane at a time, four cycles apart, with every channel valid and all other
+samples zero. It records the first edge at which each lane of ``ddc_data``
+is not zero, and fails with the lane's channel, phase and edges unless that
+edge is exactly eight after the marker's and the value is four times the
+marker. When all 32 lanes pass it prints one line::
+
+    latency 8 cycles on every channel and phase
+
+The log holds no arrival edge per lane, so this run gives no table of the
+32 lanes. Every other run places each expected output exactly eight edges
+after its input, so a different latency on any lane would also have shown
+there as a mismatch.
+
+Throughput
+----------
+
+The workload run counts the valid channels of every output cycle from the
+first valid output to the last, and prints the sample rate::
+
+    FIGURE gsps 32.000
+
+This is the 32 GS/s of the specification (four samples per cycle on each
+of eight channels at 1.0 GHz). Sign-off takes it as its figure
+``bench_gsps`` (32), and every gate-level run of the workload printed the
+same line.
+
+Resets
+------
+
+Both ``resets`` runs drive random ADC traffic throughout and compare every
+output cycle, so ``ddc_valid`` must be low and ``ddc_data`` zero from
+eight edges after a compute reset is asserted until the first output after
+S. Every reset in the sequences below is held for exactly its minimum
+length (8 ``clk`` or 8 ``hclk`` cycles), except the long compute reset.
+``hclk`` is moved to a new random phase against ``clk`` before every step
+of the first seven sequences. The two seeds take
+alternate steps of each sweep, so together they take every step. The
+testbench prints no line for a step, and the counts below are those of its
+schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - sequence
+     - reset
+     - steps, seed 1 + 2
+     - checked
+   * - reset asserted in each ``hclk`` cycle 0 to 13 of a transfer
+     - ``ahb_hresetn``
+     - 7 + 7
+     - The cut transfer never ends with ERROR, a write lands whole or not
+       at all, and a read leaves the word unchanged. A read or write of
+       another word in the first cycle after the reset is taken then and
+       ends OKAY.
+   * - reset while a write waits behind a load
+     - ``ahb_hresetn``
+     - 2 + 2
+     - The write is cut off and never carried out.
+   * - reset at 25 points 0.8 ``clk`` cycles apart across a coefficient
+       write
+     - ``rst_n``
+     - 12 + 13
+     - The write ends OKAY or ERROR within 12 ``hclk`` cycles of the end of
+       the reset. An access in
+       the first ``hclk`` cycle after R is taken then, and ends with ERROR
+       or after the zero sweep. BUSY is set during the sweep, and the
+       registers read their reset values.
+   * - reset at the same points across an ``ID`` read
+     - ``rst_n``
+     - 12 + 13
+     - The read ends OKAY with the ``ID`` value, or ERROR.
+   * - a second reset while a write waits for the zero sweep
+     - ``rst_n``, twice
+     - 5 + 5
+     - The write ends with ERROR and is never carried out.
+   * - reset held for 60 cycles with three accesses during it
+     - ``rst_n``
+     - 1 + 1
+     - Each access ends with ERROR before the reset ends, and none has an
+       effect.
+   * - both resets, either one first
+     - both
+     - 4 + 4
+     - An access in the first cycle after both is taken then. It ends
+       with ERROR, or a ``CONFIG`` write lands, or a read returns zero.
+   * - reset with every coefficient at half scale or more
+     - ``rst_n``
+     - 1 + 1
+     - The first samples after the reset are corrected against a history
+       of zeros.
+   * - reset in the middle of an adaptation period
+     - ``rst_n``
+     - 1 + 1
+     - The snapshot and ``SNAP_COUNT`` read zero, and the first period
+       after it sums only new samples.
+
+Both runs passed with no error. The testbench applies every reset from the
+state that the traffic left, and the gate-level runs below repeat both runs
+from random start states.
+
+Gate-level simulation
+---------------------
+
+Sign-off ran all eleven runs on the synthesized netlist and on the netlist
+of the final layout, each from three random start states and from all
+ones, which gives 88 simulations at each level. Cells are simulated from
+their Liberty functions without delays, and ``scan_en`` and the scan inputs
+are held at zero. In the top's simulations the top's own logic is the
+netlist and the tiles are RTL. In the tile's simulations every copy of the
+tile is the tile's netlist and the rest of the block is RTL.
+
+===== ============ =========== ======
+level netlist      simulations result
+===== ============ =========== ======
+top   synthesized  44          pass
+top   final layout 44          pass
+tile  synthesized  44          pass
+tile  final layout 44          pass
+===== ============ =========== ======
+
+Every simulation printed the compared cycles of its RTL run with none
+mismatched, the workload printed 32.000 GS/s and the latency run printed
+its one line.
+
+Coverage and mutants
+--------------------
+
+Coverage counts all eleven runs together. Points in constant functions or
+in code that ``TAPS`` switches off are not counted (20 at the top, 17 in
+the tile).
+
+===== ================== ================== =====
+level lines              branches           limit
+===== ================== ================== =====
+top   99.4% (702 of 706) 99.0% (196 of 198) 90%
+tile  100% (198 of 198)  100% (48 of 48)    90%
+===== ================== ================== =====
+
+The four lines and two branches not reached at the top are the default arm
+of the state machine on the ``clk`` side of the bus crossing, which no
+legal state reaches, and the guard of the assertion that a snapshot read
+and a snapshot write never meet on one edge. No run enabled a snapshot
+read and a snapshot write on the same edge, so the assertion itself was
+never evaluated.
+
+Mutants were not part of this run. The figures below are those of the
+whole sign-off runs, whose reports list the same RTL, testbench and
+netlist files with the same contents as this run's. A mutant proved
+equivalent, or set aside because it changes only an SRAM's idle pins,
+unused reads or scan mode, is replaced by another.
+
+===== ============ ============ ================== =====================
+level group        caught       limit              replaced
+===== ============ ============ ================== =====================
+top   all          29 of 30     85%                2 proved, 2 set aside
+top   control      18 of 20     70%                1 proved
+tile  all          29 of 30     85%                2 proved
+tile  control      20 of 20     70%                1 proved
+===== ============ ============ ================== =====================
+
+No bench run catches the four survivors. The design review (*Design
+review*) gives the reason why each one cannot change the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 44 40
+
+   * - level
+     - mutant
+     - change
+     - reason in the design review
+   * - top
+     - 15
+     - ``u_tile3.coefficients.write_q`` stuck at 1 in the shadow enable of
+       phase 3, tap 1
+     - Tile 3's own word, which the sweep order sends last in its group,
+       overwrites the shadow register.
+   * - top
+     - 101
+     - ``u_ahb.cleared`` inverted (the fabric side's wait for the compute
+       side to see its reset)
+     - It changes no result at the minimum reset lengths and clock rates.
+       The guard serves a synchronizer that loses a cycle, which ideal
+       flops cannot show.
+   * - top
+     - 110
+     - ``u_regs.armed`` stuck at 1 (the compute side's wait for the
+       request to fall)
+     - as for mutant 101
+   * - tile
+     - 17
+     - ``coefficients.control_reset_n_q`` stuck at 1
+     - The top holds the strobes that it clears low over the same edges.
+       A proof of the coefficient unit with a reset of at least 8 cycles
+       shows no difference.
+
+Scan shift
+----------
+
+The scan check traces every chain from ``scan_in`` to ``scan_out`` in the
+netlist of the final layout, the top's with the tile's netlist in each
+copy, and compares it with the stitching report. It then shifts a pattern
+through all chains at once in a four-state simulation with ``scan_en``
+high, both clocks at 100 MHz and no cell delays. Each chain must return its
+pattern, which carries the chain's number, after exactly as many cycles as
+it has flops and with the inversion of its stages. All 41 chains of the
+top and the 4 chains of the tile alone passed.
+
+========= ================= ======== ============================== ======
+chains    place             clock    flops                          result
+========= ================= ======== ============================== ======
+0 to 31   chain 4c + k is   ``clk``  805, 805, 805 and 803 in each  pass
+          chain k of tile c          tile
+32 to 38  top               ``clk``  932                            pass
+39        top               ``clk``  930                            pass
+40        top, AHB slave    ``hclk`` 85                             pass
+========= ================= ======== ============================== ======
+
+Four-state reset run
+--------------------
+
+The four-state check simulates the RTL of ``mec_top`` with both resets at
+their minimum length from time zero, ``rst_n`` released at a random point
+of the cycle, ``hclk`` at a random phase and known samples on every channel
+from S. Every output (``ddc_valid``, ``ddc_data``, ``ahb_hreadyout``,
+``ahb_hresp``, ``ahb_hrdata`` and ``scan_out``) must be known in every
+cycle for 600 cycles from S.
+
+==== ========== ========================== == == ======
+seed hclk phase ``rst_n`` released after   R  S  result
+                edge 7
+==== ========== ========================== == == ======
+1    6 ps       233 ps                     8  13 pass
+2    191 ps     732 ps                     8  13 pass
+3    1275 ps    614 ps                     8  13 pass
+==== ========== ========================== == == ======
+
+An unknown clock gate enable still loads a known reset value in this
+simulation, so the run cannot show gated flops left unreset (review R3).
+The gate-level runs from random start states test that case.
+
+Reference model
+---------------
+
+The model's 45 tests passed. Among them, the generated cases are built
+again from the model and compared with the files in ``tests/cases``, so
+the expected outputs above are those of the current model.
+
+Not run
+-------
+
+* Mutants were not run again (see *Coverage and mutants*).
+* Sign-off's other checks (equivalence, clock-domain crossings, timing,
+  power, layout and decks) were not part of this run. Their results are in
+  *Whole sign-off runs*.
+* No simulation had cell or wire delays. The gate-level, scan and
+  four-state runs are all zero-delay, and timing rests on static timing
+  alone.
+* Scan was tested in shift only, without capture or test patterns.
+* The four-state run is of the RTL alone, with both resets released at
+  start. No netlist and no reset in mid-traffic was simulated in four
+  states.
+* The testbench prints no arrival edge per lane in the latency run, no
+  count of valid samples, and no line for each reset step.
+* The throughput was measured in the workload run alone, with every
+  channel valid.
+* Each random run used one seed (two for ``resets``), and the testbench ran
+  at ``TAPS`` = 4 only. The sweep over ``TAPS`` 2 to 4 was not repeated.
