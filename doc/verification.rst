@@ -359,7 +359,8 @@ seed hclk phase ``rst_n`` released after   R  S  result
 
 An unknown clock gate enable still loads a known reset value in this
 simulation, so the run cannot show gated flops left unreset (review R3).
-The gate-level runs from random start states test that case.
+The review names the gate-level runs from random start states as the
+test of that case.
 
 Reference model
 ---------------
