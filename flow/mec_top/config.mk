@@ -48,7 +48,12 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/detail_place_post.tcl
 export PRE_CTS_TCL = $(PROJECT)/flow/mec_top/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/mec_top/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+# the SRAMs' clock lead on the flops around them at SS (flow/mec_top/post_cts.tcl)
+export SRAM_CLOCK_LEAD = 110
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/mec_top/repair.tcl
 
 # finish
 # The SRAM has an abstract and no layout, so the merge leaves its cell

@@ -23,7 +23,8 @@ top_RESTART_2_3_floorplan_tapcell := flow/common/tapcell.tcl
 top_RESTART_2_4_floorplan_pdn := flow/mec_top/bands.tcl flow/mec_top/pdn.tcl
 top_RESTART_3_3_place_gp := flow/common/global_place_post.tcl flow/common/scan_stitch.tcl flow/common/flow_checks.tcl
 top_RESTART_3_5_place_dp := flow/common/detail_place_post.tcl
-top_RESTART_4_1_cts := flow/common/cts.tcl flow/common/post_cts.tcl flow/mec_top/cts.tcl flow/mec_top/post_cts.tcl
+top_RESTART_4_1_cts := flow/common/cts.tcl flow/common/post_cts.tcl flow/mec_top/cts.tcl flow/mec_top/post_cts.tcl flow/mec_top/scan_order.tcl flow/mec_top/repair.tcl
+top_RESTART_5_1_grt := flow/mec_top/repair.tcl
 
 # the top's own floorplan rules, on the placed design
 .PHONY: top-floorplan-check
@@ -44,3 +45,20 @@ top-layout-picture: build/mec_top/final/mec_top.def
 top-route-check: top-route
 	python3 tests/check_top_floorplan.py --def $(top_RESULTS)/5_route.def --config flow/mec_top/config.mk \
 	  $(foreach lef,$(call layout_lefs,$(top_LAYOUT_VT)) $(top_MACRO_LEFS),--lef $(lef))
+
+# hold ends of a saved step at FF by class, and the hold buffers of the
+# finished top by the pin that their chain ends on
+HOLD_STEP ?= 4_1_cts
+HOLD_BELOW ?= 10
+
+.PHONY: top-hold-paths top-hold-buffers
+top-hold-paths: $(call flow_results,top)/$(HOLD_STEP).odb
+	HOLD_LIBS='$(call fast_libs,$(top_LAYOUT_VT)) $(subst _slow.lib,_fast.lib,$(top_MACRO_LIBS))' \
+	  HOLD_ODB=$< HOLD_SDC=$(top_SDC) HOLD_RC=$(PLATFORM_DIR)/setRC.tcl HOLD_BELOW=$(HOLD_BELOW) \
+	  HOLD_OUT=$(top_BUILD)/hold_paths_$(HOLD_STEP).tsv $(layout_script) tests/hold_paths.tcl \
+	  > $(top_BUILD)/hold_paths_$(HOLD_STEP).log 2>&1 || { tail -5 $(top_BUILD)/hold_paths_$(HOLD_STEP).log; exit 1; }
+	grep -E '^(worst|ends)' $(top_BUILD)/hold_paths_$(HOLD_STEP).log
+	python3 tests/hold_paths.py $(top_BUILD)/hold_paths_$(HOLD_STEP).tsv
+
+top-hold-buffers: $(call flow_results,top)/6_final.odb
+	HOLD_ODB=$< $(layout_script) tests/hold_buffers.tcl | sed -n '/^hold buffers/,$$p'

@@ -34,6 +34,54 @@ proc clock_leaves {root} {
   return $leaves
 }
 
+# the net above a leaf buffer whose driver is at least lead ahead of the
+# leaf's input at SS, upright, and the number of levels climbed
+proc early_feed {leaf lead} {
+  set feed [[$leaf findITerm A] getNet]
+  set leaf_arrival [get_property [get_pins [$leaf getName]/A] arrival_max_rise]
+  set levels 0
+  set inverted 0
+  while {1} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set output [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {!$inverted && [get_property $output arrival_max_rise] <= $leaf_arrival - $lead} {
+      break
+    }
+    if {[string match *INV* [[[$driver getInst] getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set above [[$driver getInst] findITerm A]
+    if {$above eq "NULL" || [$above getNet] eq "NULL"} {
+      break
+    }
+    set feed [$above getNet]
+    incr levels
+  }
+  if {$inverted} {
+    error "no upright clock net $lead ps ahead of [$leaf getName]"
+  }
+  list $feed $levels
+}
+
+# A tap buffer beside the driver of a tree net takes a new branch, so that
+# the branch's wire stays off the tree's own net, where it slowed every
+# branch below by about 20 ps.
+proc tap_branch {feed master name} {
+  set block [ord::get_db_block]
+  set tap [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$tap findITerm A] connect $feed
+  [$tap findITerm Y] connect $net
+  lassign [[[$feed getFirstOutput] getInst] getLocation] x y
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  return $net
+}
+
 # SRAM clock pins
 # Each macro gets a buffer of its own beside its clock pins, driven by the
 # net that feeds the nearest leaf buffer, so that it is clocked at the same
@@ -68,19 +116,20 @@ dict for {name pins} $macros {
   if {$leaf eq ""} {
     error "no register tree found for $name"
   }
-  set feed ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isInputSignal]} {
-      set feed [$iterm getNet]
-    }
-  }
+  # The macro asks about 50 ps of hold on every input at FF, and the flops
+  # that drive it stand at the same depth, so its clock is taken from
+  # higher up the tree, at least SRAM_CLOCK_LEAD before the leaf buffer's
+  # input at SS. Paths into and out of the macros have over 500 ps of setup
+  # slack at placement, so the lead costs nothing there.
+  lassign [early_feed $leaf $::env(SRAM_CLOCK_LEAD)] feed levels
+  set tap_net [tap_branch $feed [$leaf getMaster] sram_clock_tap$count]
 
   # the buffer stands 2.5 um out from the pin edge, clear of the halo
   set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
   set buffer [odb::dbInst_create $block [$leaf getMaster] sram_clock_buffer$count]
   set net [odb::dbNet_create $block sram_clock$count]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $net
   foreach entry $pins {
     [$inst findITerm [lindex $entry 0]] connect $net
@@ -88,10 +137,18 @@ dict for {name pins} $macros {
   set width [[$leaf getMaster] getWidth]
   $buffer setLocation [expr {$x + $side * int(2.5 * $dbu) - ($side < 0 ? $width : 0)}] $y
   $buffer setPlacementStatus PLACED
-  puts [format "%s clocked by %s from the net of %s, %.1f um away" $name [$buffer getName] [$leaf getName] \
-    [expr {$nearest / double($dbu)}]]
+  puts [format "%s clocked by %s, %d levels above the leaf %s, %.1f um away" $name [$buffer getName] $levels \
+    [$leaf getName] [expr {$nearest / double($dbu)}]]
   incr count
 }
 global_connect
 
+source $::env(PROJECT)/flow/mec_top/scan_order.tcl
+
+# The platform's hold buffers (HB1xp67 to HB4xp67) fall under the pattern
+# that bars its weak cells. They are freed for the repair after the tree
+# alone, where most hold is mended, since placement's and global routing's
+# repairs would take them as slew buffers too.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+source $::env(PROJECT)/flow/mec_top/repair.tcl
 source $::env(PROJECT)/flow/common/post_cts.tcl
