@@ -173,12 +173,12 @@ ci-top-early:
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory tile-final tile-views
-	signoff run signoff/mec_tile.toml -j $(FLOW_THREADS)
+	signoff run signoff/mec_tile.toml -j $(FLOW_THREADS) --record
 	$(MAKE) --no-print-directory -k check-tile
-	$(MAKE) --no-print-directory top-final
-	signoff run signoff/mec_top.toml -j $(FLOW_THREADS)
+	$(MAKE) --no-print-directory top-final top-hold-buffers
+	signoff run signoff/mec_top.toml -j $(FLOW_THREADS) --record
 	$(MAKE) --no-print-directory -k check-top
-	$(MAKE) --no-print-directory flat-timing handoff
+	$(MAKE) --no-print-directory flat-timing handoff handoff-check
 	tests/taps_sweep.sh
 
 help:
@@ -186,4 +186,4 @@ help:
 	@echo "targets: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-cts LEVEL-grt LEVEL-route LEVEL-final"
 	@echo "         LEVEL-check LEVEL-equiv LEVEL-equiv-synth LEVEL-early LEVEL-timing-STEP"
 	@echo "         LEVEL-views LEVEL-picture LEVEL-outline LEVEL-clean, check-LEVEL,"
-	@echo "         flat-timing, handoff, ci, signoff"
+	@echo "         flat-timing, handoff, handoff-check, handoff-pins, top-hold-paths, top-hold-buffers, ci, signoff"
