@@ -39,7 +39,9 @@ proc ends_of {inst} {
     if {![$iterm isInputSignal]} {
       continue
     }
-    if {[is_hold [$iterm getInst]]} {
+    # through further hold buffers, and through the buffers and inverters
+    # that placement left on the same wire
+    if {[is_hold [$iterm getInst]] || [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
       lappend found {*}[ends_of [$iterm getInst]]
     } else {
       lappend found [end_class $iterm]
