@@ -349,7 +349,8 @@ chains, and the top's own flops form eight ``clk`` chains (about 7,500 flops
 at TAPS = 4) and one ``hclk`` chain, none over about 1,000 flops and none ending on a synchronizer's first
 stage. The scan ports stand in the RTL of both levels with the outputs tied
 low. The flow swaps flops after the floorplan and stitches by location after
-global placement. ``scan_en`` drives every clock gate's test enable.
+global placement. The top's chains are then taken again by clock leaf once
+the tree is built, each with the same flops. ``scan_en`` drives every clock gate's test enable.
 
 Clock gates (``mec_clock_gate`` on the ASAP7 ICG) hold the shadow and active
 coefficient registers, the estimator's holding register, the master

@@ -98,9 +98,10 @@ Bank A is the southern pair and bank B the northern one. The three gaps of
 about 18.2 um above, between and below the pairs take the logic that serves
 both banks.
 
-Each macro has 62 live inputs, which need about five hold buffers each at
-the fast corner. These 310 buffers per macro take about 23 um2 within 5 um
-of the pin edge. The placed block fills
+Each macro has 62 live inputs, which were planned at about five hold
+buffers each at the fast corner, 310 buffers or about 23 um2 within 5 um
+of the pin edge per macro. With the macros clocked ahead of their flops
+(Clock tree, below) they need about 15 each. The placed block fills
 about 45% of its free rows, which leaves that room.
 
 Pins
@@ -138,6 +139,10 @@ count from west to east. About seven eighths of them stand in the control
 block, so chains 32 to 38 lie over it and chain 39 takes both strips. Each
 chain holds about 930 flops at ``TAPS`` = 4, within the specification's
 limit of about 1,000.
+Once the tree stands, each chain is taken again leaf buffer by leaf
+buffer, with the same flops and the same first and last flop, so that most
+hops join two flops on one leaf and need no hold buffer (run record *Top
+hold repair*).
 
 M7 reservation
 --------------
@@ -221,10 +226,14 @@ the tiles' registers line up with the strips' registers.
 The SRAMs' clock pins are taken off the net before the tree is built,
 since the tree builder would otherwise put them on the tiles' early
 branches. Once the tree stands, each macro gets a buffer of its own beside
-its clock pins, of the same cell as the nearest leaf buffer and driven by
-the same net, so that the macro is clocked at the depth of the flops around
-it. Joined to a leaf net directly, the pins and their wire slowed that
-leaf's edges to 130 ps at TT, over the 60 ps limit. ``hclk`` reaches only
+its clock pins. It is fed from the tree net nearest the macro's leaf whose
+driver is at least 110 ps (``SRAM_CLOCK_LEAD``, at SS) ahead of that leaf
+buffer's input, through a tap buffer beside that driver, so that the
+branch's wire stays off the tree's own net. The macro asks about 50 ps of
+hold on every input at FF, and its paths have over 500 ps of setup slack,
+so it is clocked ahead of the flops that drive it. Joined to a leaf net
+directly, the pins and their wire slowed that leaf's edges to 130 ps at TT,
+over the 60 ps limit. ``hclk`` reaches only
 the AHB slave and its synchronizers, at the west end.
 
 =========================================== ========= ========= =========
