@@ -179,3 +179,36 @@ $(HANDOFF_CHECK)/flat_%.txt: tests/handoff_check.tcl FORCE
 .PHONY: handoff-pins
 handoff-pins: $(HANDOFF_NAME).lef $(HANDOFF_WORK)/route.def
 	python3 tests/handoff_pins.py --lef $< --def $(word 2,$^)
+
+# the ten worst setup paths at SS and hold paths at FF of each level and
+# of the block flat, in functional mode
+WORST_SESSIONS := tile-setup tile-hold top-setup top-hold flat-setup flat-hold
+worst_corner = $(if $(filter hold,$(2)),FF,SS)
+worst_level = $(firstword $(subst -, ,$(1)))
+worst_check = $(lastword $(subst -, ,$(1)))
+worst_view = $(TILE_VIEWS)/mec_tile_$(if $(filter FF,$(1)),fast,slow).lib
+
+.PHONY: worst-paths
+worst-paths:
+	@status=0; for session in $(WORST_SESSIONS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) worst-paths-$$session || status=1; \
+	done; exit $$status
+
+worst-paths-%: FORCE
+	mkdir -p build/worst
+	@corner=$(call worst_corner,,$(call worst_check,$*)); level=$(call worst_level,$*); \
+	case $$level in \
+	  tile) netlists=build/$(tile_TOP)/final/$(tile_TOP).v; top=$(tile_TOP); sdc=$(tile_SDC); \
+	    spef=$(call level_spef,tile,$(call worst_corner,,$(call worst_check,$*))); extra=;; \
+	  top) netlists=build/$(top_TOP)/final/$(top_TOP).v; top=$(top_TOP); sdc=$(top_SDC); \
+	    spef=$(call level_spef,top,$(call worst_corner,,$(call worst_check,$*))); \
+	    extra=$(call worst_view,$(call worst_corner,,$(call worst_check,$*)));; \
+	  flat) netlists='$(flat_netlists)'; top=$(top_TOP); sdc=$(top_SDC); \
+	    spef=$(call level_spef,top,$(call worst_corner,,$(call worst_check,$*))); extra=;; \
+	esac; \
+	WORST_LIBS="$(call corner_libs,$(call worst_corner,,$(call worst_check,$*))) $$extra" WORST_NETLISTS="$$netlists" \
+	  WORST_TOP=$$top WORST_SDC=$$sdc WORST_SPEF=$$spef WORST_MODE=func WORST_CORNER=$$corner \
+	  WORST_CHECK=$(call worst_check,$*) \
+	  $(if $(filter flat-%,$*),WORST_TILE_SPEF=$(call level_spef,tile,$(call worst_corner,,$(call worst_check,$*)))) \
+	  $(layout_script) tests/worst_paths.tcl > build/worst/$*.log 2>&1; status=$$?; \
+	  echo "== $*"; sed -n '/^slack /,$$p' build/worst/$*.log | grep -v '^wrote\|^\[' ; exit $$status
