@@ -117,6 +117,10 @@ ps at FF). The constraint files stand alone, with the mode's case analysis,
 propagated clocks and each port budget's reference register written out.
 Read with the hand-off netlist and parasitics, the functional file gives
 the flat figures again (+79.5 ps setup and +19.8 ps hold at SS).
+These files still named a register inside the block as each budget's
+reference, which a chip that reads the block by its abstract cannot
+resolve. They were later replaced by one file for each mode and corner with
+the budgets as numbers (run record *Hand-off views*).
 
 The abstract writer blocks every layer in use over the whole die, M7 too.
 The eight bands are cut out of that obstruction again, taken from the
