@@ -53,7 +53,7 @@ export HOLD_SLACK_MARGIN = 5
 export SRAM_CLOCK_LEAD = 110
 
 # global routing
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/mec_top/repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/tools/hold_repair.tcl
 
 # finish
 # The SRAM has an abstract and no layout, so the merge leaves its cell

@@ -23,8 +23,8 @@ top_RESTART_2_3_floorplan_tapcell := flow/common/tapcell.tcl
 top_RESTART_2_4_floorplan_pdn := flow/mec_top/bands.tcl flow/mec_top/pdn.tcl
 top_RESTART_3_3_place_gp := flow/common/global_place_post.tcl flow/common/scan_stitch.tcl flow/common/flow_checks.tcl
 top_RESTART_3_5_place_dp := flow/common/detail_place_post.tcl
-top_RESTART_4_1_cts := flow/common/cts.tcl flow/common/post_cts.tcl flow/mec_top/cts.tcl flow/mec_top/post_cts.tcl flow/mec_top/scan_order.tcl flow/mec_top/repair.tcl
-top_RESTART_5_1_grt := flow/mec_top/repair.tcl
+top_RESTART_4_1_cts := flow/common/cts.tcl flow/common/post_cts.tcl flow/mec_top/cts.tcl flow/mec_top/post_cts.tcl flow/mec_top/scan_order.tcl tools/hold_repair.tcl
+top_RESTART_5_1_grt := tools/hold_repair.tcl
 
 # the top's own floorplan rules, on the placed design
 .PHONY: top-floorplan-check

@@ -150,5 +150,5 @@ source $::env(PROJECT)/flow/mec_top/scan_order.tcl
 # alone, where most hold is mended, since placement's and global routing's
 # repairs would take them as slew buffers too.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
-source $::env(PROJECT)/flow/mec_top/repair.tcl
+source $::env(PROJECT)/tools/hold_repair.tcl
 source $::env(PROJECT)/flow/common/post_cts.tcl
