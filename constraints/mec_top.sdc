@@ -46,10 +46,16 @@ if {$scan_free} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The flow asks 9 ps more hold of the clk inputs than their budget. Flat
+# timing counts the budgets from the mean arrival over every register, the
+# tiles' included, which stood 8.8 ps earlier at FF than the mean over the
+# top's own registers that the top's sign-off and flow use.
+set clk_input_hold [expr {$scan_free ? -9 : 0}]
+
 # clk: adc inputs and ddc outputs
 set clk_outside [at_mean_arrival clk]
 set_input_delay {*}$clk_outside -max 400 [get_ports {adc_data[*] adc_valid[*]}]
-set_input_delay {*}$clk_outside -min 0 [get_ports {adc_data[*] adc_valid[*]}]
+set_input_delay {*}$clk_outside -min $clk_input_hold [get_ports {adc_data[*] adc_valid[*]}]
 set_output_delay {*}$clk_outside -max 500 [get_ports {ddc_data[*] ddc_valid[*]}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {ddc_data[*] ddc_valid[*]}]
 
@@ -61,7 +67,7 @@ for {set chain 0} {$chain < 40} {incr chain} {
   lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$clk_outside -max 400 $clk_scan_in
-set_input_delay {*}$clk_outside -min 0 $clk_scan_in
+set_input_delay {*}$clk_outside -min $clk_input_hold $clk_scan_in
 set_output_delay {*}$clk_outside -max 500 $clk_scan_out
 set_output_delay {*}$clk_outside -min 0 $clk_scan_out
 

@@ -72,7 +72,7 @@ proc early_feed {leaf lead} {
 proc tap_branch {feed master name} {
   set block [ord::get_db_block]
   set tap [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$tap findITerm A] connect $feed
   [$tap findITerm Y] connect $net
