@@ -55,7 +55,11 @@
       "+test=latency +seed=1",
       "+test=regs +seed=1",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=crossing +seed=1 +sync_late"
+    ],
+    "defines": [
+      "MEC_SYNC_JITTER"
     ],
     "timescale": "1ns/1ps"
   },

@@ -24,6 +24,31 @@ module mec_sync #(
     end
   end
 
+`ifdef MEC_SYNC_JITTER
+  // simulation only: a first stage that resolves late shows a change one cycle
+  // later, which ideal flops never do; the bench draws each such cycle
+  logic [WIDTH-1:0] arriving;
+  logic [WIDTH-1:0] previous;
+  logic [WIDTH-1:0] late;
+
+  if (STAGES > 1) begin : g_arriving
+    assign arriving = chain[STAGES-2];
+  end else begin : g_arriving_input
+    assign arriving = d;
+  end
+
+  always_ff @(posedge clk) begin
+    previous <= chain[STAGES-1];
+    for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
+      late[bit_index] <= rst_n && arriving[bit_index] != chain[STAGES-1][bit_index] && mec_tb_pkg::sync_late();
+    end
+  end
+
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_output
+    assign q[bit_index] = late[bit_index] ? previous[bit_index] : chain[STAGES-1][bit_index];
+  end
+`else
   assign q = chain[STAGES-1];
+`endif
 
 endmodule

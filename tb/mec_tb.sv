@@ -140,6 +140,7 @@ module mec_tb;
 
   task automatic finish_run();
     $display("%0d output cycles compared, %0d mismatched, %0d bus transfers", compared_edges, output_mismatches, bus_accesses);
+    $display("%0d synchronizer changes, %0d of them late", sync_changes, sync_late_changes);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1441,6 +1442,101 @@ module mec_tb;
     mid_period_reset();
   endtask
 
+  // back-to-back COEF writes and reads from just after a reset until eight have ended OKAY.
+  // Each ends OKAY only if carried out once after the reset, so a write reads back and a
+  // read returns its own word, never another transfer's answer (reviews R4, D4).
+  task automatic crossing_burst(int round, realtime allowed_until);
+    logic [11:0] written [$];
+    int okay = 0;
+    for (int k = 0; okay < 8; k++) begin
+      logic [11:0] address = coef_offset((round + k) % CHANNELS, (round + 3 * k) % PHASES, 1 + k % TAPS);
+      logic [31:0] value = extend(12'(16 + 37 * round + 91 * k) | 12'h010);
+      bit write = k % 3 != 2;
+      bus_status_t status;
+      logic [31:0] rdata;
+      if (k > 200) begin
+        fail($sformatf("crossing round %0d: no transfer ended OKAY after the reset", round));
+        return;
+      end
+      bus_transfer(write, address, value, 3'b010, status, rdata);
+      if (status == BUS_OKAY && write) begin
+        model.write(address, value, edge_at(bus_done_time));
+        written.push_back(address);
+        okay++;
+      end else if (status == BUS_OKAY) begin
+        if (rdata != model.read(address))
+          fail($sformatf("crossing round %0d: read of 0x%03h returned 0x%08h, expected 0x%08h",
+                         round, address, rdata, model.read(address)));
+        okay++;
+      end else if (status != BUS_ERROR || bus_taken_time > allowed_until) begin
+        fail($sformatf("crossing round %0d: %s of 0x%03h taken at %0.3f ns ended %s",
+                       round, write ? "write" : "read", address, bus_taken_time, status_name(status)));
+      end
+    end
+    foreach (written[k])
+      register_check(written[k]);
+  endtask
+
+  // crossing: a transfer in flight when either reset comes, in each cycle of it, then a
+  // burst from the first cycle after the reset. With +sync_late the synchronizers show
+  // changes a cycle late at random.
+  task automatic run_crossing();
+    power_up();
+    set_traffic(50, 100, 4, 12);
+    adc_mode = ADC_RANDOM;
+    wait_compute_seen();
+    for (int round = 0; round < 48; round++) begin
+      bit compute = round % 2 == 0;
+      int step = (round / 2) % (compute ? 24 : 14);
+      bit in_flight_write = round % 4 == 1 || round % 8 == 6;
+      logic [11:0] in_flight = (round % 8 == 0) ? ID_OFFSET : (round % 8 == 4) ? STATUS_OFFSET
+                                                : coef_offset(round % CHANNELS, step % PHASES, 1 + step % TAPS);
+      logic [31:0] old_value = model.read(in_flight);
+      logic [31:0] new_value = extend(~old_value[11:0]);
+      bus_status_t status;
+      logic [31:0] rdata;
+      realtime first_rise;
+      bit reset_done = 1'b0;
+      move_hclk_phase();
+      wait_block_window(70, 200);
+      first_rise = next_hclk_rise;
+      fork
+        begin
+          bus_transfer(in_flight_write, in_flight, new_value, 3'b010, status, rdata);
+          if (!in_flight_write && status == BUS_OKAY && ((rdata ^ old_value) & ~(32'(in_flight == STATUS_OFFSET) << STATUS_BUSY)) != '0)
+            fail($sformatf("crossing round %0d: read of 0x%03h cut by a reset returned 0x%08h, expected 0x%08h",
+                           round, in_flight, rdata, old_value));
+          wait (reset_done);
+          if (compute) begin
+            crossing_burst(round, release_time + FABRIC_SEEN_CYCLES * hclk_period);
+          end else begin
+            if (in_flight_write) begin
+              bus_transfer(1'b0, in_flight, '0, 3'b010, status, rdata);
+              if (status != BUS_OKAY)
+                fail($sformatf("crossing round %0d: read after the fabric reset ended %s", round, status_name(status)));
+              else if (rdata != old_value && rdata != new_value)
+                fail($sformatf("crossing round %0d: write cut by a fabric reset left 0x%08h", round, rdata));
+              model.write(in_flight, rdata, edge_at(bus_done_time));
+            end
+            crossing_burst(round, first_rise);
+          end
+        end
+        begin
+          if (compute) begin
+            wait_until_time(first_rise + (step + 0.1 + 0.8 * random_fraction()) * clk_period);
+            compute_reset(8);
+          end else begin
+            wait_until_time(first_rise + (step + 0.1 + 0.8 * random_fraction()) * hclk_period);
+            fabric_reset(8);
+          end
+          reset_done = 1'b1;
+        end
+      join
+      wait_compute_seen();
+      register_check(in_flight);
+    end
+  endtask
+
   initial begin
     model = new();
     if (!$value$plusargs("test=%s", test_name))
@@ -1450,10 +1546,14 @@ module mec_tb;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 1.0;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    if ($test$plusargs("sync_late")) begin
+      sync_jitter = 1'b1;
+      sync_state ^= 64'(seed) * 64'h94D0_49BB_1331_11EB;
+    end
     void'(random32());
     hclk_phase = 0.5 + pick_hclk_phase();
     case (test_name)
-      "resets", "regs": watchdog_ns = 60000.0 * clk_period;
+      "resets", "regs", "crossing": watchdog_ns = 60000.0 * clk_period;
       default: watchdog_ns = 12000.0 * clk_period;
     endcase
     fork
@@ -1471,6 +1571,7 @@ module mec_tb;
       "latency": run_latency();
       "regs": run_regs();
       "resets": run_resets();
+      "crossing": run_crossing();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -50,6 +50,26 @@ package mec_tb_pkg;
     REGISTER_SNAPPOW
   } register_t;
 
+  // late synchronizer changes, drawn for the RTL's simulation model when the bench
+  // is built with MEC_SYNC_JITTER
+  bit sync_jitter = 1'b0;
+  logic [63:0] sync_state = 64'h2545_F491_4F6C_DD1D;
+  longint sync_changes = 0;
+  longint sync_late_changes = 0;
+
+  function automatic bit sync_late();
+    bit late;
+    sync_changes++;
+    if (!sync_jitter)
+      return 1'b0;
+    sync_state ^= sync_state << 13;
+    sync_state ^= sync_state >> 7;
+    sync_state ^= sync_state << 17;
+    late = sync_state[40];
+    sync_late_changes += longint'(late);
+    return late;
+  endfunction
+
   function automatic logic [11:0] coef_offset(int tile, int phase, int tap);
     return COEF_OFFSET + 12'(4 * (16 * tile + 4 * phase + tap - 1));
   endfunction
