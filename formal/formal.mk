@@ -1,0 +1,16 @@
+FORMAL_BUILD ?= build/verif/formal
+FORMAL_JOBS := coef_reset_minimum coef_reset_short shadow_order_last shadow_order_first
+
+# each task states the result it must give (sby's expect), so a short reset or
+# the first tile's word, which must fail, also fails the target if it passes
+.PHONY: formal
+formal: $(addprefix $(FORMAL_BUILD)/,$(addsuffix /status,$(FORMAL_JOBS)))
+	@grep -H . $^
+
+$(FORMAL_BUILD)/coef_reset_%/status: formal/coef_reset.sby formal/coef_reset.sv formal/icg_model.sv rtl/mec_coef_regs.sv rtl/mec_reset_sync.sv rtl/mec_clock_gate.sv rtl/mec_pkg.sv
+	@mkdir -p $(FORMAL_BUILD)
+	sby -f -d $(FORMAL_BUILD)/coef_reset_$* $< $* > $(FORMAL_BUILD)/coef_reset_$*.log 2>&1 || { tail -20 $(FORMAL_BUILD)/coef_reset_$*.log; exit 1; }
+
+$(FORMAL_BUILD)/shadow_order_%/status: formal/shadow_order.sby formal/shadow_order.sv formal/icg_model.sv rtl/mec_update.sv rtl/mec_reset_sync.sv rtl/mec_clock_gate.sv rtl/mec_pkg.sv
+	@mkdir -p $(FORMAL_BUILD)
+	sby -f -d $(FORMAL_BUILD)/shadow_order_$* $< $* > $(FORMAL_BUILD)/shadow_order_$*.log 2>&1 || { tail -20 $(FORMAL_BUILD)/shadow_order_$*.log; exit 1; }
