@@ -135,19 +135,58 @@ the case.
      - The held response, like the request payload, has no reset.
      - ``resets`` (a read cut by a compute reset in each ``clk`` cycle)
 
-Mutants that survive the bench are listed with the reason that no test at
-the ports reaches them. A coefficient shadow register of tile 3 written on
-any bus cycle with its address is overwritten by the tile's own word, which
-the fixed sweep order always sends last in its group. Two guards of the bus
-crossing's reset handling (the fabric side's wait for the compute side to
-see its reset, and the compute side's wait for the request to fall) change
-no result at the specified minimum reset lengths and clock rates; they
-cover a synchronizer that loses a cycle to metastability, which a
-simulation with ideal flops cannot show. The tile's sign-off run also
-leaves the coefficient unit's reset copy (``control_reset_n_q``) stuck at
-one undetected. That copy only clears the write and commit strobes, and
-the top holds those low over the same edges, so the outputs can differ
-only after a tile reset of one cycle with a strobe high, which a reset of
-at least 8 cycles at the pin cannot give. A proof of the coefficient unit
-with the top's reset tree and a pin held low for at least 8 cycles showed
-no difference, and the same proof with a pin low for one cycle found it.
+Surviving mutants
+-----------------
+
+Sign-off's mutant check leaves three mutants at the top and one in the tile
+that the bench does not catch. The table gives what covers each now. The
+proofs run with ``make formal``, outside CI, in SBY with z3 for
+counterexamples. Each proof also runs one variant that must fail, and the
+target fails if it passes. The run cited below took 352 s with four jobs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - mutant
+     - outcome
+     - covered by
+   * - ``u_regs.armed`` stuck at one where the request is captured (top)
+     - With the synchronizer model on, a stale ID or STATUS read is
+       captured after a compute reset, and its acknowledge can complete the
+       next transfer. The run ``crossing`` caught a copy of the RTL with
+       this change in 2 of 40 seeds, not in seed 1, which the bench runs.
+       It stays a survivor in sign-off's count, because the mutant runs
+       simulate the design as Yosys reads it, without the model.
+     - bench ``crossing`` (partly)
+   * - ``u_ahb.cleared`` inverted (top)
+     - Survives. The ``hclk`` side stays in reset for at least 5 of the 8
+       minimum cycles, and the ``clk`` side sees the fabric reset and the
+       request fall well within that time, even when every synchronizer
+       shows each change a cycle late. The guard acts only after a fabric
+       reset shorter than its minimum. ``crossing`` did not catch a copy
+       with this change in 24 seeds.
+     - none
+   * - ``write_q`` stuck at one in the shadow enable of phase 3, tap 1 of
+       tile 3 (top)
+     - Survives, because no port shows it. The proof ``shadow_order`` takes
+       the update unit with the top's reset tree and any register traffic,
+       and shows that no commit reaches tile 3 while the last word on its
+       group's bus with key 12 belonged to another tile (abc pdr, PASS in
+       30 s). A shadow register that loads on its key alone therefore holds
+       the right word at every commit. The same check for tile 0, whose word
+       goes first, fails at step 461 (abc bmc3, 13 s). The step from the bus
+       to the shadow register, and a compute reset in the middle of a sweep,
+       where the active register can take the wrong word for one cycle while
+       the valid flags are in reset, are argued and not proved.
+     - proof ``shadow_order``
+   * - ``control_reset_n_q`` stuck at one (tile)
+     - Proved harmless. The coefficient unit and a copy with the register
+       stuck at one stand behind the top's reset tree and the update unit's
+       strobe and bus registers, with their reset and any values at their
+       inputs. Every output is compared in every cycle after a first reset.
+       With the pin held low for at least 8 ``clk`` cycles no difference is
+       reachable (abc pdr, PASS in 351 s). With a one-cycle pin reset the
+       copy differs after 17 cycles (smtbmc with z3, FAIL in 25 s). Sign-off
+       still counts it as a survivor.
+     - proof ``coef_reset``
