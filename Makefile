@@ -10,6 +10,7 @@ LEVELS :=
 include $(wildcard flow/*/level.mk)
 include tests/checks.mk
 include tests/flat.mk
+include formal/formal.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 

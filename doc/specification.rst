@@ -281,8 +281,10 @@ The tile's reset port ``rst_n`` is synchronous, and the tile registers it
 once before use. The block sums and active coefficients clear through their
 data paths, so the tile needs at least six cycles of reset, which the minimum
 length at ``rst_n`` covers. ``coef_wr`` and ``coef_commit`` are ignored while the tile's
-``rst_n`` is low and at the first edge at which it is sampled high, and the
-top holds them low over the same edges.
+``rst_n`` is low and at the first edge at which it is sampled high. The top
+holds them low over those edges but one: at the tile's second reset edge the
+update unit, whose running state lags the reset by one cycle, can still
+drive them high, and the tile ignores them there.
 
 Clocks and resets
 -----------------

@@ -312,8 +312,9 @@ review*) gives the reason why each one cannot change the ports.
    * - tile
      - 17
      - ``coefficients.control_reset_n_q`` stuck at 1
-     - The top holds the strobes that it clears low over the same edges.
-       A proof of the coefficient unit with a reset of at least 8 cycles
+     - The top holds the strobes that it clears low over the same edges
+       but the tile's second reset edge, where the tile ignores them. A
+       proof of the coefficient unit with a reset of at least 8 cycles
        shows no difference.
 
 Scan shift
