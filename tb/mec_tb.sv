@@ -107,6 +107,8 @@ module mec_tb;
   longint marker_base = NEVER;
   longint output_mismatches = 0;
   longint compared_edges = 0;
+  longint compared_samples = 0;
+  longint compared_valid_samples = 0;
   int bus_accesses = 0;
 
   bit measure_throughput = 1'b0;
@@ -140,6 +142,7 @@ module mec_tb;
 
   task automatic finish_run();
     $display("%0d output cycles compared, %0d mismatched, %0d bus transfers", compared_edges, output_mismatches, bus_accesses);
+    $display("compared %0d cycles, %0d samples, %0d valid samples", compared_edges, compared_samples, compared_valid_samples);
     $display("%0d synchronizer changes, %0d of them late", sync_changes, sync_late_changes);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -357,6 +360,8 @@ module mec_tb;
       end
       EXPECT_EXACT: begin
         compared_edges++;
+        compared_samples += CHANNELS * PHASES;
+        compared_valid_samples += PHASES * $countones(expect_valid[slot]);
         if ($isunknown(ddc_valid))
           fail("ddc_valid unknown after reset");
         if ({ddc_valid, ddc_data} !== {expect_valid[slot], expect_data[slot]}) begin
@@ -820,6 +825,7 @@ module mec_tb;
 
   task automatic run_latency();
     bit all_equal = 1'b1;
+    longint measured [CHANNELS * PHASES];
     power_up();
     wait_until_edge(start_edge + 16);
     foreach (seen_edge[lane])
@@ -833,17 +839,22 @@ module mec_tb;
     for (int lane = 0; lane < CHANNELS * PHASES; lane++) begin
       longint taken = marker_base + 4 * lane;
       int expected = 4 * marker_value(lane);
+      string name = lane_name(lane / PHASES, lane % PHASES);
       if (seen_edge[lane] == NEVER) begin
-        fail($sformatf("marker on %s never reached ddc_data", lane_name(lane / PHASES, lane % PHASES)));
+        fail($sformatf("marker on %s never reached ddc_data", name));
         all_equal = 1'b0;
-      end else if (seen_edge[lane] - taken != LATENCY || seen_value[lane] != expected) begin
+        continue;
+      end
+      measured[lane] = seen_edge[lane] - taken;
+      $display("latency %s: %0d cycles", name, measured[lane]);
+      if (measured[lane] != LATENCY || seen_value[lane] != expected) begin
         fail($sformatf("marker on %s: taken at edge %0d, seen at edge %0d as %0d; expected latency %0d and value %0d",
-                       lane_name(lane / PHASES, lane % PHASES), taken, seen_edge[lane], seen_value[lane], LATENCY, expected));
+                       name, taken, seen_edge[lane], seen_value[lane], LATENCY, expected));
         all_equal = 1'b0;
       end
     end
     if (all_equal)
-      $display("latency %0d cycles on every channel and phase", LATENCY);
+      $display("latency %0d cycles on every channel and phase", measured[0]);
     set_traffic(40, 100, 3, 12);
     adc_mode = ADC_RANDOM;
     wait_until_edge(clk_edges + 400);
