@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build="$root/build/tb"
+build="${BENCH_BUILD:-$root/build/tb}"
 cells=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 period_ns=1.0
 mkdir -p "$build"
@@ -16,9 +16,12 @@ CELL
 
 cd "$root"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
+
+# the defines are those that sign-off builds the bench with
+defines=$(python3 -c 'import json; print(" ".join("+define+" + d for d in json.load(open("design.json"))["bench"].get("defines") or []))') || exit 1
 echo "building the testbench"
 if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module mec_tb \
-    $rtl sim/fakeregfile_64x64.sv "$build/clock_gate_cell.sv" "$cells" \
+    $defines $rtl sim/fakeregfile_64x64.sv "$build/clock_gate_cell.sv" "$cells" \
     tb/mec_tb_pkg.sv tb/mec_tb.sv \
     -Mdir "$build/obj" -o mec_tb > "$build/build.log" 2>&1; then
   tail -n 20 "$build/build.log"
