@@ -8,33 +8,51 @@ eight ``ddc_valid`` bits and all 448 ``ddc_data`` bits with the expected
 outputs, so an invalid cycle must also give zero data. It checks every bus
 response and every read value against its own model of the registers. The
 seven generated cases in ``tests/cases`` carry expected outputs that the
-reference model computed. The latency, register and reset runs drive random
-traffic and predict the outputs with the testbench's own model of the
-specification. A run passes when its last line is ``BENCH PASS``. The tile
-has no testbench of its own and is tested in place, in all eight copies.
+reference model computed. The latency, register, reset and crossing runs
+drive random traffic and predict the outputs with the testbench's own model
+of the specification. A run passes when its last line is ``BENCH PASS``.
+The tile has no testbench of its own and is tested in place, in all eight
+copies.
 
-Run of record
--------------
+Runs of record
+--------------
 
-The figures below come from one run, made on 2026-12-25 between 04:53 and
-05:09 UTC at commit ``79b378c``, except the mutant figures, which come from
-the whole sign-off runs (*Whole sign-off runs*). The RTL, testbench and
-cases of commit ``79b378c`` are those of the RTL freeze (``de741d4``), and
-the netlists are those of the routed layouts that the whole sign-off runs
-judged. Commits that landed during the run changed hand-off and flow files
-only, none that the run read. Sign-off (version 1.6d) ran its bench,
-coverage and gate-level checks at each level, and the project's own scan
-shift and four-state checks and the model's tests ran after it::
+The figures of the bench runs, latency and throughput come from the bench
+run made on 2026-12-25 between 06:15 and 06:17 UTC at commit ``83c9f6e``.
+Sign-off (version 1.6d) ran its bench check at each level::
+
+    signoff run signoff/mec_top.toml --only bench --out build/lat/top -j 4
+    signoff run signoff/mec_tile.toml --only bench --out build/lat/tile -j 4
+
+The RTL of commit ``83c9f6e`` is that of the RTL freeze (``de741d4``) with
+the synchronizer's simulation model added behind the define
+``MEC_SYNC_JITTER`` (*Surviving mutants: late synchronizers and proofs*).
+The bench is built with that define, and only the ``crossing`` run turns
+the late changes on. The cases are those of the RTL freeze. The logs are in
+``build/lat``.
+
+The gate-level, coverage, scan shift, four-state and model figures come
+from an earlier run, made on 2026-12-25 between 04:53 and 05:09 UTC at
+commit ``79b378c``, whose RTL, testbench and cases are those of the RTL
+freeze. The testbench then had eleven runs, without ``crossing``, and
+printed neither the latency of each lane nor the sample counts. The
+netlists are those of the routed layouts that the whole sign-off runs
+judged. Sign-off ran its bench, coverage and gate-level checks at each
+level, and the project's own scan shift and four-state checks and the
+model's tests ran after it::
 
     signoff run signoff/mec_top.toml --only bench,coverage,gatesim --out build/verrec/top -j 4
     signoff run signoff/mec_tile.toml --only bench,coverage,gatesim --out build/verrec/tile -j 4
     make check-top-scan check-tile-scan check-top-four-state CHECKS_BUILD=$PWD/build/verrec/checks
     python3 -m pytest tests/test_model.py
 
-Both sign-off runs ended ``SIGNOFF PARTIAL`` with every selected check
-passed, which is the verdict of any run limited by ``--only``. The logs are
-in ``build/verrec``. To refresh this record after a rebuild, repeat the
-commands into a new folder and replace the figures in the tables.
+Its logs are in ``build/verrec``. The mutant figures come from the whole
+sign-off runs (*Whole sign-off runs*).
+
+Every sign-off run above ended ``SIGNOFF PARTIAL`` with every selected
+check passed, which is the verdict of any run limited by ``--only``. To
+refresh this record after a rebuild, repeat the commands into a new folder
+and replace the figures in the tables.
 
 Bench runs
 ----------
@@ -85,34 +103,55 @@ Bench runs
    * - ``resets``, seeds 1 and 2
      - the reset sequences given under *Resets*
      - R2, R3, R4, D4, P1
+   * - ``crossing``, seed 1, ``+sync_late``
+     - A transfer is in flight when a compute reset comes in each of its
+       first 24 ``clk`` cycles, or a fabric reset in each of its first 14
+       ``hclk`` cycles, both at their minimum length. COEF writes and reads
+       then follow back to back from the first cycle after the reset until
+       eight end OKAY. Every OKAY write must read back, every OKAY read must
+       return its own word, and a write cut by a fabric reset must leave the
+       old or the new word. The synchronizer model shows changes a cycle
+       late at random.
+     - R4, D4, surviving mutant ``u_regs.armed`` (partly)
 
-Each run prints the output cycles that it compared, those that mismatched
-and its bus transfers. A compared cycle holds 32 samples (eight channels,
-four phases), valid or not. The testbench does not print how many of them
-were valid. For the cases this was counted from the valid bits of the
-case's stimulus, and for the random runs it is not known. A case of n lines
+Each run prints the output cycles that it compared, those that
+mismatched and its bus transfers, and then the cycles, samples and valid
+samples that it compared::
+
+    3074 output cycles compared, 0 mismatched, 13 bus transfers
+    compared 3074 cycles, 98368 samples, 98304 valid samples
+
+A compared cycle holds 32 samples (eight channels, four phases), valid or
+not. A sample counts as valid when the expected output has its channel's
+valid bit set. Cycles during and just after a compute reset, in which the
+outputs are only checked to be idle, are not counted. A case of n lines
 gives n + 2 compared cycles, because the two cycles after its last output
-are compared as idle.
+are compared as idle. For the cases, the valid samples equal those counted
+from the valid bits of each case's stimulus.
 
-=================== ====== ======== ========= ========= ========== ========
-run                 result cycles   samples   valid     mismatched bus
-                           compared compared  samples   cycles     transfers
-=================== ====== ======== ========= ========= ========== ========
-workload            pass   3,074    98,368    98,304    0          13
-adapt               pass   4,610    147,520   147,456   0          40
-gaps                pass   2,562    81,984    53,632    0          22
-saturate            pass   3,586    114,752   114,688   0          50
-quiet               pass   5,634    180,288   180,224   0          46
-load                pass   5,634    180,288   180,224   0          53
-snapshot            pass   4,866    155,712   155,648   0          52
-latency, seed 1     pass   4,625    148,000   not known 0          129
-regs, seed 1        pass   26,816   858,112   not known 0          1,029
-resets, seed 1      pass   21,797   697,504   not known 0          592
-resets, seed 2      pass   22,002   704,064   not known 0          598
-=================== ====== ======== ========= ========= ========== ========
+=========================== ====== ======== ========= ========= ========== =========
+run                         result cycles   samples   valid     mismatched bus
+                                   compared compared  samples   cycles     transfers
+=========================== ====== ======== ========= ========= ========== =========
+workload                    pass   3,074    98,368    98,304    0          13
+adapt                       pass   4,610    147,520   147,456   0          40
+gaps                        pass   2,562    81,984    53,632    0          22
+saturate                    pass   3,586    114,752   114,688   0          50
+quiet                       pass   5,634    180,288   180,224   0          46
+load                        pass   5,634    180,288   180,224   0          53
+snapshot                    pass   4,866    155,712   155,648   0          52
+latency, seed 1             pass   4,625    148,000   106,764   0          129
+regs, seed 1                pass   26,816   858,112   751,828   0          1,029
+resets, seed 1              pass   21,797   697,504   417,900   0          592
+resets, seed 2              pass   22,002   704,064   441,492   0          598
+crossing, seed 1, late sync pass   20,747   663,904   484,808   0          786
+=========================== ====== ======== ========= ========= ========== =========
 
-Every output bit of every compared cycle matched in all eleven runs, and
-the same figures were printed at both levels' runs.
+Every output bit of every compared cycle matched in all twelve runs, and
+the same figures were printed at both levels' runs. In the ``crossing``
+run 1,588 of the 3,225 synchronizer changes were shown late. The other
+runs show none late. Sign-off counts 9.7 s of RTL simulation for the
+twelve runs at the top and 8.5 s at the tile level.
 
 Latency
 -------
@@ -121,16 +160,36 @@ The latency from the ``adc_`` ports to the ``ddc_`` ports must be eight
 cycles on every channel and phase. The latency run puts a marker on one
 lane at a time, four cycles apart, with every channel valid and all other
 samples zero. It records the first edge at which each lane of ``ddc_data``
-is not zero, and fails with the lane's channel, phase and edges unless that
-edge is exactly eight after the marker's and the value is four times the
-marker. When all 32 lanes pass it prints one line::
+is not zero and prints a line with the lane's latency, which is that edge
+less the edge at which the marker was taken at the ``adc_`` port. It fails
+with the lane's channel, phase and edges unless the latency is exactly
+eight and the value is four times the marker. When all 32 lanes pass it
+closes with a summary line::
 
+    latency channel 3 phase 2: 8 cycles
     latency 8 cycles on every channel and phase
 
-The log holds no arrival edge per lane, so this run gives no table of the
-32 lanes. Every other run places each expected output exactly eight edges
-after its input, so a different latency on any lane would also have shown
-there as a mismatch.
+The 32 printed lines, the same at both levels, give this table in cycles:
+
+======= ======= ======= ======= =======
+channel phase 0 phase 1 phase 2 phase 3
+======= ======= ======= ======= =======
+0       8       8       8       8
+1       8       8       8       8
+2       8       8       8       8
+3       8       8       8       8
+4       8       8       8       8
+5       8       8       8       8
+6       8       8       8       8
+7       8       8       8       8
+======= ======= ======= ======= =======
+
+A copy of the testbench that drove the marker of channel 3 phase 2 one edge
+late printed 9 cycles for that lane and failed on it, and a copy that asked
+9 cycles of that lane failed on the measured 8. Neither copy was kept.
+Every other run places each expected output exactly eight edges after its
+input, so a different latency on any lane would also show there as a
+mismatch.
 
 Throughput
 ----------
@@ -223,12 +282,12 @@ from random start states.
 Gate-level simulation
 ---------------------
 
-Sign-off ran all eleven runs on the synthesized netlist and on the netlist
-of the final layout, each from three random start states and from all
-ones, which gives 88 simulations at each level. Cells are simulated from
-their Liberty functions without delays, and ``scan_en`` and the scan inputs
-are held at zero. In the top's simulations the top's own logic is the
-netlist and the tiles are RTL. In the tile's simulations every copy of the
+In the earlier run, sign-off ran its eleven runs on the synthesized
+netlist and on the netlist of the final layout, each from three random
+start states and from all ones, which gives 88 simulations at each level.
+Cells are simulated from their Liberty functions without delays, and
+``scan_en`` and the scan inputs are held at zero. In the top's simulations
+the top's own logic is the netlist and the tiles are RTL. In the tile's simulations every copy of the
 tile is the tile's netlist and the rest of the block is RTL.
 
 ===== ============ =========== ======
@@ -242,14 +301,14 @@ tile  final layout 44          pass
 
 Every simulation printed the compared cycles of its RTL run with none
 mismatched, the workload printed 32.000 GS/s and the latency run printed
-its one line.
+its summary line.
 
 Coverage and mutants
 --------------------
 
-Coverage counts all eleven runs together. Points in constant functions or
-in code that ``TAPS`` switches off are not counted (20 at the top, 17 in
-the tile).
+Coverage counts the eleven runs of the earlier run together. Points in
+constant functions or in code that ``TAPS`` switches off are not counted
+(20 at the top, 17 in the tile).
 
 ===== ================== ================== =====
 level lines              branches           limit
@@ -384,8 +443,10 @@ Not run
 * The four-state run is of the RTL alone, with both resets released at
   start. No netlist and no reset in mid-traffic was simulated in four
   states.
-* The testbench prints no arrival edge per lane in the latency run, no
-  count of valid samples, and no line for each reset step.
+* The testbench prints no line for each reset step.
+* ``crossing`` was not part of the gate-level runs or the coverage. The
+  netlists hold no synchronizer model, so a gate-level run of it would see
+  no late change.
 * The throughput was measured in the workload run alone, with every
   channel valid.
 * Each random run used one seed (two for ``resets``), and the testbench ran
