@@ -25,7 +25,12 @@ set_propagated_clock [all_clocks]
 
 set side [dict get {setup max hold min} $::env(WORST_CHECK)]
 puts [format "%-8s %-58s %-58s %5s %6s %6s %6s" slack startpoint endpoint cells cell wire skew]
-foreach path [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+# the ten worst ends over every path group
+set paths [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+set paths [lrange [lsort -command {apply {{a b} {
+  expr {[get_property $a slack] < [get_property $b slack] ? -1 : [get_property $a slack] > [get_property $b slack]}
+}}} $paths] 0 9]
+foreach path $paths {
   set points [get_property $path points]
   set cells 0
   set cell_delay 0.0
