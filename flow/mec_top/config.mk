@@ -51,6 +51,7 @@ export POST_CTS_TCL = $(PROJECT)/flow/mec_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
 # the SRAMs' clock lead on the flops around them at SS (flow/mec_top/post_cts.tcl)
 export SRAM_CLOCK_LEAD = 110
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/tools/hold_repair.tcl

@@ -124,9 +124,12 @@ dict for {name pins} $macros {
   lassign [early_feed $leaf $::env(SRAM_CLOCK_LEAD)] feed levels
   set tap_net [tap_branch $feed [$leaf getMaster] sram_clock_tap$count]
 
-  # the buffer stands 2.5 um out from the pin edge, clear of the halo
+  # The buffer stands 2.5 um out from the pin edge, clear of the halo. Of
+  # the leaf buffer's size, it gave the macro's clock pins a 150 ps edge at
+  # SS, so it is the platform's largest clock-tree buffer.
   set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-  set buffer [odb::dbInst_create $block [$leaf getMaster] sram_clock_buffer$count]
+  set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer$count]
   set net [odb::dbNet_create $block sram_clock$count]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $tap_net
@@ -134,7 +137,7 @@ dict for {name pins} $macros {
   foreach entry $pins {
     [$inst findITerm [lindex $entry 0]] connect $net
   }
-  set width [[$leaf getMaster] getWidth]
+  set width [$master getWidth]
   $buffer setLocation [expr {$x + $side * int(2.5 * $dbu) - ($side < 0 ? $width : 0)}] $y
   $buffer setPlacementStatus PLACED
   puts [format "%s clocked by %s, %d levels above the leaf %s, %.1f um away" $name [$buffer getName] $levels \
