@@ -156,8 +156,8 @@ ci-model:
 	python3 -m pytest -q tests/test_model.py
 
 ci-function:
-	signoff run signoff/mec_top.toml --only lock,design,bench,mutants --out build/signoff/ci_mec_top -j 4
-	signoff run signoff/mec_tile.toml --only lock,design,bench --out build/signoff/ci_mec_tile -j 4
+	signoff run signoff/mec_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_mec_top -j 4
+	signoff run signoff/mec_tile.toml --only lock,design,bench,coverage --out build/signoff/ci_mec_tile -j 4
 
 # without the routed tile's views the top is synthesized with the tile as an
 # empty box, which is all that the early constraint check needs

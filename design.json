@@ -67,10 +67,7 @@
       "+test=regs +seed=1",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=crossing +seed=1 +sync_late"
-    ],
-    "defines": [
-      "MEC_SYNC_JITTER"
+      "+test=crossing +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -144,6 +144,8 @@ module mec_tb;
     $display("%0d output cycles compared, %0d mismatched, %0d bus transfers", compared_edges, output_mismatches, bus_accesses);
     $display("compared %0d cycles, %0d samples, %0d valid samples", compared_edges, compared_samples, compared_valid_samples);
     $display("%0d synchronizer changes, %0d of them late", sync_changes, sync_late_changes);
+    if (sync_jitter && sync_late_changes == 0)
+      fail("+sync_late given, but no synchronizer change was late: the late-change model is not built in");
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin

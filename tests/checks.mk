@@ -55,8 +55,13 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
-# the four-state reset run is of the RTL, and goes with the top
-check_top_more := four-state
+# the four-state reset run is of the RTL, and goes with the top, as does
+# the bench with the synchronizers' late-change model
+check_top_more := four-state bench-late
+
+.PHONY: check-top-bench-late
+check-top-bench-late:
+	BENCH_BUILD=$(CHECKS_BUILD)/bench_late tests/run_bench.sh
 
 .PHONY: check-top-four-state
 check-top-four-state:

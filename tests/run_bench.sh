@@ -17,8 +17,10 @@ CELL
 cd "$root"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
 
-# the defines are those that sign-off builds the bench with
-defines=$(python3 -c 'import json; print(" ".join("+define+" + d for d in json.load(open("design.json"))["bench"].get("defines") or []))') || exit 1
+# This build carries the synchronizers' late-change model, which sign-off's
+# bench leaves out: its coverage check builds the RTL alone, where the
+# model's draws from the bench package do not exist.
+defines=+define+MEC_SYNC_JITTER
 echo "building the testbench"
 if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module mec_tb \
     $defines $rtl sim/fakeregfile_64x64.sv "$build/clock_gate_cell.sv" "$cells" \
