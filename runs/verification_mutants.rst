@@ -14,16 +14,25 @@ Late synchronizer model
 Ideal flops never show the extra cycle that a metastable first stage can
 cost, so ``mec_sync`` holds a simulation model behind the define
 ``MEC_SYNC_JITTER``. With it, each change at a synchronizer's output is
-shown one cycle late when the bench draws so. Sign-off builds the bench
-once for all runs, so the define is set for the whole bench and the
-plusarg ``+sync_late`` turns the draws on in one run. The model has no
+shown one cycle late when the bench draws so, and the plusarg
+``+sync_late`` turns the draws on in one run. The define was first set for
+sign-off's whole bench, but sign-off's coverage check builds the RTL alone,
+without the bench package that the model draws from, and stopped there
+(found by the clean sign-off run). Sign-off's bench now runs ``crossing``
+without the model, with ideal synchronizers, and the project's own bench
+build (``tests/run_bench.sh``, ``make check-top-bench-late``, part of
+``make check-top``) sets the define and runs it with ``+sync_late``. That
+run fails when ``+sync_late`` meets a build without the model, which a
+build without the define showed once (``+sync_late given, but no
+synchronizer change was late``). The model has no
 system task and no tool switch, which the design check forbids in RTL, and
 takes its draws from the bench package. Without the define the file reads
 exactly as before: its preprocessed text and Yosys's netlist of it are
 identical to those of the frozen file. Synthesis and sign-off's RTL and
 equivalence checks set no define. The top was not synthesized again.
 
-The run ``crossing`` (``+test=crossing +seed=1 +sync_late``) puts a transfer
+The run ``crossing`` (``+test=crossing +seed=1``, with ``+sync_late`` in the
+project's own build) puts a transfer
 in flight when a compute or fabric reset of minimum length comes, in each
 cycle of it, then issues COEF writes and reads back to back from the first
 cycle after the reset. Every OKAY write must read back and every OKAY read
