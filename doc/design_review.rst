@@ -157,8 +157,9 @@ target fails if it passes. The run cited below took 352 s with four jobs.
        next transfer. The run ``crossing`` caught a copy of the RTL with
        this change in 2 of 40 seeds, not in seed 1, which the bench runs.
        It stays a survivor in sign-off's count, because the mutant runs
-       simulate the design as Yosys reads it, without the model.
-     - bench ``crossing`` (partly)
+       simulate the design as Yosys reads it, without the model, and
+       sign-off's bench runs ``crossing`` without it too.
+     - ``crossing`` with the model, ``make check-top-bench-late`` (partly)
    * - ``u_ahb.cleared`` inverted (top)
      - Survives. The ``hclk`` side stays in reset for at least 5 of the 8
        minimum cycles, and the ``clk`` side sees the fabric reset and the
