@@ -13,16 +13,16 @@ mec_tile,synth_cells,15338
 mec_tile,timed_endpoints,13148
 mec_tile,wire_length_um,61788.2
 mec_top,bench_gsps,32
-mec_top,cell_area_um2,4930.33
+mec_top,cell_area_um2,4252.43
 mec_top,core_area_um2,53925.7
 mec_top,die_area_um2,55221.7
 mec_top,excepted_endpoints,272
 mec_top,exceptions,7
-mec_top,hold_slack_ns,0.005506
+mec_top,hold_slack_ns,0.004087
 mec_top,max_delays_ns,11
 mec_top,period_ns,1
-mec_top,power_mw,116.003
-mec_top,setup_slack_ns,0.138138
+mec_top,power_mw,114.791
+mec_top,setup_slack_ns,0.158814
 mec_top,synth_cells,16957
 mec_top,timed_endpoints,33206
-mec_top,wire_length_um,175972
+mec_top,wire_length_um,176158

@@ -87,19 +87,20 @@ the plain buffers behind them.
 ============================== ============ ============
 chain ends on                  before       after
 ============================== ============ ============
-scan input (``SI``)            3,876        254
-flop ``D``, ADC capture        1,838        786
-flop ``D``, other              1,182        241
-SRAM input                     560          58
-output port (scan out)         824          0
-several kinds                  1,187        11
-other                          13           1
-total                          9,480        1,351
+scan input (``SI``)            3,876        236
+flop ``D``, ADC capture        1,838        793
+flop ``D``, other              1,182        176
+SRAM input                     560          0
+output port (scan out)         824          55
+tile input                     2            3
+several kinds                  1,187        5
+other                          11           3
+total                          9,480        1,271
 ============================== ============ ============
 
 The repair that the flow calls also went on padding ends that met the
-margin. At global routing of the third attempt below it inserted 1,738
-buffers for 68 ends that missed, and the worst end stood at +6.7 ps from
+margin. At global routing, before the repair hook of attempt 4 below, it
+inserted 1,738 buffers for 68 ends that missed, and the worst end stood at +6.7 ps from
 its fourth pass on.
 
 Fixes and attempts
@@ -140,28 +141,51 @@ marked.
    moved by a median of +0.1 ps, by -3.8 ps at the first percentile and by
    -2.7 ps at worst among ends within 15 ps of the margin.
 
-============================== ========== ========== ========== ==========
-figure                         whole runs 1 and 2     3 (taken   1, 2 and 4
-                                                      back)
-============================== ========== ========== ========== ==========
-ends under 10 ps at the tree   3,687      994        1,397      994
-hold buffers, routed           9,480      5,192      not routed 1,351
-hold at FF, flow's final       --         --         --         +1.5
-hold at FF, sign-off           +5.5       --         --         +4.0
-setup at SS, sign-off          +138.1     --         --         +140.4
-placed cell area (um2)         4,930      --         --         4,311
-============================== ========== ========== ========== ==========
+5. Flat hold. With attempts 1, 2 and 4 the top alone met hold at sign-off
+   (+3.7 ps), but flat timing read +0.8 ps at FF on ``scan_in[37]`` into the
+   first flop of its chain, and a margin of 8 ps in place of 5 did not help
+   (-0.2 ps on the same end, 1,579 buffers). Flat timing counts the port
+   budgets from the mean clock arrival over every register, the tiles'
+   included, which stood at 173.3 ps at FF against 182.1 ps over the top's
+   own registers, so every ``clk`` input lost 8.8 ps of hold there. The
+   flow's branch of the top's constraints now asks 9 ps more hold of the
+   ``clk`` inputs; sign-off's modes keep the budget of zero. Flat hold rose
+   to +4.0 ps in both modes, with 1,474 hold buffers.
 
-The last column's sign-off figures come from ``signoff run
-signoff/mec_top.toml --only slack,electrical,clocks`` on that layout (all
-pass, port registers within the 50 ps of the mean). The whole run of the
-clean rebuild is in *Clean sign-off run*.
+6. SRAM clock buffer. The project's clock tree check (``make check-top``)
+   read a 150 ps edge at SS on the SRAMs' clock pins (two pins of 25 fF
+   each), driven by a buffer of the leaf's size; the whole sign-off runs
+   had the same. The platform's largest tree buffer (``BUFx12f``) takes the
+   edge to 58 ps, the macros' clock comes earlier, and the hold buffers fell
+   from 1,474 to 1,271.
+
+================================= ======= ======= ========= ======== ======== ========
+figure                            whole   1 and 2 3 (taken  1, 2, 4  1 to 5   1 to 6,
+                                  runs            back)                       clean
+================================= ======= ======= ========= ======== ======== ========
+ends under 10 ps at the tree      3,687   994     1,397     994      --       --
+hold buffers, routed              9,480   5,192   not       1,351    1,474    1,271
+                                                  routed
+hold at FF, sign-off (ps)         +5.5    --      --        +4.0     +3.6     +4.1
+hold at FF, flat (ps)             +3.5    --      --        +0.8     +3.6     +4.1
+setup at SS, sign-off (ps)        +138.1  --      --        +140.4   +210.8   +158.8
+placed cell area (um2)            4,930   --      --        --       4,270    4,252
+================================= ======= ======= ========= ======== ======== ========
+
+The whole runs are those of the record *Whole sign-off runs*. The fourth
+column's sign-off figures come from ``signoff run signoff/mec_top.toml
+--only slack,electrical,clocks`` on that layout, and its flat hold from the
+flow's own parasitics. The fifth column is the second clean run and the
+last the fourth, both in the record *Clean sign-off run*.
 
 What limits the rest
 --------------------
 
-- 786 buffers on the 392 ADC inputs, for the reason under attempt 3.
-- 254 on scan hops between leaves: 803 hops still cross leaves, since a
+- 793 buffers on the 392 ADC inputs, for the reason under attempt 3.
+- 236 on scan hops between leaves: 803 hops still cross leaves, since a
   chain crosses many leaf groups along its stripe.
-- 241 on short register-to-register paths whose clock paths part high in a
+- 176 on short register-to-register paths whose clock paths part high in a
   tree about 200 ps deep at FF.
+
+The count is 1,271 against the target of about one buffer for four of the
+top's 7,539 registers (under 2,000), and against 382 in the tile.

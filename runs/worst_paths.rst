@@ -1,0 +1,109 @@
+Worst paths
+===========
+
+The ten worst setup paths at SS and hold paths at FF of each level and of
+the block flat, in functional mode, from ``make worst-paths``
+(``tests/worst_paths.tcl``) on the layouts of the clean sign-off run (run
+record *Clean sign-off run*, commit ``2c7e806``), with sign-off's parasitics. *Cells* counts
+the cells on the data path, *cell* and *wire* split its delay in ps, and
+*skew* is the capture clock's arrival less the launch clock's where both
+ends are registers. Every path through an SRAM rests on its typical-only
+view and is an estimate.
+
+Tile
+----
+
+Setup at SS::
+
+  slack  startpoint -> endpoint                                          cells  cell   wire  skew
+  79.5   ...slots[1].correlation.regressor_q[1] -> ...product_q[15]        25  751.1   2.8   0.3
+  80.0   phases[3].slots[2] regressor_q[1] -> product_q[15]                23  747.2   2.4   1.3
+  81.1   phases[0].slots[1] regressor_q[1] -> product_q[15]                25  753.6   2.4   0.1
+  81.1   phases[2].slots[2] regressor_q[1] -> product_q[15]                25  752.5   2.6   0.8
+  82.1   phases[2].slots[0].restart_q[0] -> total_q[23]                    22  769.2   2.2  -1.5
+  82.1   phases[1].slots[3] regressor_q[1] -> product_q[15]                21  743.2   2.2   1.0
+  82.6   phases[1].slots[0] regressor_q[1] -> product_q[15]                23  743.7   2.5   0.4
+  83.9   phases[1].slots[1].restart_q[0] -> total_q[23]                    22  769.5   2.8   1.3
+  84.1   phases[2].slots[1] regressor_q[1] -> product_q[15]                22  745.8   2.6  -0.2
+  84.8   phases[3].slots[1] regressor_q[1] -> product_q[15]                25  747.4   2.5   0.4
+
+All ten are in the estimator: the 8 by 9 bit correlation product and the
+24-bit block accumulator with its restart. Logic depth limits them (21 to
+25 cells, 750 to 770 ps of cells), not wire or skew. The correction
+datapath, which the fixed latency binds, comes after them.
+
+Hold at FF: the worst is +9.3 ps, a scan hop inside the estimator
+(``product_q[4]`` to ``product_q[5]``, no cell between), then scan hops
+and the inputs ``smp_data`` into the tap copy registers at +9.5 to +9.6
+ps. The hops are limited by the flop's clock-to-output against the 8 ps
+uncertainty and its hold time, the inputs by the port budget of zero from
+the mean clock arrival.
+
+Top
+---
+
+Setup at SS::
+
+  slack  startpoint -> endpoint                                          cells  cell   wire  skew
+  158.3  u_update.coef_current[0] -> coef_data_launch[7]                   21  675.5   2.4  -2.2
+  163.0  u_update.step_base[16] -> coef_data_launch[20]                    22  686.5   3.2   2.6
+  163.3  u_update.step_base[16] -> coef_data_launch[21]                    22  686.4   3.2   3.0
+  163.4  u_update.step_base[16] -> coef_data_launch[12]                    22  686.5   3.1   2.9
+  163.7  u_update.step_base[16] -> coef_data_launch[18]                    22  686.0   3.2   2.9
+  165.1  u_update.coef_current[0] -> write_data[26]                        21  669.1   2.7  -2.2
+  165.6  u_update.step_base[16] -> coef_data_launch[14]                    22  682.2   2.4  -2.4
+  165.8  u_update.coef_current[0] -> write_data[38]                        21  668.6   2.8  -2.2
+  165.9  u_update.coef_current[0] -> write_data[14]                        21  668.5   2.7  -2.2
+  166.1  u_update.coef_current[0] -> write_data[43]                        21  668.5   2.4  -2.2
+
+All ten are in the update engine's coefficient step: the rounded, shifted
+and saturated step added to the current coefficient (``step_base`` and
+``coef_current`` into the launch and write registers). Logic depth limits
+them (21 and 22 cells, 670 to 690 ps of cells).
+
+Hold at FF::
+
+  slack  startpoint -> endpoint                                          cells  cell   wire  skew
+  4.1    u_acc.g_group[0].write_value[28] -> upper[5] (SI)                  0    0.0   0.1   3.3
+  4.5    u_acc.g_group[0].write_value[16] -> ...g_word[7].power_value[16]   1   10.5   1.3  11.8
+  4.6    ...g_word[11].power_value[24] -> ...g_word[7].power_value[31] (SI)  0    0.0   0.2   3.4
+  4.7    u_acc.g_group[0].write_value[1] -> ...g_word[7].power_value[1]     1    8.3   0.2  10.4
+  4.7    u_acc.g_group[0].write_value[47] -> upper[0] (SI)                  0    0.0   0.1   5.2
+  4.8    u_acc.g_group[0].write_value[18] -> ...g_word[5].power_value[18]   1    8.5   0.4   7.4
+  4.8    u_acc.g_group[0].write_value[15] -> ...g_word[5].power_value[15]   1    9.4   0.5   8.6
+  5.0    u_acc.g_group[0].write_value[6] -> ...g_word[4].power_value[6]     1    9.0   1.0   9.8
+  5.2    ahb_hwdata[4] -> u_ahb.payload_wdata[4]                            2   23.8   0.2    --
+  5.2    u_acc.g_group[0].write_value[15] -> ...g_word[4].power_value[15]   1    9.4   0.5   9.3
+
+These are the ends that the hold repair left just above its 5 ps margin
+at global routing: copy registers of group 0's accumulators, whose clocks
+part high in the tree and come 7 to 12 ps later than their source's, scan
+hops between leaves, and the AHB inputs, which have a budget of zero from
+the mean ``hclk`` arrival. No SRAM input is among them since the macros'
+clock comes ahead of their flops.
+
+Flat
+----
+
+Flat timing gives the tile's setup paths again, in each copy (+79.5 ps in
+all eight, then +80.0 ps), so the hierarchy adds nothing to setup. Its ten
+worst hold paths are the top's own ten above, at the same slack; the
+tiles' worst hold inside the block is the tile's +9.3 ps. The inputs that
+flat timing reads 8.8 ps earlier (run record *Top hold repair*, attempt 5)
+are not among them.
+
+At a higher clock
+-----------------
+
+The tile's estimator binds first, about 8% of the period away. Its
+correlations and block sums are not on the output path, so one more
+register stage in the correlator (between the partial products and the
+final add) or a carry-select accumulator would move them out of the way
+without touching the 8-cycle latency. The correction datapath comes next,
+and there the fixed latency leaves only the split of stages 4 to 6 and the
+SLVT share (2.7% of the tile's cells now) to trade. At the top, the
+coefficient step has about 160 ps left and would take its saturation into
+the next register, and the 32-bit snapshot counter and 48-bit additions
+behind it would be split into carry halves. Hold would then need the same
+treatment as now, at a tree that a shorter period would make relatively
+deeper.
