@@ -2,7 +2,7 @@ Top hold repair
 ===============
 
 The routed top of the whole sign-off runs carried 9,480 hold buffers, 29%
-of its placed cells, against 382 in the tile for 3,218 flops. This record
+of its placed cells, against 482 in the tile for 3,218 flops. This record
 finds the cause of each class of repaired end from the paths, and the
 script changes that took the count to 1,351 with sign-off hold still met.
 The RTL did not change.
@@ -188,4 +188,4 @@ What limits the rest
   tree about 200 ps deep at FF.
 
 The count is 1,271 against the target of about one buffer for four of the
-top's 7,539 registers (under 2,000), and against 382 in the tile.
+top's 7,539 registers (under 2,000), and against 482 in the tile.
