@@ -161,3 +161,37 @@ stand-in tile abstract are estimates.
      - 0
      - 2,692, 4,930
      - *Whole sign-off runs*
+   * - top hold repair at its causes
+     - top
+     - GDS, sign-off slack
+     - +140.4
+     - 0
+     - +4.0
+     - 0
+     - --
+     - 4,311 (flow)
+     - *Top hold repair*
+   * - clean sign-off, runs 1 to 4
+     - tile, top
+     - SIGNOFF PASS (run 4)
+     - +79.8, +158.8
+     - 0
+     - +9.4, +4.1
+     - 0
+     - 0
+     - 2,691, 4,252
+     - *Clean sign-off run*
+   * - flat timing and chip load, run 4
+     - block
+     - sign-off extraction
+     - +79.5
+     - 0
+     - +4.1
+     - --
+     - --
+     - --
+     - *Hand-off views and their chip load*, *Worst paths*
+
+Records of work other than layout runs: *Surviving mutants: late
+synchronizers and proofs* (the bench run with late synchronizers and the
+proofs of two survivors).
