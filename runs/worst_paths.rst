@@ -88,9 +88,12 @@ Flat
 Flat timing gives the tile's setup paths again, in each copy (+79.5 ps in
 all eight, then +80.0 ps), so the hierarchy adds nothing to setup. Its ten
 worst hold paths are the top's own ten above, at the same slack; the
-tiles' worst hold inside the block is the tile's +9.3 ps. The inputs that
-flat timing reads 8.8 ps earlier (run record *Top hold repair*, attempt 5)
-are not among them.
+tiles' worst hold inside the block is the tile's +9.3 ps. The worst, +4.1
+ps on a scan hop into ``u_acc.g_group[0].upper[5]``, is limited by the
+repair's 5 ps margin at global routing less what extraction took back. The
+inputs that flat timing reads 8.8 ps earlier (run record *Top hold repair*,
+attempt 5), among them ``scan_in`` into ``u_tile0``, which was the worst
+end of the whole sign-off runs at +3.5 ps, are no longer among the ten.
 
 At a higher clock
 -----------------
