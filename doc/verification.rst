@@ -17,42 +17,35 @@ copies.
 Runs of record
 --------------
 
-The figures of the bench runs, latency and throughput come from the bench
-run made on 2026-12-25 between 06:15 and 06:17 UTC at commit ``83c9f6e``.
-Sign-off (version 1.6d) ran its bench check at each level::
+The figures below come from the clean sign-off run (run record *Clean
+sign-off run*), which rebuilt both levels from a clean checkout of commit
+``2c7e806`` with ``make signoff`` on 2026-12-25 between 07:33 and 08:29
+UTC. Within it, sign-off (version 1.6d) ran all its checks at each level,
+and the project's own checks followed each level::
 
-    signoff run signoff/mec_top.toml --only bench --out build/lat/top -j 4
-    signoff run signoff/mec_tile.toml --only bench --out build/lat/tile -j 4
+    signoff run signoff/mec_tile.toml -j 4 --record
+    make -k check-tile
+    signoff run signoff/mec_top.toml -j 4 --record
+    make -k check-top
 
-The RTL of commit ``83c9f6e`` is that of the RTL freeze (``de741d4``) with
+Both sign-off runs ended ``SIGNOFF PASS``, with 27 checks passed for the
+tile and 29 for the top. ``make check-top`` includes the scan shift check,
+the four-state reset run and the project's own bench build
+(``make check-top-bench-late``). The only figures from elsewhere are those
+of the reference model's tests (*Reference model*) and of the testbench
+copies named under *Latency*.
+
+The RTL of commit ``2c7e806`` is that of the RTL freeze (``de741d4``) with
 the synchronizer's simulation model added behind the define
 ``MEC_SYNC_JITTER`` (*Surviving mutants: late synchronizers and proofs*).
-The bench is built with that define, and only the ``crossing`` run turns
-the late changes on. The cases are those of the RTL freeze. The logs are in
-``build/lat``.
-
-The gate-level, coverage, scan shift, four-state and model figures come
-from an earlier run, made on 2026-12-25 between 04:53 and 05:09 UTC at
-commit ``79b378c``, whose RTL, testbench and cases are those of the RTL
-freeze. The testbench then had eleven runs, without ``crossing``, and
-printed neither the latency of each lane nor the sample counts. The
-netlists are those of the routed layouts that the whole sign-off runs
-judged. Sign-off ran its bench, coverage and gate-level checks at each
-level, and the project's own scan shift and four-state checks and the
-model's tests ran after it::
-
-    signoff run signoff/mec_top.toml --only bench,coverage,gatesim --out build/verrec/top -j 4
-    signoff run signoff/mec_tile.toml --only bench,coverage,gatesim --out build/verrec/tile -j 4
-    make check-top-scan check-tile-scan check-top-four-state CHECKS_BUILD=$PWD/build/verrec/checks
-    python3 -m pytest tests/test_model.py
-
-Its logs are in ``build/verrec``. The mutant figures come from the whole
-sign-off runs (*Whole sign-off runs*).
-
-Every sign-off run above ended ``SIGNOFF PARTIAL`` with every selected
-check passed, which is the verdict of any run limited by ``--only``. To
-refresh this record after a rebuild, repeat the commands into a new folder
-and replace the figures in the tables.
+Sign-off's bench is built without the define, so its ``crossing`` run
+(``+test=crossing +seed=1``) sees ideal synchronizers. The project's own
+bench build sets the define and runs all twelve runs again, ``crossing``
+with ``+sync_late``, which turns the late changes on. The cases are those
+of the RTL freeze. The logs are in ``build/signoff/mec_top``,
+``build/signoff/mec_tile`` and ``build/checks`` of that checkout. To
+refresh this record after a rebuild, take the same logs from the next
+``make signoff`` and replace the figures in the tables.
 
 Bench runs
 ----------
@@ -103,23 +96,26 @@ Bench runs
    * - ``resets``, seeds 1 and 2
      - the reset sequences given under *Resets*
      - R2, R3, R4, D4, P1
-   * - ``crossing``, seed 1, ``+sync_late``
+   * - ``crossing``, seed 1
      - A transfer is in flight when a compute reset comes in each of its
        first 24 ``clk`` cycles, or a fabric reset in each of its first 14
        ``hclk`` cycles, both at their minimum length. COEF writes and reads
        then follow back to back from the first cycle after the reset until
        eight end OKAY. Every OKAY write must read back, every OKAY read must
        return its own word, and a write cut by a fabric reset must leave the
-       old or the new word. The synchronizer model shows changes a cycle
-       late at random.
+       old or the new word. In the project's own bench build,
+       ``+sync_late`` has the synchronizer model show changes a cycle late
+       at random.
      - R4, D4, surviving mutant ``u_regs.armed`` (partly)
 
 Each run prints the output cycles that it compared, those that
-mismatched and its bus transfers, and then the cycles, samples and valid
-samples that it compared::
+mismatched and its bus transfers, then the cycles, samples and valid
+samples that it compared, and the synchronizer changes that it saw with
+those shown late::
 
     3074 output cycles compared, 0 mismatched, 13 bus transfers
     compared 3074 cycles, 98368 samples, 98304 valid samples
+    0 synchronizer changes, 0 of them late
 
 A compared cycle holds 32 samples (eight channels, four phases), valid or
 not. A sample counts as valid when the expected output has its channel's
@@ -129,29 +125,37 @@ gives n + 2 compared cycles, because the two cycles after its last output
 are compared as idle. For the cases, the valid samples equal those counted
 from the valid bits of each case's stimulus.
 
-=========================== ====== ======== ========= ========= ========== =========
-run                         result cycles   samples   valid     mismatched bus
-                                   compared compared  samples   cycles     transfers
-=========================== ====== ======== ========= ========= ========== =========
-workload                    pass   3,074    98,368    98,304    0          13
-adapt                       pass   4,610    147,520   147,456   0          40
-gaps                        pass   2,562    81,984    53,632    0          22
-saturate                    pass   3,586    114,752   114,688   0          50
-quiet                       pass   5,634    180,288   180,224   0          46
-load                        pass   5,634    180,288   180,224   0          53
-snapshot                    pass   4,866    155,712   155,648   0          52
-latency, seed 1             pass   4,625    148,000   106,764   0          129
-regs, seed 1                pass   26,816   858,112   751,828   0          1,029
-resets, seed 1              pass   21,797   697,504   417,900   0          592
-resets, seed 2              pass   22,002   704,064   441,492   0          598
-crossing, seed 1, late sync pass   20,747   663,904   484,808   0          786
-=========================== ====== ======== ========= ========= ========== =========
+The first twelve rows are sign-off's bench runs. The last row is the
+``crossing`` run of the project's own build with ``+sync_late``.
 
-Every output bit of every compared cycle matched in all twelve runs, and
-the same figures were printed at both levels' runs. In the ``crossing``
-run 1,588 of the 3,225 synchronizer changes were shown late. The other
-runs show none late. Sign-off counts 9.7 s of RTL simulation for the
-twelve runs at the top and 8.5 s at the tile level.
+============================ ====== ======== ========= ========= ========== =========
+run                          result cycles   samples   valid     mismatched bus
+                                    compared compared  samples   cycles     transfers
+============================ ====== ======== ========= ========= ========== =========
+workload                     pass   3,074    98,368    98,304    0          13
+adapt                        pass   4,610    147,520   147,456   0          40
+gaps                         pass   2,562    81,984    53,632    0          22
+saturate                     pass   3,586    114,752   114,688   0          50
+quiet                        pass   5,634    180,288   180,224   0          46
+load                         pass   5,634    180,288   180,224   0          53
+snapshot                     pass   4,866    155,712   155,648   0          52
+latency, seed 1              pass   4,625    148,000   106,764   0          129
+regs, seed 1                 pass   26,816   858,112   751,828   0          1,029
+resets, seed 1               pass   21,797   697,504   417,900   0          592
+resets, seed 2               pass   22,002   704,064   441,492   0          598
+crossing, seed 1             pass   19,830   634,560   462,576   0          782
+crossing, seed 1, late sync  pass   20,747   663,904   484,808   0          786
+============================ ====== ======== ========= ========= ========== =========
+
+Every output bit of every compared cycle matched in all thirteen runs.
+Sign-off's runs printed the same figures at both levels. Its build holds
+no synchronizer model, so every run there printed no synchronizer change.
+The project's own build printed the same figures as sign-off for the other
+eleven runs, and showed none of their synchronizer changes late. In its
+``crossing`` run 1,588 of the 3,225 synchronizer changes were shown late.
+Sign-off counts 7.3 s of RTL simulation for the twelve runs at the top and
+9.4 s at the tile level. The project's own build took 16.2 s for its
+twelve runs.
 
 Latency
 -------
@@ -169,7 +173,8 @@ closes with a summary line::
     latency channel 3 phase 2: 8 cycles
     latency 8 cycles on every channel and phase
 
-The 32 printed lines, the same at both levels, give this table in cycles:
+The 32 printed lines of sign-off's latency run, the same at both levels,
+give this table in cycles:
 
 ======= ======= ======= ======= =======
 channel phase 0 phase 1 phase 2 phase 3
@@ -184,8 +189,8 @@ channel phase 0 phase 1 phase 2 phase 3
 7       8       8       8       8
 ======= ======= ======= ======= =======
 
-A copy of the testbench that drove the marker of channel 3 phase 2 one edge
-late printed 9 cycles for that lane and failed on it, and a copy that asked
+Outside the runs of record, a copy of the testbench that drove the marker
+of channel 3 phase 2 one edge late printed 9 cycles for that lane and failed on it, and a copy that asked
 9 cycles of that lane failed on the measured 8. Neither copy was kept.
 Every other run places each expected output exactly eight edges after its
 input, so a different latency on any lane would also show there as a
@@ -282,10 +287,9 @@ from random start states.
 Gate-level simulation
 ---------------------
 
-In the earlier run, sign-off ran its eleven runs on the synthesized
-netlist and on the netlist of the final layout, each from three random
-start states and from all ones, which gives 88 simulations at each level.
-Cells are simulated from their Liberty functions without delays, and
+Sign-off ran its twelve runs on the synthesized netlist and on the
+netlist of the final layout, each from three random start states and from
+all ones, which gives 96 simulations at each level. Cells are simulated from their Liberty functions without delays, and
 ``scan_en`` and the scan inputs are held at zero. In the top's simulations
 the top's own logic is the netlist and the tiles are RTL. In the tile's simulations every copy of the
 tile is the tile's netlist and the rest of the block is RTL.
@@ -293,22 +297,24 @@ tile is the tile's netlist and the rest of the block is RTL.
 ===== ============ =========== ======
 level netlist      simulations result
 ===== ============ =========== ======
-top   synthesized  44          pass
-top   final layout 44          pass
-tile  synthesized  44          pass
-tile  final layout 44          pass
+top   synthesized  48          pass
+top   final layout 48          pass
+tile  synthesized  48          pass
+tile  final layout 48          pass
 ===== ============ =========== ======
 
-Every simulation printed the compared cycles of its RTL run with none
-mismatched, the workload printed 32.000 GS/s and the latency run printed
-its summary line.
+Every simulation printed the compared cycles, samples and valid samples
+of its RTL run with none mismatched, the workload printed 32.000 GS/s and
+the latency run printed 8 cycles for each of the 32 lanes and its summary
+line. The netlists hold no synchronizer model, so ``crossing`` ran there
+with ideal synchronizers.
 
 Coverage and mutants
 --------------------
 
-Coverage counts the eleven runs of the earlier run together. Points in
-constant functions or in code that ``TAPS`` switches off are not counted
-(20 at the top, 17 in the tile).
+Coverage counts sign-off's twelve runs together, ``crossing`` without the
+synchronizer model. Points in constant functions or in code that ``TAPS``
+switches off are not counted (20 at the top, 17 in the tile).
 
 ===== ================== ================== =====
 level lines              branches           limit
@@ -324,11 +330,9 @@ and a snapshot write never meet on one edge. No run enabled a snapshot
 read and a snapshot write on the same edge, so the assertion itself was
 never evaluated.
 
-Mutants were not part of this run. The figures below are those of the
-whole sign-off runs, whose reports list the same RTL, testbench and
-netlist files with the same contents as this run's. A mutant proved
-equivalent, or set aside because it changes only an SRAM's idle pins,
-unused reads or scan mode, is replaced by another.
+Sign-off's mutant check simulates the RTL without the synchronizer model.
+A mutant proved equivalent, or set aside because it changes only an SRAM's
+idle pins, unused reads or scan mode, is replaced by another.
 
 ===== ============ ============ ================== =====================
 level group        caught       limit              replaced
@@ -381,9 +385,11 @@ Scan shift
 
 The scan check traces every chain from ``scan_in`` to ``scan_out`` in the
 netlist of the final layout, the top's with the tile's netlist in each
-copy, and compares it with the stitching report. It then shifts a pattern
-through all chains at once in a four-state simulation with ``scan_en``
-high, both clocks at 100 MHz and no cell delays. Each chain must return its
+copy, and compares it with the flow's chain report, which for the top is
+written again when the chains are taken by clock leaf after the tree. It
+then shifts a pattern through all chains at once in a four-state
+simulation with ``scan_en`` high, both clocks at 100 MHz and no cell
+delays. Each chain must return its
 pattern, which carries the chain's number, after exactly as many cycles as
 it has flops and with the inversion of its stages. All 41 chains of the
 top and the 4 chains of the tile alone passed.
@@ -425,17 +431,22 @@ test of that case.
 Reference model
 ---------------
 
-The model's 45 tests passed. Among them, the generated cases are built
-again from the model and compared with the files in ``tests/cases``, so
-the expected outputs above are those of the current model.
+The model's tests are not part of ``make signoff`` and did not run in the
+clean sign-off run. They last ran on 2026-12-25 at commit ``79b378c``
+(``python3 -m pytest tests/test_model.py``), where all 45 passed. The
+model and the cases have not changed since. Among the tests, the
+generated cases are built again from the model and compared with the files
+in ``tests/cases``, so the expected outputs above are those of the current
+model.
 
 Not run
 -------
 
-* Mutants were not run again (see *Coverage and mutants*).
+* The model's tests were not run with the clean sign-off run (see
+  *Reference model*).
 * Sign-off's other checks (equivalence, clock-domain crossings, timing,
-  power, layout and decks) were not part of this run. Their results are in
-  *Whole sign-off runs*.
+  power, layout and decks) ran in the same run. Their results are in
+  *Clean sign-off run*, and this record does not repeat them.
 * No simulation had cell or wire delays. The gate-level, scan and
   four-state runs are all zero-delay, and timing rests on static timing
   alone.
@@ -444,10 +455,12 @@ Not run
   start. No netlist and no reset in mid-traffic was simulated in four
   states.
 * The testbench prints no line for each reset step.
-* ``crossing`` was not part of the gate-level runs or the coverage. The
-  netlists hold no synchronizer model, so a gate-level run of it would see
-  no late change.
+* Sign-off's bench, gate-level, coverage and mutant runs take ``crossing``
+  with ideal synchronizers. Late changes were shown only in the project's
+  own bench build, on the RTL.
 * The throughput was measured in the workload run alone, with every
   channel valid.
-* Each random run used one seed (two for ``resets``), and the testbench ran
-  at ``TAPS`` = 4 only. The sweep over ``TAPS`` 2 to 4 was not repeated.
+* Each random run used one seed (two for ``resets``). The whole testbench
+  ran at ``TAPS`` = 4 only. The sweep over ``TAPS`` 2 to 4 at the end of
+  ``make signoff`` ran ``workload``, ``adapt``, ``latency`` and ``regs``
+  at each setting on the RTL, and all twelve passed.
