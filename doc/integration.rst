@@ -10,10 +10,11 @@ timing to flat timing of the block. ``make handoff-pins`` prints the
 outline, pins, straps and bands given below from the abstract and the
 router's DEF.
 
-The figures come from the routed top of commit ``15a9dfe`` and the routed
-tile of commit ``8704194``. Sign-off figures are those of the run record
-*Whole sign-off runs*, and figures of the views are those of the run record
-*Hand-off views and their chip load*.
+The figures come from the clean sign-off run (run record *Clean sign-off
+run*), which rebuilt both levels from a clean checkout of commit
+``2c7e806`` with ``make signoff`` on 2026-12-25 and wrote the hand-off set
+and its chip load check. The routed layouts, the sign-off reports and the
+views given below are all of that run.
 
 Hand-off set
 ------------
@@ -117,8 +118,8 @@ tile     VSS                0.12% (0.84 mV)                  1.0%
 
 The specification's limit is 3% per rail for the whole path from the chip's
 supply to a cell. Taking the worst point of both levels together, although
-the top's lies at the SRAMs and not under a tile, the block uses 1.66% on
-VDD and 1.70% on VSS, which leaves 1.34% and 1.30% (9.4 and 9.1 mV) to the
+the top's lies at the SRAMs and not under a tile, the block uses 1.65% on
+VDD and 1.70% on VSS, which leaves 1.35% and 1.30% (9.4 and 9.1 mV) to the
 chip's own grid up to the straps. The levels' own limits, 2.0% and 1.0%,
 would leave the chip nothing, so it is held to the measured figures. The
 drop counts each SRAM at 2 mW and each tile with the power of its own
@@ -164,9 +165,9 @@ and late derate:
 ====== ====== ========================= =========================
 clock  corner earliest register, early   latest register, late
 ====== ====== ========================= =========================
-clk    SS     262.7 ps                  364.3 ps
-clk    FF     159.4 ps                  217.0 ps
-hclk   SS     48.1 ps                   53.7 ps
+clk    SS     229.8 ps                  317.6 ps
+clk    FF     143.9 ps                  196.5 ps
+hclk   SS     48.1 ps                   53.6 ps
 hclk   FF     30.8 ps                   34.2 ps
 ====== ====== ========================= =========================
 
@@ -182,13 +183,13 @@ near the mean arrival, whose arrival the constraint files hold as numbers:
 ====== ====== ============== ==============
 clock  corner early          late
 ====== ====== ============== ==============
-clk    SS     271.7 ps       324.4 ps
-clk    FF     168.0 ps       198.9 ps
-hclk   SS     51.6 ps        61.9 ps
+clk    SS     272.4 ps       320.8 ps
+clk    FF     166.2 ps       197.5 ps
+hclk   SS     51.5 ps        61.9 ps
 hclk   FF     31.4 ps        37.0 ps
 ====== ====== ============== ==============
 
-An input budget of 400 ps on ``adc_data`` at SS thus reads as 724.4 ps
+An input budget of 400 ps on ``adc_data`` at SS thus reads as 720.8 ps
 after the edge at ``clk``. The input and output budgets themselves are the
 specification's.
 
@@ -215,11 +216,11 @@ reset            minimum        assertion and release          clears alone
 
 ``ahb_hresetn`` is timed as an AHB input, with the 1.1 ns budget of the
 bus. ``rst_n`` has no budget of its own. Its path to the synchronizer is
-bounded to one ``clk`` period, of which the block takes 46 ps at SS (flat
+bounded to one ``clk`` period, of which the block takes 55 ps at SS (flat
 timing). The timing model cannot hold that bound, since it keeps the
 synchronizer's clock latency inside the pin's check and so reads the pin
 about 270 ps late at SS. The chip should therefore bound its own wire to
-``rst_n`` to 950 ps. The release may come at any phase of ``clk``, so R is
+``rst_n`` to 940 ps. The release may come at any phase of ``clk``, so R is
 known only to within one cycle.
 
 Scan
@@ -240,19 +241,22 @@ chains   place           clock    flops per chain
 ======== =============== ======== =============================
 
 These are the counts of the flow's scan report for the routed top and
-tile. The longest chain takes 932 shift cycles (9.32 us at 100 MHz). A
-chain may return its pattern inverted, since the scan flop drives the
-chain from an inverted output, and the project's scan shift check
-(``make check-top``) prints which chains do.
+tile. The top's chains are taken again by clock leaf once its clock tree
+is built, with the same flops, lengths and end flops, so their order is
+that of the report written after the tree. The longest chain takes 932
+shift cycles (9.32 us at 100 MHz). A chain may return its pattern
+inverted, since the scan flop drives the chain from an inverted output,
+and the project's scan shift check (``make check-top``) prints which
+chains do.
 
 ``scan_in`` and ``scan_out`` have the budgets of the ADC and DDC ports
 (400 ps in, 500 ps out), on ``hclk`` for chain 40 and on ``clk`` for the
 rest. ``scan_en`` is held low in functional mode and high in shift mode, so
 neither mode's constraints time it. Where the tester switches it between
 shift and capture, it must settle at every scan flop and clock gate before
-the next edge. The SS model gives it a setup of 841 to 852 ps before the
-edge at ``clk`` and a hold of 188 to 200 ps (442 to 463 ps and 127 to
-132 ps at FF), and a setup of 490 to 505 ps against ``hclk`` at SS.
+the next edge. The SS model gives it a setup of 876 to 886 ps before the
+edge at ``clk`` and a hold of 186 to 197 ps (467 to 486 ps and 121 to
+125 ps at FF), and a setup of 532 to 540 ps against ``hclk`` at SS.
 
 Timing views
 ------------
@@ -278,14 +282,14 @@ comparison had the same arcs within 0.01 ps, so no separate one is
 delivered. The derate is inside every arc, so a chip timer that also
 derates the block's arcs counts it twice.
 
-``make handoff-check`` found the chip's load within 1.7 ps of flat timing
+``make handoff-check`` found the chip's load within 2.8 ps of flat timing
 at every port and both corners, in functional mode, for the setup and hold
 requirements at the inputs and the arrivals at the outputs, with
 ``rst_n`` as the one exception above. Slack differs by more, because flat
 timing picks its budget reference over the tiles' registers as well, and
 because numbers cannot carry the reconvergence credit between a port's
 register and the reference. Output budgets as numbers are therefore up to
-37 ps stricter on hold than flat timing's.
+35 ps stricter on hold than flat timing's.
 
 Paths through the SRAMs, the block's power and its static drop rest on the
 SRAM's typical-only view, and are estimates.
@@ -294,14 +298,14 @@ Power
 -----
 
 On the testbench's workload run at TT, with ``clk`` at 1 ns and ``hclk`` at
-2.5 ns, sign-off reads 116 mW for the block:
+2.5 ns, sign-off reads 114.8 mW for the block:
 
 ============================= ==========
 part                          power
 ============================= ==========
 tiles and SRAMs               105.7 mW
-top's own cells               10.3 mW
-block                         116.0 mW
+top's own cells               9.1 mW
+block                         114.8 mW
 ============================= ==========
 
 Each tile counts with the 9.456 mW of its own workload run, and each SRAM
