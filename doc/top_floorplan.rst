@@ -237,11 +237,13 @@ over the 60 ps limit. ``hclk`` reaches only
 the AHB slave and its synchronizers, at the west end.
 
 =========================================== ========= ========= =========
-figure, routed top                          SS        TT        FF
+figure, routed top (clean sign-off run)     SS        TT        FF
 =========================================== ========= ========= =========
-mean arrival at the top's ``clk`` registers 278 ps    213 ps    176 ps
-skew at the ``clk`` port registers          15 ps     16 ps     18 ps
-largest clock slew at a register                      24 ps
+mean arrival at the top's ``clk`` registers 297 ps    223 ps    182 ps
+largest offset of a ``clk`` port register   11 ps     10 ps     12 ps
+from that mean
+largest clock slew at a register                      27 ps
+SRAM clock pins, earliest arrival           142 ps              81 ps
 =========================================== ========= ========= =========
 
 The port budgets count from the mean clock arrival at the top's own

@@ -37,8 +37,9 @@ in flight when a compute or fabric reset of minimum length comes, in each
 cycle of it, then issues COEF writes and reads back to back from the first
 cycle after the reset. Every OKAY write must read back and every OKAY read
 must return its own word. In seed 1 the run takes 1.2 s, and 1,588 of its
-3,225 synchronizer changes were shown late. All twelve runs take 11.2 s at
-the top and 10.0 s at the tile level. The existing ``resets`` runs also pass with
+3,225 synchronizer changes were shown late. All twelve runs took 11.2 s at
+the top and 10.0 s at the tile level in this work; the clean sign-off run's
+figures are in the verification record. The existing ``resets`` runs also pass with
 the model on (seeds 1 to 4).
 
 Outcome per mutant
