@@ -181,6 +181,16 @@ stand-in tile abstract are estimates.
      - 0
      - 2,691, 4,252
      - *Clean sign-off run*
+   * - release runs, commit 2c7e806
+     - tile, top
+     - SIGNOFF PASS with the release bars
+     - +79.8, +158.8
+     - 0
+     - +9.4, +4.1
+     - 0
+     - 0
+     - 2,691, 4,252
+     - *Release 1.0*
    * - flat timing and chip load, run 4
      - block
      - sign-off extraction

@@ -14,88 +14,108 @@ hardened partition `mec_tile` in one row under `mec_top`.
 
 ![Routed top](runs/mec_top_layout.png)
 
-The routed top from the run *Top routing and sign-off* (runs/): the west
-control block with its four SRAMs, the eight tiles, the south and north
-strips, and no top M7 wiring in the bands kept over the tiles.
+The routed top of the clean sign-off run (runs/, *Clean sign-off run*): the
+west control block with its four SRAMs, the eight tiles, the south and
+north strips, and no top M7 wiring in the bands kept over the tiles.
 
-**Status: signed off at both levels.** The whole sign-off run gave
-SIGNOFF PASS for the tile and then for the top, the project's own checks
-pass at both levels, and flat timing across the hierarchy passes in both
-modes at SS and FF. The RTL is frozen at commit `de741d4`. *Open items*
-lists what is still weak.
+**Status: signed off at both levels; release 1.0.** One
+`make signoff` from a clean checkout of commit `2c7e806` rebuilt both levels
+to GDS and gave SIGNOFF PASS for the tile (27 checks) and the top (29
+checks, levels included). The project's own checks, flat timing across the
+hierarchy in both modes at SS and FF, and the hand-off set's chip load
+against flat timing pass in the same run. The RTL is frozen at commit
+`de741d4`; since then only a simulation model behind a bench-only define
+was added to the synchronizer wrapper. *Open items* lists what is still
+weak.
 
 ## Targets and results
 
+All figures are from the clean sign-off run at commit `2c7e806`.
+
 | target | limit | tile | top | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 26 checks | PASS, 29 checks | `runs/signoff/` |
-| clock `clk`, setup at SS | 1.0 GHz, slack >= 0 | +79.8 ps | +138.1 ps | sign-off `slack` |
-| hold at FF | slack >= 0 | +9.4 ps | +5.5 ps | sign-off `slack` |
-| flat timing, both modes | slack >= 0 | setup +79.5 ps at SS, hold +3.5 ps at FF | | `make flat-timing` |
-| latency ADC to DDC | fixed, at most 10 cycles | -- | 8 cycles on every channel and phase | bench `+test=latency` |
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks | `runs/signoff/` |
+| clock `clk`, setup at SS | 1.0 GHz, slack >= 0 | +79.8 ps | +158.8 ps | sign-off `slack` |
+| hold at FF | slack >= 0 | +9.4 ps | +4.1 ps | sign-off `slack` |
+| flat timing, both modes | slack >= 0 | setup +79.5 ps at SS, hold +4.1 ps at FF | | `make flat-timing` |
+| hand-off set loaded as a macro | within 3 ps of flat timing at every port | -- | 2.81 ps at most | `make handoff-check` |
+| latency ADC to DDC | fixed, at most 10 cycles | -- | 8 cycles on each of the 32 lanes | bench `+test=latency` |
 | throughput | 32 GS/s | -- | 32.0 GS/s (`FIGURE gsps`) | bench `+test=workload` |
-| bit-exact against the model | every output bit | -- | 7 cases pass | bench |
+| bit-exact against the model | every output bit | -- | 12 runs, 0 mismatches | bench |
 | coverage, lines and branches | 90% | 100%, 100% | 99.4%, 99.0% | sign-off `coverage` |
-| mutants caught, all and control | 85%, 70% | pass | 29 of 30, 18 of 20 | sign-off `mutants` |
-| SLVT share | at most 35% | 2.7% | 2.2% | own check `check_vt_share.py` |
+| mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
+| SLVT share | at most 35% | 2.7% | 2.7% | own check `check_vt_share.py` |
 | flop fanout after routing | at most 20 | 18 | 7 | own check `check_fanout.py` |
-| clock slew at register pins, TT | 60 ps | 28.1 ps | 27.1 ps | sign-off `clocks` |
-| port register skew | 30 ps | 6.3 ps | 10.9 ps | sign-off `clocks` |
-| tile outline | 1:2, 58% at start | 48.87 x 97.74 um, 58.0% | -- | *Tile placement, TAPS = 4* |
+| scan chains flushed | every chain | 4 | 41 (the tiles' included) | own check `scan_shift.py` |
+| clock slew at register pins, TT | 60 ps | 28.1 ps | 27.3 ps | sign-off `clocks` |
+| port register skew | 5% of the period (50 ps) | 6.3 ps | 11.9 ps | sign-off `clocks` |
+| tile outline | 1:2, 58% at start, at most 4,777 um2 | 48.87 x 97.74 um (4,776.6 um2) | -- | sign-off `goals` |
+| top outline | at most 55,222 um2 | -- | 489.294 x 112.86 um (55,221.7 um2) | sign-off `goals` |
 | channels between tiles | at most 10 um | -- | 3.40 um | own check `check_top_floorplan.py` |
-| M7 kept free | one third of the tracks | -- | 2,552 of 7,645 tracks | own check `check_top_floorplan.py` |
-| static IR drop | 1.0% tile, 2.0% top | 0.13% | 1.58% | sign-off `ir` |
-| power on the workload, TT | -- | 9.5 mW | 116 mW (tiles included) | sign-off `power` |
+| M7 kept free | one third of the tracks | -- | 2,552 of 7,645 tracks | `make handoff` (`lef_bands.py`) |
+| static IR drop, worst rail | 1.0% tile, 2.0% top | 0.13% | 1.58% | sign-off `ir` |
+| power on the workload, TT | -- | 9.46 mW | 114.8 mW (tiles included) | sign-off `power` |
 | routing, DRC, LVS | no fault | 0 | 0 | sign-off `routing`, `drc`, `lvs` |
-| cells | 24,000 a tile, 14,000 top | 15,338 at TAPS = 4 | 16,957 synthesized, 32,324 placed | sign-off `size`; specification, Size |
+| cells | about 15,500 a tile and 17,000 top (specification, Size); ceilings 31,000 and 28,000 | 15,338 synthesized, 16,456 placed | 16,957 synthesized, 24,160 placed | sign-off `size` |
+| hold buffers at the top | under 2,000 | 482 | 1,271 | `make top-hold-buffers` |
 
-The tile's figures come from its routed layout of commit `8704194` (tile RTL
-unchanged since), the top's from its layout rebuilt at commit `15a9dfe`,
-both judged with the RTL of commit `de741d4`. Power, IR drop and every path
-through the SRAMs rest on the SRAM's typical-only view, and are estimates.
+Power, IR drop and every path through the SRAMs rest on the SRAM's
+typical-only view, and are estimates.
 
 ## Open items
 
-- The top's hold repair added about 9,500 buffers (4,400 after the clock
-  tree and 5,080 after global routing), far over the 1,200 planned at the
-  SRAM inputs. They sit on scan hops and short register-to-register paths,
-  and most of the growth from 3,900 to 4,930 um2 of cells is theirs. A
-  count on the routed top shows 3,121 of them ending on scan inputs and
-  1,359 on flop data inputs, with 4,372 more buffers in chains behind them,
-  so most scan hops need two or three. The cause (the divergence of
-  neighbouring chain flops in the tree, or the hold margin) is not settled.
-- Flat hold at FF is only +3.5 ps (a scan input into tile 0), and the tile's
-  own hold margin is +9.4 ps.
-- Four mutants survive within the bars. Each is argued unreachable from the
-  ports in `doc/design_review.rst`; no test reaches them.
-- The flow's finish step drops the M7 band blockages from the final DEF, so
-  the bands are checked on the router's DEF, and the hand-off LEF has them
-  cut out afterwards (`make handoff`).
-- The tile is 36% under the planned 24,000 cells at TAPS = 4, the setting
-  nearest to it, and the top's synthesized logic 21% over its 14,000 (the
-  specification, section Size).
+- The 392 ADC inputs still take 793 hold buffers, two to three each. Their
+  hold budget of zero from the mean clock arrival has no common clock path
+  to credit against the derates, and clocking the capture registers early
+  moved the misses to the next stage (run record *Top hold repair*).
+- Flat hold is +4.1 ps at FF, the top's own sign-off hold +4.1 ps and the
+  tile's +9.4 ps. The flow asks 9 ps more hold of the top's `clk` inputs
+  than their budget, because flat timing counts port budgets from a mean
+  arrival that includes the tiles' registers.
+- Four mutants still survive in sign-off's count. Tile 3's shadow enable
+  and the tile's reset copy have committed proofs (`make formal`, outside
+  CI); `u_regs.armed` is caught by the bench run with late synchronizers
+  in 2 of 40 seeds, not in the seed that runs; `u_ahb.cleared` is caught
+  by nothing, and acts only after a fabric reset shorter than its minimum
+  (`doc/design_review.rst`, section Surviving mutants).
+- The late-synchronizer model runs only in the project's own bench build
+  (`make check-top-bench-late`), since sign-off's coverage check builds the
+  RTL without the bench.
+- The hand-off timing models cannot carry the `rst_n` bound
+  (`set_max_delay -ignore_clock_latency`), so the integration notes give it
+  as a number; the hand-off files still carry the writing tool's
+  `generated-by` line.
 - The SRAM has a typical timing view only, so its paths, power and drop
-  are estimates.
+  are estimates. Sign-off times the tiles in the top by their views, which
+  see each tile's clock pin about 5 ps late; flat timing covers them with
+  their own netlists.
+- The tile is about 36% under the first estimate of 24,000 cells; the
+  specification (section Size) now plans the measured sizes.
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs what it needs and runs
-`make ci`: the model's tests, sign-off's lock, design, bench and mutant
-checks, the tile through placement with its floorplan, scan, equivalence and
-early constraint checks, and the top's early constraint check.
+`make ci` (about 13 minutes): the model's tests, sign-off's lock, design,
+bench, mutant and coverage checks, the tile through placement with its
+floorplan, scan, equivalence and early constraint checks, and the top's
+early constraint check.
 
-`make signoff` rebuilds both levels to GDS and runs the whole sign-off,
-the project's own checks, flat timing, the hand-off views and the TAPS
-sweep. `make help` lists the flow targets (`tile-synth`, `tile-place`,
-`tile-route`, `tile-final`, `tile-views`, `top-final`, `check-tile`,
-`flat-timing`, `handoff` and so on). Build results go to `build/`, which should be a link to a scratch
+`make signoff` rebuilds both levels to GDS from an empty `build/` and runs
+the whole sign-off of each (recording its figures in `runs/signoff.csv`),
+the project's own checks, flat timing, the hand-off views and their chip
+load, and the TAPS sweep; it took 56 minutes on 15 cores. `make formal`
+runs the proofs of two mutant survivors (about 6 minutes), and
+`make worst-paths`, `make top-hold-paths` and `make top-hold-buffers` give
+the timing reports that the run records quote. `make help` lists the flow
+targets. Build results go to `build/`, which should be a link to a scratch
 folder.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts
-(`$FLOW_HOME`), Verilator, KLayout, Python 3 with pytest, the `signoff`
-command (the sign-off of record: only `SIGNOFF PASS` is signed off), and the
-synthesis, layout, simulation and equivalence tools named in `tools/`
-(`tools/README.rst` gives their versions and which step each one runs).
+(`$FLOW_HOME`), Verilator, KLayout, SBY with Yosys and Z3 (for
+`make formal`), Python 3 with pytest, the `signoff` command (the sign-off
+of record: only `SIGNOFF PASS` is signed off), and the synthesis, layout,
+simulation and equivalence tools named in `tools/` (`tools/README.rst`
+gives their versions and which step each one runs).
 
 ## Documents
 
@@ -103,7 +123,13 @@ synthesis, layout, simulation and equivalence tools named in `tools/`
   memories, clocks, resets, scan.
 - `doc/interface.rst`: ports, registers and the outcome of every meeting of
   requests.
-- `doc/tile_floorplan.rst`, `doc/top_floorplan.rst`: floorplans, grids and
-  pin plans with their sizes derived.
-- `doc/design_review.rst`: the review findings and what covers each.
+- `doc/integration.rst`: integration notes for the chip: outline, pins,
+  supplies, M7 bands, clocks, resets, scan, timing views and power.
+- `doc/verification.rst`: the verification record: every bench run, the
+  32 lanes' latency, gate-level, scan and four-state runs, coverage and
+  mutants.
+- `doc/tile_floorplan.rst`, `doc/top_floorplan.rst`: floorplans, grids,
+  pin plans and clock trees with their sizes derived.
+- `doc/design_review.rst`: the review findings and what covers each, and
+  the surviving mutants.
 - `runs/README.rst`: the table of layout runs, with a record of each.
