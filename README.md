@@ -24,8 +24,8 @@ to GDS and gave SIGNOFF PASS for the tile (27 checks) and the top (29
 checks, levels included). The project's own checks, flat timing across the
 hierarchy in both modes at SS and FF, and the hand-off set's chip load
 against flat timing pass in the same run. The RTL is frozen at commit
-`de741d4`; since then only a simulation model behind a bench-only define
-was added to the synchronizer wrapper. *Open items* lists what is still
+`de741d4`; since then only a simulation model behind a define that the
+project's own bench build alone sets was added to the synchronizer wrapper. *Open items* lists what is still
 weak.
 
 ## Targets and results
