@@ -4,7 +4,7 @@ Top hold repair
 The routed top of the whole sign-off runs carried 9,480 hold buffers, 29%
 of its placed cells, against 482 in the tile for 3,218 flops. This record
 finds the cause of each class of repaired end from the paths, and the
-script changes that took the count to 1,351 with sign-off hold still met.
+script changes that took the count to 1,271 with sign-off hold still met.
 The RTL did not change.
 
 Paths before repair
@@ -36,6 +36,20 @@ port to tile input       13    4     +7.0    -8.1    --    --     --     --     
 port to ``SI``           7     7     -43.8   -47.0   --    --     --     --     --
 ======================== ===== ===== ======= ======= ===== ====== ====== ====== =====
 
+With the chains taken by clock leaf and the SRAMs clocked ahead (attempts
+1 and 2 below), on the same placement:
+
+======================== ===== ===== ======= ======= ===== ====== ====== ====== =====
+class                    ends  < 0   slack   worst   skew  derate credit launch apart
+======================== ===== ===== ======= ======= ===== ====== ====== ====== =====
+port to ``D``            420   393   -32.0   -51.9   --    --     --     --     --
+register to ``SI``       390   140   +4.8    -25.8   +1.2  13.0   18.7   31.8   5
+register to ``D``        124   5     +8.8    -18.9   +3.5  16.8   11.6   40.2   7
+register to SRAM input   40    1     +8.0    -2.9    -18.5 12.9   15.8   61.4   6
+port to tile input       13    4     +7.0    -8.0    --    --     --     --     --
+port to ``SI``           7     7     -43.6   -46.9   --    --     --     --     --
+======================== ===== ===== ======= ======= ===== ====== ====== ====== =====
+
 Samples, one line per end (common point arrival at FF, levels of the
 launch and capture paths below it)::
 
@@ -63,7 +77,9 @@ Causes by class:
   root at FF. The derates there cost 13 ps, and with the 8 ps uncertainty,
   5 ps of hold time and the 10 ps margin the check asked 36 ps against a
   clock-to-output of 31 ps. A hop inside one leaf shares all but the leaf
-  wire and costs under 2 ps of derate.
+  wire and costs under 2 ps of derate. The margin alone made 2,010 of
+  the 2,843 scan ends repairs, since they met hold without it, and 205
+  further ends of the other classes likewise.
 - SRAM inputs. The SRAMs were clocked by their own buffer at the depth of
   the flops, but the buffer's two large clock pins made them about 26 ps
   later than the flops that drive them, and the macro asks about 50 ps of
