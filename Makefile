@@ -11,6 +11,7 @@ include $(wildcard flow/*/level.mk)
 include tests/checks.mk
 include tests/flat.mk
 include formal/formal.mk
+include eco/eco1.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -129,13 +130,15 @@ define timing_view
 	  $(layout_script) flow/common/views.tcl
 endef
 
-# a step's result goes when one of its scripts is newer, and the flow then
-# redoes that step and every later one
+# a step's result goes when the content of one of its scripts changes, and
+# the flow then redoes that step and every later one; the stamp holds the
+# scripts' checksums, so a new checkout with new file dates redoes nothing
 define restart_rule
-$$($(1)_BUILD)/restart/$(2): $$($(1)_RESTART_$(2))
+$$($(1)_BUILD)/restart/$(2): FORCE
 	mkdir -p $$(dir $$@)
-	rm -f $$($(1)_RESULTS)/$(2).odb
-	touch $$@
+	sha256sum /dev/null $$($(1)_RESTART_$(2)) > $$@.new
+	cmp -s $$@.new $$@ || { rm -f $$($(1)_RESULTS)/$(2).odb; mv $$@.new $$@; }
+	rm -f $$@.new
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

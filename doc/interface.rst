@@ -89,7 +89,8 @@ except that ``STATUS.BUSY`` reads 1 until the zero sweep ends (1).
 ====== ================= ==== ============ ======================================
 offset name              type reset        fields
 ====== ================= ==== ============ ======================================
-0x000  ``ID``            RO   0x4D45_0400  [31:16] 0x4D45, [15:8] TAPS, [7:0] 0
+0x000  ``ID``            RO   0x4D45_0401  [31:16] 0x4D45, [15:8] TAPS, [7:0]
+                                           release: 0 in 1.0, 1 from 1.1
 0x004  ``CTRL``          RW   0            [0] ADAPT, [1] FREEZE
 0x008  ``CONFIG``        RW   0            [4:0] SHIFT, [15:8] BLOCKS
 0x00C  ``CMD``           WO   --           [0] LOAD, reads as zero
@@ -97,6 +98,10 @@ offset name              type reset        fields
                                            in progress), [2] FROZEN (the last
                                            update skipped the snapshot)
 0x014  ``SNAP_COUNT``    RO   0            complete snapshots since reset
+0x018  ``HOLD``          RW   0            [7:0] one bit per channel: the
+                                           update does not step a channel
+                                           held in its period (from release
+                                           1.1; outside the map in 1.0)
 0x400  ``COEF[i]``       RW   0            [11:0] coefficient, read
 to                                         sign-extended, i = 16*tile +
 0x5FC                                      4*phase + (j - 1) for tap j; words
@@ -113,6 +118,22 @@ to                                         v = 4*tile + phase, address
 
 ``COEF`` holds the master coefficients. The tiles use them only after an
 update sweep or a load has sent them and committed them.
+
+``HOLD`` lets software keep one channel's coefficients still while that
+channel's ADC is calibrated and the other channels go on adapting. The top
+samples ``HOLD`` at every edge. An update steps channel c only if
+``HOLD[c]`` was clear at every edge of the period whose sums it uses, that
+is every block cycle of the period's blocks. A channel held at any edge of
+that span has its master coefficients written back unchanged and sent
+unchanged with the commit, even if the bit was cleared before the period
+ended. Its accumulation, its snapshot words and ``SNAP_COUNT`` go on as for
+the other channels. The samples that a block's sums cover are those taken
+at the block's own edges (specification, *Cycle numbering*), so a bit set
+before the first calibration sample and cleared after the last keeps every
+sum with a calibration sample out of the coefficients. ``ID[7:0]`` reads 1
+from release 1.1, so that software can tell that ``HOLD`` exists. With
+``HOLD`` at zero, release 1.1 behaves as 1.0 in every cycle, except for
+reads of ``ID`` and accesses to 0x018, which ended with ERROR in 1.0.
 
 ``SNAP`` words hold the accumulators of the last period whose update wrote
 the snapshot. Slots 0 to TAPS-1 are the correlations of taps 1 to TAPS. At
@@ -150,6 +171,17 @@ update sweep                   (or the old one if FREEZE was set)
 ``SNAP`` low and high reads    a sweep between them cannot change the
 across an update               latched high half
 ``CMD.LOAD`` while ADAPT set   ERROR, nothing happens
+``HOLD`` write against the     the write waits until the commit; the running
+update sweep                   sweep uses the mask of the period that ended,
+                               and the written bits count for the period
+                               that started at the same boundary
+``HOLD`` write against a load  the write waits until the commit; a load
+                               sends the master set unchanged whatever
+                               ``HOLD`` holds
+``HOLD`` cleared within a      the channel was held at some edge of the
+period                         period, so that period's update leaves it
+                               unchanged; the next period steps it if the
+                               bit stays clear
 ``CMD.LOAD`` while busy        waits, then is accepted
 accumulation against snapshot  independent: different macros and ports
 read
@@ -162,7 +194,8 @@ Resets
 reset            minimum      effect of this reset alone
 ================ ============ ================================================
 ``rst_n``        8 ``clk``    clears the compute domain (tiles, strips,
-                 cycles       engines, all registers, the ``clk`` side of the
+                 cycles       engines, all registers with ``HOLD`` and the
+                              held mask of the period, the ``clk`` side of the
                               crossing) and starts the zero sweep, BUSY for
                               64 cycles from S; bus accesses end with ERROR
                               meanwhile
@@ -170,7 +203,7 @@ reset            minimum      effect of this reset alone
                  cycles       the crossing; an access in flight completes
                               intact on the ``clk`` side or not at all, and
                               its bus transfer is cut off by the reset; the
-                              compute domain runs on
+                              compute domain runs on, ``HOLD`` included
 ================ ============ ================================================
 
 While the slave is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp``

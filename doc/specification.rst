@@ -205,6 +205,16 @@ with the new set is the one taken at edge S + 256b + 192. Every earlier
 sample of block b uses the old set. The snapshot counter ``SNAP_COUNT``
 advances by one when the sweep has written the whole snapshot.
 
+From release 1.1 the update skips held channels. The top keeps a held
+mask of eight bits, cleared at the boundary that starts a period and set at
+every edge of the period's blocks for each channel whose ``HOLD`` bit is
+set. At the boundary that ends the period, the mask, with ``HOLD`` at that
+last edge, is taken for the update sweep. In the sweep, each word of a
+channel in that mask gets a step of zero, so its master coefficient is
+written back and sent on the bus unchanged, and the commit reaches the
+channel as usual. Accumulation, the snapshot copy and ``SNAP_COUNT`` do not
+depend on the mask. A compute reset clears ``HOLD`` and both masks.
+
 A ``CMD.LOAD`` accepted in block b sends the master set unchanged to the
 tiles in block b+1, in the update sweep's slots, and commits it so that it
 applies from block cycle 192 of block b+1. A load is accepted only while
@@ -367,3 +377,7 @@ The RTL is frozen at commit ``de741d4``, the RTL with which both levels
 passed their whole sign-off runs. A later change is made as an ECO on the
 routed databases, with any RTL or bench change kept as a patch that the
 build applies to a copy, so that the frozen design can still be rebuilt.
+
+Release 1.1 adds the register ``HOLD`` and the held mask as such an ECO on
+the routed top. Its RTL differs from 1.0 in the register file and the update
+unit only, and the tile does not change.

@@ -14,8 +14,13 @@ module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
 endmodule
 CELL
 
+# a patched copy of the sources brings its own design description and runs
+design="${BENCH_DESIGN:-design.json}"
+runs="${BENCH_RUNS:-tb/runs.txt}"
+
 cd "$root"
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
+bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design") || exit 1
 
 # This build carries the synchronizers' late-change model, which sign-off's
 # bench leaves out: its coverage check builds the RTL alone, where the
@@ -23,8 +28,7 @@ rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["fi
 defines=+define+MEC_SYNC_JITTER
 echo "building the testbench"
 if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --top-module mec_tb \
-    $defines $rtl sim/fakeregfile_64x64.sv "$build/clock_gate_cell.sv" "$cells" \
-    tb/mec_tb_pkg.sv tb/mec_tb.sv \
+    $defines $rtl "$build/clock_gate_cell.sv" "$cells" $bench \
     -Mdir "$build/obj" -o mec_tb > "$build/build.log" 2>&1; then
   tail -n 20 "$build/build.log"
   echo "build failed, see $build/build.log"
@@ -51,6 +55,6 @@ while read -r plusargs; do
   fi
   printf '%-22s %6d ms  %s\n' "$name" "$milliseconds" "$last"
   grep '^FIGURE' "$log" | sed 's/^/                                 /'
-done < tb/runs.txt
+done < "$runs"
 printf '%-22s %6d ms\n' "all runs" "$total"
 exit $status
