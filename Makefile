@@ -9,9 +9,7 @@ include flow/common/cells.mk
 LEVELS :=
 include $(wildcard flow/*/level.mk)
 include tests/checks.mk
-include tests/flat.mk
 include formal/formal.mk
-include eco/eco1.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -143,6 +141,10 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach step,$(STEPS),$(eval $(call restart_rule,$(level),$(step)))))
+
+# changes after release 1.0, made on its routed database
+include eco/eco1.mk
+include tests/flat.mk
 
 FORCE:
 

@@ -8,7 +8,7 @@ CHECK_FROM ?= final
 check_file = $(if $(filter final,$(CHECK_FROM)),$($(1)_BUILD)/final/$($(1)_TOP).$(2),$($(1)_RESULTS)/$(CHECK_FROM).$(2))
 check_def = $(call check_file,$(1),def)
 check_netlist = $(call check_file,$(1),v)
-check_chains = $($(1)_BUILD)/flow/reports/asap7/$($(1)_TOP)/base/scan_chains.txt
+check_chains = $(or $($(1)_CHAINS),$($(1)_BUILD)/flow/reports/asap7/$($(1)_TOP)/base/scan_chains.txt)
 
 # the kit's cell models, and what a level's scan run needs beside its own netlist
 check_cell_models = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
@@ -41,7 +41,7 @@ check-$(1)-clocks:
 	  --lef $$(call layout_lefs,$$($(1)_LAYOUT_VT)) $$($(1)_MACRO_LEFS) \
 	  --slow-libs $$(call slow_libs,$$($(1)_LAYOUT_VT)) $$($(1)_MACRO_LIBS) \
 	  --fast-libs $$(call fast_libs,$$($(1)_LAYOUT_VT)) $$(subst _slow.lib,_fast.lib,$$($(1)_MACRO_LIBS)) \
-	  --rc $$(PLATFORM_DIR)/rcx_patterns.rules --work $$(CHECKS_BUILD)/$$($(1)_TOP) \
+	  --rc $$(PLATFORM_DIR)/rcx_patterns.rules --work $$(CHECKS_BUILD)/$$(or $$($(1)_CHECK_FOLDER),$$($(1)_TOP)) \
 	  --openroad '$$(OPENROAD) -exit -no_init -no_splash -threads $$(FLOW_THREADS)'
 
 check-$(1)-scan:
@@ -50,7 +50,7 @@ check-$(1)-scan:
 	  --chains $$(call check_chains,$(1)) --top $$($(1)_TOP) \
 	  --liberty $$(call slow_libs,$$($(1)_LAYOUT_VT)) $$($(1)_MACRO_LIBS) \
 	  --cells $$(check_cell_models) --models $$(check_$(1)_models) \
-	  --work $$(CHECKS_BUILD)/$$($(1)_TOP)/scan --simulate '$$(four_state_simulate)'
+	  --work $$(CHECKS_BUILD)/$$(or $$($(1)_CHECK_FOLDER),$$($(1)_TOP))/scan --simulate '$$(four_state_simulate)'
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))

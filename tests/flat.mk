@@ -4,10 +4,16 @@ FLAT_BUILD := build/flat
 FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
 FLAT_SDC = $(top_SDC)
 
+# the top level that flat timing and the hand-off take: top, or a later
+# release's ECO with its own build, sign-off run and results
+FLAT_LEVEL ?= top
+level_final = $(or $($(1)_BUILD),build/$($(1)_TOP))/final/$($(1)_TOP)
+level_results = $(or $($(1)_RESULTS_DIR),$(call flow_results,$(1)))
+
 # sign-off's extraction of level $(1) at corner $(2) where it is newer than
 # the level's final layout, else the flow's own
-level_spef = $(or $(shell test build/signoff/$($(1)_TOP)/parasitics/$(2).spef -nt build/$($(1)_TOP)/final/$($(1)_TOP).def \
-  && echo build/signoff/$($(1)_TOP)/parasitics/$(2).spef),$(call flow_results,$(1))/6_final.spef)
+level_spef = $(or $(shell test build/signoff/$(or $($(1)_SIGNOFF_NAME),$($(1)_TOP))/parasitics/$(2).spef -nt $(call level_final,$(1)).def \
+  && echo build/signoff/$(or $($(1)_SIGNOFF_NAME),$($(1)_TOP))/parasitics/$(2).spef),$(call level_results,$(1))/6_final.spef)
 
 # the SRAM has a typical view only, which the constraints derate
 corner_libs = $(call $(if $(filter FF,$(1)),fast_libs,slow_libs),$(sort $(tile_LAYOUT_VT) $(top_LAYOUT_VT))) \
@@ -15,7 +21,7 @@ corner_libs = $(call $(if $(filter FF,$(1)),fast_libs,slow_libs),$(sort $(tile_L
 
 flat_mode = $(firstword $(subst -, ,$*))
 flat_corner = $(lastword $(subst -, ,$*))
-flat_netlists = build/$(top_TOP)/final/$(top_TOP).v build/$(tile_TOP)/final/$(tile_TOP).v
+flat_netlists = $(call level_final,$(FLAT_LEVEL)).v build/$(tile_TOP)/final/$(tile_TOP).v
 
 .PHONY: flat-timing
 flat-timing:
@@ -24,11 +30,11 @@ flat-timing:
 	done; exit $$status
 
 flat-timing-%: FORCE
-	$(call check_exists,$(flat_netlists) $(call level_spef,top,$(flat_corner)) $(call level_spef,tile,$(flat_corner)))
+	$(call check_exists,$(flat_netlists) $(call level_spef,$(FLAT_LEVEL),$(flat_corner)) $(call level_spef,tile,$(flat_corner)))
 	mkdir -p $(FLAT_BUILD)/$*
-	@echo "flat timing, $(flat_mode) at $(flat_corner): $(call level_spef,top,$(flat_corner)) $(call level_spef,tile,$(flat_corner))"
+	@echo "flat timing, $(flat_mode) at $(flat_corner): $(call level_spef,$(FLAT_LEVEL),$(flat_corner)) $(call level_spef,tile,$(flat_corner))"
 	@FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) FLAT_LIBS='$(call corner_libs,$(flat_corner))' \
-	  FLAT_TOP=$(top_TOP) FLAT_TOP_NETLIST=$(word 1,$(flat_netlists)) FLAT_TOP_SPEF=$(call level_spef,top,$(flat_corner)) \
+	  FLAT_TOP=$(top_TOP) FLAT_TOP_NETLIST=$(word 1,$(flat_netlists)) FLAT_TOP_SPEF=$(call level_spef,$(FLAT_LEVEL),$(flat_corner)) \
 	  FLAT_TILE=$(tile_TOP) FLAT_TILE_NETLIST=$(word 2,$(flat_netlists)) FLAT_TILE_SPEF=$(call level_spef,tile,$(flat_corner)) \
 	  FLAT_SDC=$(FLAT_SDC) FLAT_OUT=$(FLAT_BUILD)/$* \
 	  $(layout_script) tests/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1; status=$$?; \
@@ -41,7 +47,7 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_NAME := $(HANDOFF)/$(top_TOP)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
-handoff_odb = $(call flow_results,top)/6_final.odb
+handoff_odb = $(call level_results,$(FLAT_LEVEL))/6_final.odb
 handoff_corner = $(if $(filter fast,$(1)),FF,SS)
 handoff_libs = $(call $(1)_libs,$(top_LAYOUT_VT)) $(subst _slow.lib,_$(1).lib,$(top_MACRO_LIBS))
 handoff_files = $(addprefix $(HANDOFF_NAME),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef \
@@ -57,7 +63,7 @@ handoff: $(handoff_files)
 
 # The flow merges the tile's layout into the top's GDS, and the check above
 # holds it to the tile's own.
-$(HANDOFF_NAME).gds: build/$(top_TOP)/final/$(top_TOP).gds
+$(HANDOFF_NAME).gds: $(call level_final,$(FLAT_LEVEL)).gds
 	mkdir -p $(dir $@)
 	cp $< $@
 
@@ -69,7 +75,7 @@ $(HANDOFF_NAME).v: $(flat_netlists)
 # each level's parasitics, the tile's for every copy (read_spef -path u_tile0)
 $(HANDOFF_NAME)_%.spef: FORCE
 	mkdir -p $(dir $@)
-	cmp -s $(call level_spef,top,$(call handoff_corner,$*)) $@ || cp $(call level_spef,top,$(call handoff_corner,$*)) $@
+	cmp -s $(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$*)) $@ || cp $(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$*)) $@
 
 $(HANDOFF)/$(tile_TOP)_%.spef: FORCE
 	mkdir -p $(dir $@)
@@ -87,16 +93,16 @@ $(HANDOFF_WORK)/views.sdc: constraints/$(top_TOP).sdc
 # the tiles by their views, the scan ports through the tiles read up to 5 ps
 # off flat timing.
 $(HANDOFF_NAME)_%.lib: $(flat_netlists) $(HANDOFF_WORK)/views.sdc flow/common/views.tcl
-	$(call check_exists,$(call level_spef,top,$(call handoff_corner,$*)) $(call level_spef,tile,$(call handoff_corner,$*)))
+	$(call check_exists,$(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$*)) $(call level_spef,tile,$(call handoff_corner,$*)))
 	VIEW_LIBS='$(call corner_libs,$(call handoff_corner,$*))' VIEW_TOP=$(top_TOP) VIEW_BLOCK=$(tile_TOP) \
 	  VIEW_NETLISTS='$(word 2,$(flat_netlists)) $(word 1,$(flat_netlists))' \
-	  VIEW_SPEF=$(call level_spef,top,$(call handoff_corner,$*)) VIEW_BLOCK_SPEF=$(call level_spef,tile,$(call handoff_corner,$*)) \
+	  VIEW_SPEF=$(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$*)) VIEW_BLOCK_SPEF=$(call level_spef,tile,$(call handoff_corner,$*)) \
 	  VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_NAME=$(top_TOP)_$* VIEW_LIB=$@ \
 	  $(layout_script) flow/common/views.tcl > $(HANDOFF_WORK)/view_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/view_$*.log; exit 1; }
 
 $(HANDOFF_WORK)/$(top_TOP)_blocked.lef: $(handoff_odb) $(HANDOFF_WORK)/views.sdc
-	VIEW_LIBS='$(call handoff_libs,slow)' VIEW_ODB=$(handoff_odb) VIEW_SPEF=$(call level_spef,top,SS) \
+	VIEW_LIBS='$(call handoff_libs,slow)' VIEW_ODB=$(handoff_odb) VIEW_SPEF=$(call level_spef,$(FLAT_LEVEL),SS) \
 	  VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_LEF=$@ \
 	  $(layout_script) flow/common/views.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
@@ -104,7 +110,7 @@ $(HANDOFF_WORK)/$(top_TOP)_blocked.lef: $(handoff_odb) $(HANDOFF_WORK)/views.sdc
 # The abstract blocks every layer that the top uses over the whole die, M7
 # too, so the bands are cut out of it again. They are read from the
 # router's database, since the finish step drops routing blockages.
-$(HANDOFF_WORK)/route.def: $(call flow_results,top)/5_route.odb flow/common/export.tcl
+$(HANDOFF_WORK)/route.def: $(or $($(FLAT_LEVEL)_ROUTE_ODB),$(call flow_results,top)/5_route.odb) flow/common/export.tcl
 	mkdir -p $(dir $@)
 	EXPORT_ODB=$< EXPORT_DEF=$@ EXPORT_NETLIST=$(@:.def=.v) $(layout_script) flow/common/export.tcl \
 	  > $(HANDOFF_WORK)/route.log 2>&1 || { tail -20 $(HANDOFF_WORK)/route.log; exit 1; }
@@ -121,7 +127,7 @@ handoff_sdc_corner = $(lastword $(subst _, ,$*))
 $(HANDOFF_NAME)_%.sdc: $(handoff_odb) constraints/$(top_TOP).sdc flow/common/views.tcl
 	mkdir -p $(HANDOFF_WORK)
 	SIGNOFF_MODE=$(handoff_mode) VIEW_LIBS='$(call handoff_libs,$(handoff_sdc_corner))' VIEW_ODB=$(handoff_odb) \
-	  VIEW_SPEF=$(call level_spef,top,$(call handoff_corner,$(handoff_sdc_corner))) VIEW_SDC=constraints/$(top_TOP).sdc \
+	  VIEW_SPEF=$(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$(handoff_sdc_corner))) VIEW_SDC=constraints/$(top_TOP).sdc \
 	  VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_CONSTRAINTS=$@ $(layout_script) flow/common/views.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	grep -E '^port budgets' $(HANDOFF_WORK)/sdc_$*.log
@@ -164,10 +170,10 @@ $(HANDOFF_CHECK)/chip_%.txt: $(HANDOFF_CHECK)/chip.v $(HANDOFF_NAME).lef $(HANDO
 # flat timing as make flat-timing runs it, with the port figures written
 # at the end
 $(HANDOFF_CHECK)/flat_%.txt: tests/handoff_check.tcl FORCE
-	$(call check_exists,$(flat_netlists) $(call level_spef,top,$(call handoff_corner,$*)) $(call level_spef,tile,$(call handoff_corner,$*)))
+	$(call check_exists,$(flat_netlists) $(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$*)) $(call level_spef,tile,$(call handoff_corner,$*)))
 	mkdir -p $(HANDOFF_CHECK)/flat_$*
 	FLAT_MODE=$(HANDOFF_CHECK_MODE) FLAT_CORNER=$(call handoff_corner,$*) FLAT_LIBS='$(call corner_libs,$(call handoff_corner,$*))' \
-	  FLAT_TOP=$(top_TOP) FLAT_TOP_NETLIST=$(word 1,$(flat_netlists)) FLAT_TOP_SPEF=$(call level_spef,top,$(call handoff_corner,$*)) \
+	  FLAT_TOP=$(top_TOP) FLAT_TOP_NETLIST=$(word 1,$(flat_netlists)) FLAT_TOP_SPEF=$(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$*)) \
 	  FLAT_TILE=$(tile_TOP) FLAT_TILE_NETLIST=$(word 2,$(flat_netlists)) FLAT_TILE_SPEF=$(call level_spef,tile,$(call handoff_corner,$*)) \
 	  FLAT_SDC=$(FLAT_SDC) FLAT_OUT=$(HANDOFF_CHECK)/flat_$* CHECK_FIGURES=$@ \
 	  $(layout_script) tests/handoff_check.tcl > $(HANDOFF_CHECK)/flat_$*.log 2>&1 \

@@ -476,24 +476,26 @@ def main():
 
     def build_register(instance):
         """a register of the patched RTL that the routed design lacks, as a scan flop"""
-        if instance in new_registers:
-            return instance
+        # the routed design keeps the brackets of register names escaped
+        name = re.sub(r"([\[\]])", r"\\\1", instance)
+        if name in new_registers:
+            return name
         master = new.master(instance)
-        new_registers.add(instance)
-        routed_by_key[register_key(instance)] = instance
+        new_registers.add(name)
+        routed_by_key[register_key(instance)] = name
         scan = re.match(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$", master)
-        edits.append(f"cell {instance} {'SDFHx' + scan.group(1) + '_ASAP7_75t_' + scan.group(2) if scan else master}")
-        built_cells[instance] = "register"
+        edits.append(f"cell {name} {'SDFHx' + scan.group(1) + '_ASAP7_75t_' + scan.group(2) if scan else master}")
+        built_cells[name] = "register"
         for key, value in sorted(new.inputs(instance).items()):
             if key == "CLK" and new.ports.get(value) == "input":
-                edits.append(f"clock {instance} {key}")
+                edits.append(f"clock {name} {key}")
             elif key == "SE" and new.ports.get(value) == "input":
-                edits.append(f"scan_enable {instance} {key}")
+                edits.append(f"scan_enable {name} {key}")
             else:
-                pending.append((instance, key, value))
+                pending.append((name, key, value))
         if scan:
-            edits.append(f"scan {instance}")
-        return instance
+            edits.append(f"scan {name}")
+        return name
 
     for key in changed:
         if key[0] == "port":
