@@ -154,8 +154,8 @@ FORCE:
 # top's constraints on its synthesized netlist
 CI_LEVELS ?= tile
 
-.PHONY: ci ci-model ci-function ci-top-early
-ci: ci-model ci-function $(foreach level,$(CI_LEVELS),$(level)-place $(level)-check $(level)-equiv $(level)-early) ci-top-early
+.PHONY: ci ci-model ci-function ci-top-early ci-eco1
+ci: ci-model ci-function ci-eco1 $(foreach level,$(CI_LEVELS),$(level)-place $(level)-check $(level)-equiv $(level)-early) ci-top-early
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -163,6 +163,10 @@ ci-model:
 ci-function:
 	signoff run signoff/mec_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_mec_top -j 4
 	signoff run signoff/mec_tile.toml --only lock,design,bench,coverage --out build/signoff/ci_mec_tile -j 4
+
+# release 1.1's patched copy: its description, bench and the lock
+ci-eco1: eco1-src
+	signoff run signoff/mec_top_eco1.toml --only lock,design,bench --out build/signoff/ci_mec_top_eco1 -j 4
 
 # without the routed tile's views the top is synthesized with the tile as an
 # empty box, which is all that the early constraint check needs
@@ -175,7 +179,8 @@ ci-top-early:
 
 # the whole sign-off: every level rebuilt to GDS, the tile first since the
 # top is timed and placed by its views, then the command and the project's
-# own checks at each level
+# own checks at each level; then release 1.1's ECO on the routed top, with
+# 1.0's bench on its RTL and netlist
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory tile-final tile-views
@@ -185,6 +190,13 @@ signoff:
 	signoff run signoff/mec_top.toml -j $(FLOW_THREADS) --record
 	$(MAKE) --no-print-directory -k check-top
 	$(MAKE) --no-print-directory flat-timing handoff handoff-check
+	$(MAKE) --no-print-directory eco1-final
+	signoff run signoff/mec_top_eco1.toml -j $(FLOW_THREADS) --record
+	$(MAKE) --no-print-directory eco1-compat
+	signoff run signoff/mec_top_eco1.toml -D description=design_compat --only bench,gatesim -j $(FLOW_THREADS) \
+	  --out build/signoff/mec_top_eco1_compat
+	$(MAKE) --no-print-directory -k check-eco1
+	$(MAKE) --no-print-directory eco1-flat-timing eco1-handoff eco1-handoff-check eco1-lef-compare
 	tests/taps_sweep.sh
 
 help:

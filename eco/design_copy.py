@@ -1,18 +1,30 @@
+import argparse
 import json
 import sys
 
-# the design description of the patched copy, with every path into the copy
-description_path, prefix = sys.argv[1], sys.argv[2].rstrip("/")
-description = json.load(open(description_path))
+# the design description of a patched copy: the RTL, the bench, its data and
+# the model each from the folder given for it (the project's root if none)
+parser = argparse.ArgumentParser()
+parser.add_argument("description")
+parser.add_argument("--rtl", default="")
+parser.add_argument("--bench", default="")
+parser.add_argument("--data", default="")
+parser.add_argument("--model", default="")
+arguments = parser.parse_args()
+description = json.load(open(arguments.description))
 
 
-def moved(path):
-    return f"{prefix}/{path}"
+def moved(folder, path):
+    return f"{folder.rstrip('/')}/{path}" if folder else path
 
 
-description["files"] = [moved(path) for path in description["files"]]
-description["bench"]["files"] = [moved(path) for path in description["bench"]["files"]]
-description["bench"]["data"] = [moved(path) for path in description["bench"]["data"]]
-description["model"] = moved(description["model"])
+def bench_file(path):
+    return moved(arguments.bench, path) if path.startswith("tb/") else moved(arguments.rtl, path)
+
+
+description["files"] = [moved(arguments.rtl, path) for path in description["files"]]
+description["bench"]["files"] = [bench_file(path) for path in description["bench"]["files"]]
+description["bench"]["data"] = [moved(arguments.data, path) for path in description["bench"]["data"]]
+description["model"] = moved(arguments.model, description["model"])
 json.dump(description, sys.stdout, indent=2)
 print()

@@ -26,7 +26,8 @@ $(ECO1_SRC)/sources.sha256: FORCE
 	  cp -r $(ECO1_SOURCES) $(ECO1_SRC)/ && \
 	  for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done && \
 	  (cd $(ECO1_SRC) && python3 tests/gen_cases.py > /dev/null) && \
-	  python3 eco/design_copy.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $(ECO1_BUILD)/design.json && \
+	  python3 eco/design_copy.py $(ECO1_SRC)/design.json --rtl $(ECO1_SRC) --bench $(ECO1_SRC) --data $(ECO1_SRC) \
+	    --model $(ECO1_SRC) > $(ECO1_BUILD)/design.json && \
 	  mv $@.new $@; }
 	rm -f $@.new
 	sha256sum $(ECO1_SRC)/rtl/* > $(ECO1_SRC)/rtl.sha256.new
@@ -36,8 +37,27 @@ $(ECO1_SRC)/sources.sha256: FORCE
 # synthesis follows the patched RTL's content alone
 $(ECO1_SRC)/rtl.sha256: $(ECO1_SRC)/sources.sha256
 
-.PHONY: eco1-src eco1-synth
+.PHONY: eco1-src eco1-synth eco1-compat
 eco1-src: $(ECO1_SRC)/sources.sha256
+
+# 1.0's bench on 1.1's RTL, with only the ID value and the accesses to 0x018
+# expected otherwise, for the runs on 1.1's RTL and netlist (the sign-off
+# configuration's variant bench=compat)
+ECO1_COMPAT := $(ECO1_BUILD)/compat
+ECO1_COMPAT_PATCHES := $(sort $(wildcard eco/eco1/compat/*.patch))
+
+eco1-compat: $(ECO1_COMPAT)/sources.sha256
+
+$(ECO1_COMPAT)/sources.sha256: $(ECO1_SRC)/sources.sha256 FORCE
+	mkdir -p $(ECO1_COMPAT)
+	find tb $(ECO1_COMPAT_PATCHES) $(ECO1_SRC)/rtl.sha256 -type f | sort | xargs sha256sum > $@.new
+	cmp -s $@.new $@ || { \
+	  rm -rf $(ECO1_COMPAT)/tb && cp -r tb $(ECO1_COMPAT)/ && \
+	  for patch in $(ECO1_COMPAT_PATCHES); do patch -d $(ECO1_COMPAT) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done && \
+	  python3 eco/design_copy.py $(ECO1_SRC)/design.json --rtl $(ECO1_SRC) --bench $(ECO1_COMPAT) --model $(ECO1_SRC) \
+	    > $(ECO1_BUILD)/design_compat.json && \
+	  mv $@.new $@; }
+	rm -f $@.new
 
 # the patched RTL, synthesized as the top of release 1.0 was
 eco1-synth: $(eco1_NETLIST)
@@ -177,3 +197,19 @@ eco1-handoff:
 
 eco1-handoff-check:
 	$(MAKE) --no-print-directory handoff-check $(ECO1_LEVEL_FOLDERS)
+
+# 1.1's abstract against 1.0's, line by line but for the writer's comment:
+# equal pins, outline, obstructions and M7 bands need no new chip floorplan
+.PHONY: eco1-lef-compare
+eco1-lef-compare:
+	$(call check_exists,$(HANDOFF_NAME).lef $(ECO1_BUILD)/handoff/mec_top.lef)
+	diff <(grep -v '^#' $(HANDOFF_NAME).lef) <(grep -v '^#' $(ECO1_BUILD)/handoff/mec_top.lef) \
+	  && echo "PASS 1.1's abstract equals 1.0's: $$(grep -c '^ *PIN ' $(HANDOFF_NAME).lef) pins, outline, obstructions, bands"
+
+# the control block of the routed 1.1 top with the cells that the ECO added
+.PHONY: eco1-picture
+eco1-picture:
+	$(call check_exists,$(ECO1_BUILD)/final/mec_top.def $(ECO1_BUILD)/eco_1_placed.txt)
+	$(PYTHON_EXE) flow/mec_top_eco1/picture.py --def $(ECO1_BUILD)/final/mec_top.def \
+	  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(ECO1_LEFS)),--lef $(lef)) \
+	  --start $(ECO1_BUILD)/eco_1_placed.txt --area "0 0 110 112.86" --width 800 --output runs/eco1_region.png

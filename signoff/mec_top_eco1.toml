@@ -1,6 +1,11 @@
 # release 1.1: the channel hold, an ECO on the routed top of release 1.0
 include = "signoff/mec_top.limits.toml"
-design = "build/mec_top_eco1/design.json"
+design = "build/mec_top_eco1/$description.json"
+
+# -D description=design_compat: 1.0's bench on 1.1's RTL and netlist, with
+# only ID and the accesses to 0x018 expected otherwise (--only bench,gatesim)
+[vars]
+description = "design"
 
 [files]
 synth = "build/mec_top_eco1/synth/mec_top.v"
