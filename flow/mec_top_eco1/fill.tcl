@@ -1,3 +1,4 @@
+set started [clock milliseconds]
 read_db $::env(ECO_IN)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -57,5 +58,6 @@ check_placement
 
 set report [open $::env(ECO_REPORT) w]
 puts $report "fill kept in place $kept, left out $dropped"
+puts $report [format "wall time %.0f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
 close $report
 write_db $::env(ECO_OUT)

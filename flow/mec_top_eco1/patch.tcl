@@ -1,3 +1,4 @@
+set started [clock milliseconds]
 set db [ord::get_db]
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
@@ -352,5 +353,6 @@ puts $report "nets rerouted by the patch [dict size $touched]"
 global_route -end_incremental
 source $::env(ECO_DETAIL_ROUTE_TCL)
 
+puts $report [format "wall time %.0f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
 close $report
 write_db $::env(ECO_OUT)

@@ -1,3 +1,4 @@
+set started [clock milliseconds]
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) w]
@@ -123,5 +124,6 @@ extract $::env(ECO_SPEF)
 puts $report "[slack_line "after the repair"] hold ends under $::env(HOLD_SLACK_MARGIN) ps at FF: [ends_under_margin]"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+puts $report [format "wall time %.0f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
 close $report
 write_db $::env(ECO_OUT)
