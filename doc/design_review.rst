@@ -141,8 +141,11 @@ Surviving mutants
 Sign-off's mutant check leaves three mutants at the top and one in the tile
 that the bench does not catch. The table gives what covers each now. The
 proofs run with ``make formal``, outside CI, in SBY with z3 for
-counterexamples. Each proof also runs one variant that must fail, and the
-target fails if it passes. The run cited below took 352 s with four jobs.
+counterexamples. Each proof also runs at least one variant that must fail,
+and the target fails if it passes. The figures of ``coef_reset`` and
+``shadow_order`` cited below are from a run of 352 s with four jobs, those
+of ``fabric_guard`` from a run of all seven jobs that took 539 s with four
+jobs.
 
 .. list-table::
    :header-rows: 1
@@ -154,20 +157,30 @@ target fails if it passes. The run cited below took 352 s with four jobs.
    * - ``u_regs.armed`` stuck at one where the request is captured (top)
      - With the synchronizer model on, a stale ID or STATUS read is
        captured after a compute reset, and its acknowledge can complete the
-       next transfer. The run ``crossing`` caught a copy of the RTL with
-       this change in 2 of 40 seeds, not in seed 1, which the bench runs.
-       It stays a survivor in sign-off's count, because the mutant runs
-       simulate the design as Yosys reads it, without the model, and
-       sign-off's bench runs ``crossing`` without it too.
-     - ``crossing`` with the model, ``make check-top-bench-late`` (partly)
+       next transfer. With ``+sync_late``, ``crossing`` aims the late
+       changes at this case whenever a compute reset cuts an ID or STATUS
+       read, and caught a copy of the RTL with this change in seed 1, which
+       the bench runs, and in each of seeds 1 to 40 (2 of 40 with random
+       draws alone). It stays a survivor in sign-off's count, because the
+       mutant runs simulate the design as Yosys reads it, without the
+       model, and sign-off's bench runs ``crossing`` without it too.
+     - ``crossing`` with the model, ``make check-top-bench-late``
    * - ``u_ahb.cleared`` inverted (top)
-     - Survives. The ``hclk`` side stays in reset for at least 5 of the 8
-       minimum cycles, and the ``clk`` side sees the fabric reset and the
-       request fall well within that time, even when every synchronizer
-       shows each change a cycle late. The guard acts only after a fabric
-       reset shorter than its minimum. ``crossing`` did not catch a copy
-       with this change in 24 seeds.
-     - none
+     - Survives. Sign-off inverts the flag at both readers, its own hold
+       path included, so it toggles on every ``hclk`` cycle and every second
+       transfer launches a cycle later. That changes only the number of
+       wait states (ID and STATUS reads up to 9 cycles instead of 8), which
+       the interface leaves open, so no bench check can catch it. The guard
+       itself acts only after a fabric reset shorter than 8 cycles or one
+       asserted within two ``hclk`` cycles of the last release, which
+       reaches the slave as a one-cycle reset. The proof ``fabric_guard``
+       compares ``mec_ahb`` with a copy whose launch ignores the flag, with
+       a free late change at every synchronizer and any phase of the two
+       clocks. Resets of at least 8 cycles and at least 3 apart give no
+       difference (abc pdr, PASS in 7 s). A 7-cycle reset gives one at step
+       77 and a reset 2 cycles after the last at step 49 (abc bmc3, FAIL in
+       328 s and 13 s).
+     - proof ``fabric_guard`` for the guard, none for the wait states
    * - ``write_q`` stuck at one in the shadow enable of phase 3, tap 1 of
        tile 3 (top)
      - Survives, because no port shows it. The proof ``shadow_order`` takes

@@ -1,8 +1,10 @@
 FORMAL_BUILD ?= build/verif/formal
-FORMAL_JOBS := coef_reset_minimum coef_reset_short shadow_order_last shadow_order_first
+FORMAL_JOBS := coef_reset_minimum coef_reset_short shadow_order_last shadow_order_first \
+  fabric_guard_minimum fabric_guard_short fabric_guard_soon
 
-# each task states the result it must give (sby's expect), so a short reset or
-# the first tile's word, which must fail, also fails the target if it passes
+# each task states the result it must give (sby's expect), so a short reset, a
+# reset soon after the last or the first tile's word, which must fail, also
+# fails the target if it passes
 .PHONY: formal
 formal: $(addprefix $(FORMAL_BUILD)/,$(addsuffix /status,$(FORMAL_JOBS)))
 	@grep -H . $^
@@ -14,3 +16,7 @@ $(FORMAL_BUILD)/coef_reset_%/status: formal/coef_reset.sby formal/coef_reset.sv 
 $(FORMAL_BUILD)/shadow_order_%/status: formal/shadow_order.sby formal/shadow_order.sv formal/icg_model.sv rtl/mec_update.sv rtl/mec_reset_sync.sv rtl/mec_clock_gate.sv rtl/mec_pkg.sv
 	@mkdir -p $(FORMAL_BUILD)
 	sby -f -d $(FORMAL_BUILD)/shadow_order_$* $< $* > $(FORMAL_BUILD)/shadow_order_$*.log 2>&1 || { tail -20 $(FORMAL_BUILD)/shadow_order_$*.log; exit 1; }
+
+$(FORMAL_BUILD)/fabric_guard_%/status: formal/fabric_guard.sby formal/fabric_guard.sv formal/sync_late_pkg.sv rtl/mec_ahb.sv rtl/mec_sync.sv
+	@mkdir -p $(FORMAL_BUILD)
+	sby -f -d $(FORMAL_BUILD)/fabric_guard_$* $< $* > $(FORMAL_BUILD)/fabric_guard_$*.log 2>&1 || { tail -20 $(FORMAL_BUILD)/fabric_guard_$*.log; exit 1; }

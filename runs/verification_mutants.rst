@@ -46,27 +46,74 @@ Outcome per mutant
 ------------------
 
 Each guard mutant was also written into a copy of the RTL by hand and run
-with the model, outside sign-off:
+with the model, outside sign-off. The first column is from the random draws
+alone, the second from the bench in which ``crossing`` aims the late changes
+at the stale read (below):
 
-========================================== =================== ===================
-mutant                                     ``crossing`` seeds  ``resets`` seeds
-                                           caught              caught
-========================================== =================== ===================
-``u_regs.armed`` stuck at one in capture   2 of 40 (21, 25)    0 of 4
-``u_ahb.cleared`` inverted                 0 of 24             0 of 4
-========================================== =================== ===================
+================================ ============== ============== ==========
+mutant                           ``crossing``,  ``crossing``,  ``resets``
+                                 random draws   aimed          seeds 1-4
+================================ ============== ============== ==========
+``u_regs.armed`` stuck at one    2 of 40        40 of 40       0 of 4
+in capture                       (21, 25)       (1 to 40)
+``u_ahb.cleared`` inverted       0 of 24        0 of 24        0 of 4
+================================ ============== ============== ==========
 
-In both caught runs a stale STATUS or ID read, captured after a compute
-reset, acknowledged the next transfer, so a COEF write ended OKAY without
-being carried out::
+The ``armed`` mutant shows when a compute reset cuts an ID or STATUS read:
+the register unit leaves reset with the read's request still high, answers
+it at once, and the acknowledge completes the next transfer, so a COEF
+write ends OKAY without being carried out. With random draws this needs the
+``hclk`` phase and five draws to line up, which happened in 2 of 40 seeds.
+With ``+sync_late``, the 12 rounds of ``crossing`` whose compute reset cuts
+an ID or STATUS read now start the read two ``hclk`` cycles late, assert the
+reset at the first ``clk`` edge E that puts the first ``hclk`` rise after
+E + 4 (where the reset reaches the register unit) 6 to 6.5 ``clk`` periods
+after E, and plan four outcomes:
+the ``hclk`` side sees the reset on time, the request's fall reaches ``clk``
+late, the end of the reset is seen on time and the stale acknowledge late.
+The acknowledge then arrives at the edge that launches the first transfer
+after the reset. In seed 1 the copy gave five such errors, the first of
+them::
 
-  error: 2123.931 ns: read of 0x500 returned 0x00000000, expected 0x000000b4
+  error: 3862.569 ns: read of 0x400 returned 0x00000000, expected 0x00000138
 
-The fabric reset guard is not reachable with one lost cycle, since the
-``hclk`` side stays in reset for at least 5 of the 8 minimum cycles and
-the round trip takes fewer.
+The unchanged RTL passes the aimed run in seeds 1 to 40. In seed 1 it
+compares 20,891 output cycles instead of 20,747, and 1,587 of its 3,245
+synchronizer changes are late. It took 2.9 to 4.5 s on this host with
+other work running (load average 3 to 9), against 3.1 to 3.8 s before the
+change. The aimed rounds no longer sweep the reset over the cycles of the
+read, while the same rounds without the model, as sign-off's bench runs
+them, still do.
 
-``make formal`` ran both proofs in 352 s with four jobs:
+The ``cleared`` mutant is not the guard turned around. Sign-off inverts the
+register's output wherever it is read, its own hold path included, so the
+flag toggles on every ``hclk`` cycle while the ``clk`` side is seen running,
+and every second transfer launches one cycle later. ID and STATUS reads
+that took 7 or 8 ``hclk`` cycles in ``regs`` and ``crossing`` (seed 1, no
+model) took up to 9 with the change, and the transfers of the fabric reset
+rounds up to 10 instead of 8. The outputs therefore differ after a reset of
+minimum length, and with no second reset at all, but only in the number of
+wait states, which the interface leaves open. No bench check was written,
+since none can fail this copy without a stated bound on the wait states.
+
+The guard itself is covered by the proof ``fabric_guard``. It takes
+``mec_ahb``, a copy whose launch no longer waits for ``cleared``, and the
+``clk`` side's synchronizer of the fabric reset. The copy reads the first
+one's synchronizers, so that both resolve every change alike, and each of
+the five synchronizers runs the bench's late-change model with the draw
+left free at every change. Either clock may move at a step, every ``hclk``
+period holds two or three ``clk`` rises, and the two never rise together (a
+sample taken in the same instant is a late change). The pin may fall at any
+step and is counted by the ``hclk`` rises that sample it, after a power-on
+reset of 8. The rest of the ``clk`` side (acknowledge, compute reset and
+response) is left free. All outputs are compared in every step after the
+first reset, the payload while the request is high. The proof is of the
+guard removed, not of sign-off's toggling flag.
+
+``make formal`` ran the first two proofs in 352 s with four jobs. The run
+with ``fabric_guard`` added took 539 s with four jobs and other work on the
+host, and gave the same results for the others (``coef_reset`` 538 s and
+29 s, ``shadow_order`` 37 s and 16 s):
 
 ======================== ======================= ========= ======== ==========
 proof                    variant                 engine    result   time
@@ -78,11 +125,26 @@ proof                    variant                 engine    result   time
 ``shadow_order``         tile 3                  abc pdr   PASS     30 s
 ``shadow_order``         tile 0                  abc bmc3  FAIL,    13 s
                                                            step 461
+``fabric_guard``         pin low 8 cycles or     abc pdr   PASS     7 s
+                         more, high 3 or more
+                         between resets
+``fabric_guard``         7-cycle reset           abc bmc3  FAIL,    328 s
+                                                           step 77
+``fabric_guard``         reset 2 cycles after    abc bmc3  FAIL,    13 s
+                         the last release                  step 49
 ======================== ======================= ========= ======== ==========
 
 The failing variants are the expected ones: a one-cycle reset lets the
 reset copy matter, and tile 0's word at key 12 is followed by those of
-tiles 1 to 3.
+tiles 1 to 3. In the 7-cycle trace the pin's synchronizer and the ``hclk``
+synchronizer of ``fabric_seen`` both show their change late, and
+``seen_sync`` is still high at the release, so the 8-cycle minimum has no
+cycle of margin. The reset 2 cycles after a
+release finds the pin's synchronizer still showing the last reset, so the
+slave is reset for one cycle and runs for two more before the new reset
+takes hold, and the ``clk`` side has not seen it. The guard then holds back
+the launch of a transfer taken in those cycles. The specification states no
+gap between fabric resets, so the guard also acts there.
 
 Sign-off figures
 ----------------

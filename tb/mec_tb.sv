@@ -1490,9 +1490,35 @@ module mec_tb;
       register_check(written[k]);
   endtask
 
+  // A register unit that answered a request still high from before its own reset would
+  // complete the next transfer with that stale answer. To reach the case, the read starts
+  // two hclk cycles late and the reset is asserted at the first clk edge E for which the
+  // first hclk rise after E + 4 (where the reset reaches the unit) comes 6 to 6.5 clk
+  // periods after E. The plan shows the reset to hclk on time and the request's fall to
+  // clk late, so that the unit leaves reset with the request high, then the end of the
+  // reset to hclk on time and the stale acknowledge late, at the edge that launches the
+  // first transfer after the reset.
+  task automatic plan_stale_read();
+    realtime assertion;
+    realtime first_hclk;
+    forever begin
+      assertion = edge_time(edge_at($realtime) + 2);
+      first_hclk = next_hclk_rise;
+      while (first_hclk < assertion + 4.0 * clk_period)
+        first_hclk += hclk_period;
+      if (first_hclk - assertion >= 6.0 * clk_period && first_hclk - assertion <= 6.5 * clk_period)
+        break;
+      @(negedge clk);
+    end
+    sync_plan_time = '{first_hclk + hclk_period, assertion + 13.0 * clk_period,
+                       first_hclk + 4.0 * hclk_period, first_hclk + 5.0 * hclk_period};
+    sync_plan_late = '{1'b0, 1'b1, 1'b0, 1'b1};
+  endtask
+
   // crossing: a transfer in flight when either reset comes, in each cycle of it, then a
   // burst from the first cycle after the reset. With +sync_late the synchronizers show
-  // changes a cycle late at random.
+  // changes a cycle late at random, and a compute reset that cuts an ID or STATUS read
+  // follows plan_stale_read instead.
   task automatic run_crossing();
     power_up();
     set_traffic(50, 100, 4, 12);
@@ -1510,11 +1536,14 @@ module mec_tb;
       logic [31:0] rdata;
       realtime first_rise;
       bit reset_done = 1'b0;
+      bit stale_read = compute && sync_jitter && (in_flight == ID_OFFSET || in_flight == STATUS_OFFSET);
       move_hclk_phase();
       wait_block_window(70, 200);
       first_rise = next_hclk_rise;
       fork
         begin
+          if (stale_read)
+            repeat (2) @(posedge hclk);
           bus_transfer(in_flight_write, in_flight, new_value, 3'b010, status, rdata);
           if (!in_flight_write && status == BUS_OKAY && ((rdata ^ old_value) & ~(32'(in_flight == STATUS_OFFSET) << STATUS_BUSY)) != '0)
             fail($sformatf("crossing round %0d: read of 0x%03h cut by a reset returned 0x%08h, expected 0x%08h",
@@ -1535,7 +1564,10 @@ module mec_tb;
           end
         end
         begin
-          if (compute) begin
+          if (stale_read) begin
+            plan_stale_read();
+            compute_reset(8);
+          end else if (compute) begin
             wait_until_time(first_rise + (step + 0.1 + 0.8 * random_fraction()) * clk_period);
             compute_reset(8);
           end else begin

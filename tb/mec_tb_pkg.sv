@@ -57,6 +57,10 @@ package mec_tb_pkg;
   longint sync_changes = 0;
   longint sync_late_changes = 0;
 
+  // outcomes that the bench plans for the changes at given times, in place of the draw
+  realtime sync_plan_time [$];
+  bit sync_plan_late [$];
+
   function automatic bit sync_late();
     bit late;
     sync_changes++;
@@ -66,6 +70,9 @@ package mec_tb_pkg;
     sync_state ^= sync_state >> 7;
     sync_state ^= sync_state << 17;
     late = sync_state[40];
+    foreach (sync_plan_time[k])
+      if ($realtime > sync_plan_time[k] - 0.01 && $realtime < sync_plan_time[k] + 0.01)
+        late = sync_plan_late[k];
     sync_late_changes += longint'(late);
     return late;
   endfunction

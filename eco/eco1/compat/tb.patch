@@ -1,14 +1,4 @@
---- a/tb/mec_tb_pkg.sv
-+++ b/tb/mec_tb_pkg.sv
-@@ -22,7 +22,7 @@
-   localparam logic [11:0] SNAP_OFFSET = 12'h800;
-   localparam logic [11:0] SNAPPOW_OFFSET = 12'hC00;
- 
--  localparam logic [31:0] ID_VALUE = {16'h4D45, 8'(TAPS), 8'h00};
-+  localparam logic [31:0] ID_VALUE = {16'h4D45, 8'(TAPS), 8'h01};
-   localparam logic [31:0] CTRL_MASK = 32'h0000_0003;
-   localparam logic [31:0] CONFIG_MASK = 32'h0000_FF1F;
- 
+diff -ruN a/tb/mec_tb.sv b/tb/mec_tb.sv
 --- a/tb/mec_tb.sv
 +++ b/tb/mec_tb.sv
 @@ -788,7 +788,11 @@
@@ -42,3 +32,15 @@
      if (status0 != BUS_ERROR || status1 != BUS_OKAY || rdata1 != ID_VALUE)
        fail($sformatf("unmapped read then ID read, pipelined: %s, %s with 0x%08h", status_name(status0), status_name(status1), rdata1));
      register_check(coef_offset(1, 1, 1));
+diff -ruN a/tb/mec_tb_pkg.sv b/tb/mec_tb_pkg.sv
+--- a/tb/mec_tb_pkg.sv
++++ b/tb/mec_tb_pkg.sv
+@@ -22,7 +22,7 @@
+   localparam logic [11:0] SNAP_OFFSET = 12'h800;
+   localparam logic [11:0] SNAPPOW_OFFSET = 12'hC00;
+ 
+-  localparam logic [31:0] ID_VALUE = {16'h4D45, 8'(TAPS), 8'h00};
++  localparam logic [31:0] ID_VALUE = {16'h4D45, 8'(TAPS), 8'h01};
+   localparam logic [31:0] CTRL_MASK = 32'h0000_0003;
+   localparam logic [31:0] CONFIG_MASK = 32'h0000_FF1F;
+ 
