@@ -204,3 +204,68 @@ jobs.
        copy differs after 17 cycles (smtbmc with z3, FAIL in 25 s). Sign-off
        still counts it as a survivor.
      - proof ``coef_reset``
+
+Release 1.1: channel hold
+-------------------------
+
+The channel hold of release 1.1 (``HOLD``, specification *Blocks, periods
+and sweeps*) was read against the specification, the interface, the
+register and update RTL, the scan chains and the sign-off configuration
+before it was built as an ECO. Each finding below came with its failing
+case and changed the plan of the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - A period of 8 blocks, channel 2 held in blocks 0 to 2 while its ADC
+       is calibrated and released in block 3. Its accumulation goes on, so
+       an update that read the bit only at its end would step channel 2 by
+       sums that hold three blocks of calibration samples.
+     - A held mask collects ``HOLD`` at every edge of the period's blocks
+       and is taken at the boundary that ends the period; the sweep gives
+       each word of a channel in it a zero step.
+     - ``gaps`` (bit set and cleared in block 3 of an eight-block period,
+       no step at that update, a step at the next); model tests of the
+       hold
+   * - E2
+     - medium
+     - 1.0's ``regs`` run lists 0x018 as unmapped and expects ERROR on a
+       read and on a write of all ones. On 1.1 both end OKAY, the write
+       holds all eight channels, and the run's later coefficient checks
+       fail. "Every output equals 1.0's with HOLD at zero" is false for
+       accesses to 0x018.
+     - The expected differences are ``ID`` and every access to 0x018. 1.1's
+       ``regs`` run takes 0x020 as its unmapped address, the one changed
+       check.
+     - 1.0's twelve runs on 1.1's RTL and final netlist with only those
+       differences expected (sign-off's ``bench`` and ``gatesim`` with
+       ``-D description=design_compat``)
+   * - E3
+     - medium
+     - The top's worst hold ends stood at +4.1 to +5.2 ps and lie outside
+       the patch. A new sink on a clock leaf moves its other sinks, and the
+       router moves neighbouring wires, so repair of the touched paths
+       alone leaves a negative end at FF.
+     - After the ECO route the whole top is extracted and timed at SS and
+       FF, and every end under the flow's 5 ps margin is repaired, touched
+       or not.
+     - The ECO's repair stage (5 ends outside the patch repaired), its
+       whole sign-off (``slack``), flat timing
+   * - E4
+     - medium
+     - Targets from the patch's cones alone leave out the hold buffers on
+       new scan hops between leaves and on new short paths, antenna diodes,
+       resized cells that move, and nets that the router touches, so the
+       goals fail and cannot be refitted.
+     - Each target is the cone count plus what the ECO's own steps add at
+       1.0's rates, with a stated allowance for the router's neighbours.
+     - The ECO's ``frozen`` and ``goals`` checks, with the derivation in
+       the run record *Release 1.1 ECO*

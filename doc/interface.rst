@@ -206,6 +206,11 @@ reset            minimum      effect of this reset alone
                               compute domain runs on, ``HOLD`` included
 ================ ============ ================================================
 
+Between two fabric resets ``ahb_hresetn`` stays high for at least 3
+``hclk`` cycles. After a shorter gap the slave can run again for two
+cycles before the ``clk`` side has seen the second reset (proof
+``fabric_guard``).
+
 While the slave is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp``
 is OKAY. After ``ahb_hresetn`` rises, the slave accepts a transfer in the first cycle
 and completes it after about four ``hclk`` cycles of settling. After

@@ -36,9 +36,10 @@ project's own build) puts a transfer
 in flight when a compute or fabric reset of minimum length comes, in each
 cycle of it, then issues COEF writes and reads back to back from the first
 cycle after the reset. Every OKAY write must read back and every OKAY read
-must return its own word. In seed 1 the run takes 1.2 s, and 1,588 of its
-3,225 synchronizer changes were shown late. All twelve runs took 11.2 s at
-the top and 10.0 s at the tile level in this work; the clean sign-off run's
+must return its own word. With the model aimed at the ``armed`` case
+(below), the run in seed 1 took 3.6 s of the twelve runs' 20.1 s
+(``make check-top-bench-late`` at commit ``8ea1dd8``), and 1,587 of its
+3,245 synchronizer changes were shown late. The clean sign-off run's
 figures are in the verification record. The existing ``resets`` runs also pass with
 the model on (seeds 1 to 4).
 
