@@ -40,6 +40,8 @@ flat-timing-%: FORCE
 	  $(layout_script) tests/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1; status=$$?; \
 	  grep -E '^(mean arrival|setup|hold|PASS|FAIL|Error)' $(FLAT_BUILD)/$*.log || tail -5 $(FLAT_BUILD)/$*.log; exit $$status
 
+.SECONDEXPANSION:
+
 # hand-off views of the block for the chip: layout, abstract, netlist, and
 # timing models, parasitics and constraints
 HANDOFF := build/handoff
@@ -92,7 +94,8 @@ $(HANDOFF_WORK)/views.sdc: constraints/$(top_TOP).sdc
 # level's parasitics, as flat timing reads them. Written from the top with
 # the tiles by their views, the scan ports through the tiles read up to 5 ps
 # off flat timing.
-$(HANDOFF_NAME)_%.lib: $(flat_netlists) $(HANDOFF_WORK)/views.sdc flow/common/views.tcl
+$(HANDOFF_NAME)_%.lib: $(flat_netlists) $(HANDOFF_WORK)/views.sdc flow/common/views.tcl \
+  $$(call level_spef,$(FLAT_LEVEL),$$(call handoff_corner,$$*)) $$(call level_spef,tile,$$(call handoff_corner,$$*))
 	$(call check_exists,$(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$*)) $(call level_spef,tile,$(call handoff_corner,$*)))
 	VIEW_LIBS='$(call corner_libs,$(call handoff_corner,$*))' VIEW_TOP=$(top_TOP) VIEW_BLOCK=$(tile_TOP) \
 	  VIEW_NETLISTS='$(word 2,$(flat_netlists)) $(word 1,$(flat_netlists))' \
@@ -124,7 +127,8 @@ $(HANDOFF_NAME).lef: $(HANDOFF_WORK)/$(top_TOP)_blocked.lef $(HANDOFF_WORK)/rout
 handoff_mode = $(firstword $(subst _, ,$*))
 handoff_sdc_corner = $(lastword $(subst _, ,$*))
 
-$(HANDOFF_NAME)_%.sdc: $(handoff_odb) constraints/$(top_TOP).sdc flow/common/views.tcl
+$(HANDOFF_NAME)_%.sdc: $(handoff_odb) constraints/$(top_TOP).sdc flow/common/views.tcl \
+  $$(call level_spef,$(FLAT_LEVEL),$$(call handoff_corner,$$(handoff_sdc_corner)))
 	mkdir -p $(HANDOFF_WORK)
 	SIGNOFF_MODE=$(handoff_mode) VIEW_LIBS='$(call handoff_libs,$(handoff_sdc_corner))' VIEW_ODB=$(handoff_odb) \
 	  VIEW_SPEF=$(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$(handoff_sdc_corner))) VIEW_SDC=constraints/$(top_TOP).sdc \
