@@ -313,6 +313,42 @@ only with what its Liberty view and the limit of 2 mW give, so the figure
 is an estimate. The activity comes from a run without cell delays, which
 leaves glitch power out.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the register ``HOLD`` and reads 1 in ``ID[7:0]``. It is
+an ECO of the routed top (run record *Release 1.1 ECO*), with 1.0's tile
+layout and views. Its figures come from the clean sign-off run of commit
+``1f72cfc``, which rebuilt 1.0 with the figures above and made 1.1 on it. ``make eco1-handoff`` writes its hand-off set, with the
+same files as above, into ``build/mec_top_eco1/handoff``, and
+``make eco1-handoff-check`` loads it as the chip would. Its abstract equals
+1.0's line for line but for the writer's comment
+(``make eco1-lef-compare``: the 1,023 pins, the outline, the obstructions,
+the supply pins and the M7 bands), so the chip's floorplan and pin plan
+need no change. What differs for the chip:
+
+=============================== ======================== ====================
+item                            1.0                      1.1
+=============================== ======================== ====================
+``clk`` tree path, latest       317.6 ps SS, 196.5 ps FF 365.3 ps SS,
+register                                                 222.2 ps FF
+``clk`` tree path, earliest     229.8 ps SS, 143.9 ps FF unchanged
+register
+budget reference, ``clk``, late 320.8 ps SS, 197.5 ps FF 322.5 ps SS,
+                                                         197.5 ps FF
+chain 32                        932 flops                957 flops
+chip load against flat timing   within 2.81 ps           within 2.81 ps
+power on the workload, TT       114.8 mW                 114.8 mW
+=============================== ======================== ====================
+
+The latest ``clk`` registers of 1.1 are the eight flops of ``HOLD``, which
+sit behind a clock gate of their own at the end of a clock leaf. They are
+clocked about 49 ps after the latest register of 1.0 at SS, and no port
+register is among them. The port budgets count from a register near the
+mean arrival over all registers, which the new registers moved by 1.6 ps
+at SS. The longest chain now takes 957 shift cycles (9.57 us at
+100 MHz).
+
 Ports and registers
 -------------------
 

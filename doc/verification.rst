@@ -439,6 +439,100 @@ generated cases are built again from the model and compared with the files
 in ``tests/cases``, so the expected outputs above are those of the current
 model.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the register ``HOLD`` (interface, *Registers*). Its bench
+is 1.0's with the patch ``eco/eco1/bench.patch``, its generator and model
+tests carry ``eco/eco1/cases.patch``, and both run in the patched copy
+``build/mec_top_eco1/src``, where make writes the cases afresh. The bench
+keeps 1.0's twelve runs, and the new cases are folded into them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - added for 1.1
+   * - ``adapt``
+     - 20 blocks (was 18). Channels 2 and 5 are held over the updates in
+       blocks 8, 9, 10 and 14 and stepped in block 19. Their ``COEF`` words
+       read back unchanged while the other channels step, and channel 5's
+       snapshot words and ``HOLD`` are read back.
+   * - ``gaps``
+     - 19 blocks (was 10). An eight-block period starts at boundary 9, and
+       ``HOLD[3]`` is set and cleared in block 12, its block 3, so that
+       update leaves channel 3 alone and the next period steps it
+       (finding E1).
+   * - ``load``
+     - A ``HOLD`` write in each of nine sweep blocks, at block cycles 64 to
+       196, some of which wait for the commit. Every channel held over a
+       load, and a ``HOLD`` write during the load waits for its commit.
+   * - ``snapshot``
+     - The unmapped read moves from 0x018 to 0x020.
+   * - ``regs``
+     - ``HOLD``'s reset value, writes of 0xFFFF_FFFF, 0x5A5A_A5C3 and
+       0xFFFF_FF00 that read back 0xFF, 0xC3 and 0, a load with ``HOLD`` at
+       0xFF and a ``HOLD`` write during it, the two-block periods with
+       ``HOLD`` at 0x66 (channels 1, 2, 5 and 6 unchanged), and a ``HOLD``
+       write during an update sweep that waits for the commit.
+   * - ``resets``
+     - Five ``HOLD`` writes each cut by a fabric reset in one of its
+       ``hclk`` cycles (1, 4, 7, 10, 13 for seed 1, 0, 3, 6, 9, 12 for
+       seed 2), after which ``HOLD`` reads the old or the new value; a
+       ``HOLD`` write cut by a compute reset, after which it reads 0; the
+       mid-period reset starts with ``HOLD`` at 0x24 and reads 0 after it.
+
+The checks changed against 1.0 are these: ``ID`` reads 0x4D45_0401 in every
+run that reads it; in ``regs`` 0x020 stands for 0x018 among the unmapped
+addresses and in the pipelined unmapped read; ``regs`` reads seven reset
+values, ``HOLD`` among them. The case generator records which channels each
+update holds, so a case cannot drift from the model. ``gaps`` has new
+random stimulus, since its length changed.
+
+That 1.1 behaves as 1.0 with ``HOLD`` at zero rests on 1.0's own twelve
+runs, with only ``ID`` and the accesses to 0x018 expected otherwise
+(``eco/eco1/compat/tb.patch``: ``ID``'s low byte, 0x018 out of the unmapped
+list, 0x01C in the pipelined check, and the response at 0x018 in 1.0's
+cases not judged). In the clean sign-off run of commit ``1f72cfc`` (run
+record *Release 1.1*) they passed on 1.1's RTL and
+on its synthesized and final netlists (``signoff run
+signoff/mec_top_eco1.toml -D description=design_compat --only
+bench,gatesim``: bench 16 of 16, gatesim 24 of 24).
+
+1.1's figures in that run, from sign-off's run of
+``signoff/mec_top_eco1.toml`` and ``make check-eco1``:
+
+======================================= =============================
+figure                                  1.1
+======================================= =============================
+bench runs                              12 of 12 pass, 32.0 GS/s
+gate-level runs (synthesized and final  24 of 24 pass
+netlists, four starts each)
+lines, branches covered                 99.45%, 99.03%
+mutants caught, all and control         29 of 30, 19 of 20
+scan chains flushed                     41, chain 32 of 957 flops
+                                        (was 932)
+four-state reset run                    3 of 3 seeds, every output
+                                        known from edge S
+the project's bench with late           12 of 12 pass
+synchronizers
+reference model tests (patched copy,    50 pass
+by hand after the run)
+======================================= =============================
+
+The two mutant survivors are the tile 3 shadow enable (proof
+``shadow_order``) and ``u_regs.armed``, which the crossing run with late
+synchronizers catches (*Surviving mutants*). ``u_ahb.cleared`` was caught
+in 1.1's draw, by the ``regs`` run, in which an ``ID`` read during a busy
+window took the mutant's extra wait states (``error: 17381.841 ns: ID read
+waited while busy``).
+
+Not checked for 1.1: ``HOLD`` writes at a period's first or last edge,
+since the cases keep bus writes within block cycles 16 to 200; whether a
+compute reset clears the sweep's copy of the mask, which no port shows;
+``TAPS`` other than 4.
+
 Not run
 -------
 

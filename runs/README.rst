@@ -201,7 +201,27 @@ stand-in tile abstract are estimates.
      - --
      - --
      - *Hand-off views and their chip load*, *Worst paths*
+   * - 1.1 ECO on 1.0's routed top, work build
+     - top 1.1
+     - GDS, sign-off (all but ``record``)
+     - +145.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 4,265
+     - *Release 1.1 ECO*
+   * - clean sign-off, run 5, commit 1f72cfc
+     - tile, top 1.0, top 1.1
+     - SIGNOFF PASS at each
+     - +79.8, +158.8, +145.7
+     - 0
+     - +9.4, +4.1, +4.6
+     - 0
+     - 0
+     - 2,691, 4,252, 4,265
+     - *Clean sign-off run*, *Release 1.1*
 
 Records of work other than layout runs: *Surviving mutants: late
 synchronizers and proofs* (the bench run with late synchronizers and the
-proofs of two survivors).
+proofs of three survivors).

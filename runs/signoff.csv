@@ -26,3 +26,17 @@ mec_top,setup_slack_ns,0.158814
 mec_top,synth_cells,16957
 mec_top,timed_endpoints,33206
 mec_top,wire_length_um,176158
+mec_top_eco1,bench_gsps,32
+mec_top_eco1,cell_area_um2,4265.13
+mec_top_eco1,core_area_um2,53925.7
+mec_top_eco1,die_area_um2,55221.7
+mec_top_eco1,excepted_endpoints,272
+mec_top_eco1,exceptions,7
+mec_top_eco1,hold_slack_ns,0.004575
+mec_top_eco1,max_delays_ns,11
+mec_top_eco1,period_ns,1
+mec_top_eco1,power_mw,114.823
+mec_top_eco1,setup_slack_ns,0.145685
+mec_top_eco1,synth_cells,17037
+mec_top_eco1,timed_endpoints,33308
+mec_top_eco1,wire_length_um,179666

@@ -34,6 +34,10 @@ run   commit    outcome                                cause and fix
                                                        build carries it. CI now runs
                                                        coverage too.
 4     2c7e806   PASS at both levels, every own check   --
+5     1f72cfc   PASS for the tile, 1.0's top and       Release 1.1 added to
+                1.1's top, every own check of both     ``make signoff`` (record
+                releases                               *Release 1.1*); 1.0 rebuilt
+                                                       with the same figures
 ===== ========= ====================================== =============================
 
 Runs 1 and 3 were stopped once their verdict was certain.

@@ -18,46 +18,69 @@ The routed top of the clean sign-off run (runs/, *Clean sign-off run*): the
 west control block with its four SRAMs, the eight tiles, the south and
 north strips, and no top M7 wiring in the bands kept over the tiles.
 
-**Status: signed off at both levels; release 1.0.** One
-`make signoff` from a clean checkout of commit `2c7e806` rebuilt both levels
-to GDS and gave SIGNOFF PASS for the tile (27 checks) and the top (29
-checks, levels included). The project's own checks, flat timing across the
-hierarchy in both modes at SS and FF, and the hand-off set's chip load
-against flat timing pass in the same run. The RTL is frozen at commit
-`de741d4`; since then only a simulation model behind a define that the
-project's own bench build alone sets was added to the synchronizer wrapper. *Open items* lists what is still
-weak.
+**Status: release 1.1, signed off.** One `make signoff` from a clean
+checkout of commit `1f72cfc` rebuilt release 1.0 (tile and top) to GDS,
+made release 1.1 as an ECO on 1.0's routed top, and gave SIGNOFF PASS for
+the tile, 1.0's top and 1.1's top, with the project's own checks, flat
+timing and the hand-off sets' chip load at both releases. 1.1 passed the
+release bars (`signoff run signoff/mec_top_eco1.toml --release`) on that
+run's build, and 1.0's two configurations pass `--only lock`. *Open items*
+lists what is still weak.
+
+### Release 1.1 against 1.0
+
+- New register `HOLD` (0x018): an update does not step a channel that was
+  held at any edge of its period, so a channel's coefficients stay still
+  while its ADC is calibrated and the other channels go on adapting.
+  `ID[7:0]` reads 1. With `HOLD` at zero, 1.1 behaves as 1.0 but for reads
+  of `ID` and accesses to 0x018 (`doc/interface.rst`, `doc/specification.rst`).
+- The change is in the top's register file and update unit, made as an ECO
+  on 1.0's routed top (`eco/eco1.mk`, `flow/mec_top_eco1/`): 228 cells
+  added (217 of the patch, 11 hold buffers), 181 swept, none moved or
+  resized, 810 nets rerouted, all within targets derived before its first
+  sign-off run (run record *Release 1.1 ECO*). 1.0's RTL and scripts are
+  unchanged and still rebuild 1.0; the RTL, model and bench changes are
+  patches in `eco/eco1/` that make applies to a copy.
+- The tile, the ports, the pin map, the outline and the abstract are 1.0's
+  (`make eco1-lef-compare`).
+
+![Control block of 1.1](runs/eco1_region.png)
+
+The control block of the routed 1.1 top: 1.0's cells grey, the cells that
+the ECO added red, the SRAMs and the first tile outlined.
 
 ## Targets and results
 
-All figures are from the clean sign-off run at commit `2c7e806`.
+Figures are from the clean sign-off run of commit `1f72cfc`; the tile is
+the same in both releases.
 
-| target | limit | tile | top | run |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks | `runs/signoff/` |
-| clock `clk`, setup at SS | 1.0 GHz, slack >= 0 | +79.8 ps | +158.8 ps | sign-off `slack` |
-| hold at FF | slack >= 0 | +9.4 ps | +4.1 ps | sign-off `slack` |
-| flat timing, both modes | slack >= 0 | setup +79.5 ps at SS, hold +4.1 ps at FF | | `make flat-timing` |
-| hand-off set loaded as a macro | within 3 ps of flat timing at every port | -- | 2.81 ps at most | `make handoff-check` |
-| latency ADC to DDC | fixed, at most 10 cycles | -- | 8 cycles on each of the 32 lanes | bench `+test=latency` |
-| throughput | 32 GS/s | -- | 32.0 GS/s (`FIGURE gsps`) | bench `+test=workload` |
-| bit-exact against the model | every output bit | -- | 12 runs, 0 mismatches | bench |
-| coverage, lines and branches | 90% | 100%, 100% | 99.4%, 99.0% | sign-off `coverage` |
-| mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
-| SLVT share | at most 35% | 2.7% | 2.7% | own check `check_vt_share.py` |
-| flop fanout after routing | at most 20 | 18 | 7 | own check `check_fanout.py` |
-| scan chains flushed | every chain | 4 | 41 (the tiles' included) | own check `scan_shift.py` |
-| clock slew at register pins, TT | 60 ps | 28.1 ps | 27.3 ps | sign-off `clocks` |
-| port register skew | 5% of the period (50 ps) | 6.3 ps | 11.9 ps | sign-off `clocks` |
-| tile outline | 1:2, 58% at start, at most 4,777 um2 | 48.87 x 97.74 um (4,776.6 um2) | -- | sign-off `goals` |
-| top outline | at most 55,222 um2 | -- | 489.294 x 112.86 um (55,221.7 um2) | sign-off `goals` |
-| channels between tiles | at most 10 um | -- | 3.40 um | own check `check_top_floorplan.py` |
-| M7 kept free | one third of the tracks | -- | 2,552 of 7,645 tracks | `make handoff` (`lef_bands.py`) |
-| static IR drop, worst rail | 1.0% tile, 2.0% top | 0.13% | 1.58% | sign-off `ir` |
-| power on the workload, TT | -- | 9.46 mW | 114.8 mW (tiles included) | sign-off `power` |
-| routing, DRC, LVS | no fault | 0 | 0 | sign-off `routing`, `drc`, `lvs` |
-| cells | about 15,500 a tile and 17,000 top (specification, Size); ceilings 31,000 and 28,000 | 15,338 synthesized, 16,456 placed | 16,957 synthesized, 24,160 placed | sign-off `size` |
-| hold buffers at the top | under 2,000 | 482 | 1,271 | `make top-hold-buffers` |
+| target | limit | tile | top 1.0 | top 1.1 | run |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks | PASS, 30 checks | `runs/signoff/` |
+| clock `clk`, setup at SS | 1.0 GHz, slack >= 0 | +79.8 ps | +158.8 ps | +145.7 ps | sign-off `slack` |
+| hold at FF | slack >= 0 | +9.4 ps | +4.1 ps | +4.6 ps | sign-off `slack` |
+| flat timing, both modes | slack >= 0 | -- | setup +79.5 ps, hold +4.1 ps | setup +79.5 ps, hold +4.6 ps | `make flat-timing`, `make eco1-flat-timing` |
+| hand-off set loaded as a macro | within 3 ps of flat timing | -- | 2.81 ps | 2.81 ps | `make handoff-check`, `make eco1-handoff-check` |
+| latency ADC to DDC | fixed, at most 10 cycles | -- | 8 cycles on each of the 32 lanes | 8 cycles | bench `+test=latency` |
+| throughput | 32 GS/s | -- | 32.0 GS/s | 32.0 GS/s | bench `+test=workload` |
+| bit-exact against the model | every output bit | -- | 12 runs, 0 mismatches | 12 runs, 0 mismatches; 1.0's 12 runs on 1.1 | bench |
+| coverage, lines and branches | 90% | 100%, 100% | 99.4%, 99.0% | 99.5%, 99.0% | sign-off `coverage` |
+| mutants caught, all and control | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
+| SLVT share | at most 35% | 2.7% | 2.7% | 2.7% | own check `check_vt_share.py` |
+| flop fanout after routing | at most 20 | 18 | 7 | 11 | own check `check_fanout.py` |
+| scan chains flushed | every chain | 4 | 41 (the tiles' included) | 41, chain 32 of 957 flops | own check `scan_shift.py` |
+| clock slew at register pins, TT | 60 ps | 28.1 ps | 27.3 ps | 49.1 ps | sign-off `clocks` |
+| port register skew | 5% of the period (50 ps) | 6.3 ps | 11.9 ps | 11.9 ps | sign-off `clocks` |
+| tile outline | 1:2, 58% at start, at most 4,777 um2 | 48.87 x 97.74 um (4,776.6 um2) | -- | -- | sign-off `goals` |
+| top outline | at most 55,222 um2 | -- | 489.294 x 112.86 um (55,221.7 um2) | the same | sign-off `goals` |
+| channels between tiles | at most 10 um | -- | 3.40 um | the same | own check `check_top_floorplan.py` |
+| M7 kept free | one third of the tracks | -- | 2,552 of 7,645 tracks | the same abstract | `make handoff` (`lef_bands.py`) |
+| static IR drop, worst rail | 1.0% tile, 2.0% top | 0.13% | 1.58% | 1.58% | sign-off `ir` |
+| power on the workload, TT | -- | 9.46 mW | 114.8 mW | 114.8 mW | sign-off `power` |
+| routing, DRC, LVS | no fault | 0 | 0 | 0 | sign-off `routing`, `drc`, `lvs` |
+| cells | about 15,500 a tile and 17,000 top (specification, Size); ceilings 31,000 and 28,000 | 15,338 synthesized, 16,456 placed | 16,957 synthesized, 24,160 placed | 17,037 synthesized, 24,207 placed | sign-off `size` |
+| hold buffers at the top | under 2,000 | 482 | 1,271 | 1,282 | `make top-hold-buffers`, `make check-eco1` |
+| ECO targets | goals of `signoff/mec_top_eco1.toml` | -- | -- | all met | sign-off `frozen`, `goals` |
 
 Power, IR drop and every path through the SRAMs rest on the SRAM's
 typical-only view, and are estimates.
@@ -68,19 +91,27 @@ typical-only view, and are estimates.
   hold budget of zero from the mean clock arrival has no common clock path
   to credit against the derates, and clocking the capture registers early
   moved the misses to the next stage (run record *Top hold repair*).
-- Flat hold is +4.1 ps at FF, the top's own sign-off hold +4.1 ps and the
-  tile's +9.4 ps. The flow asks 9 ps more hold of the top's `clk` inputs
-  than their budget, because flat timing counts port budgets from a mean
-  arrival that includes the tiles' registers.
-- Four mutants still survive in sign-off's count. Tile 3's shadow enable
-  and the tile's reset copy have committed proofs (`make formal`, outside
-  CI); `u_regs.armed` is caught by the bench run with late synchronizers
-  in 2 of 40 seeds, not in the seed that runs; `u_ahb.cleared` is caught
-  by nothing, and acts only after a fabric reset shorter than its minimum
-  (`doc/design_review.rst`, section Surviving mutants).
-- The late-synchronizer model runs only in the project's own bench build
-  (`make check-top-bench-late`), since sign-off's coverage check builds the
-  RTL without the bench.
+- Hold margins are thin: +4.6 ps at FF at 1.1's top and flat (+4.1 ps at
+  1.0), +9.4 ps in the tile. The flow asks 9 ps more hold
+  of the top's `clk` inputs than their budget, because flat timing counts
+  port budgets from a mean arrival that includes the tiles' registers.
+- 1.1's `HOLD` flops sit behind a new clock gate at the end of a clock
+  leaf, with 49.1 ps of clock slew at TT (limit 60 ps) and a clock arrival
+  about 49 ps after the latest register of 1.0, so 1.1's timing models
+  give a latest `clk` tree path of 365.3 ps at SS (1.0: 317.6 ps). The
+  same leaf launches the worst setup path, which lost 13.1 ps to +145.7 ps.
+- Sign-off's mutant count leaves survivors that the bench cannot show:
+  tile 3's shadow enable (proof `shadow_order`) and the tile's reset copy
+  (proof `coef_reset`) in both releases; `u_regs.armed`, which the
+  project's bench build with late synchronizers now catches with the seed
+  that runs (`make check-top-bench-late`), though sign-off's runs have no
+  such model; and in 1.0 `u_ahb.cleared`, whose guard the proof
+  `fabric_guard` shows idle under the minimum fabric reset. Sign-off's
+  mutant of that register only changes the wait count, which the interface
+  does not bound; 1.1's `regs` run catches it (`doc/design_review.rst`,
+  section Surviving mutants).
+- The late-synchronizer model runs only in the project's own bench build,
+  since sign-off's coverage check builds the RTL without the bench.
 - The hand-off timing models cannot carry the `rst_n` bound
   (`set_max_delay -ignore_clock_latency`), so the integration notes give it
   as a number; the hand-off files still carry the writing tool's
@@ -89,22 +120,28 @@ typical-only view, and are estimates.
   are estimates. Sign-off times the tiles in the top by their views, which
   see each tile's clock pin about 5 ps late; flat timing covers them with
   their own netlists.
-- The tile is about 36% under the first estimate of 24,000 cells; the
-  specification (section Size) now plans the measured sizes.
+- The ECO's router moves wires that the patch does not touch (counted in
+  `nets_rerouted`, not held as fixed wiring), and `HOLD` writes at a
+  period's first or last edge are not tested.
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs what it needs and runs
-`make ci` (about 13 minutes): the model's tests, sign-off's lock, design,
-bench, mutant and coverage checks, the tile through placement with its
-floorplan, scan, equivalence and early constraint checks, and the top's
-early constraint check.
+`make ci` (about 15 minutes): the model's tests, sign-off's lock, design,
+bench, mutant and coverage checks, the same lock, design and bench checks
+of 1.1's patched copy, the tile through placement with its floorplan,
+scan, equivalence and early constraint checks, and the top's early
+constraint check.
 
-`make signoff` rebuilds both levels to GDS from an empty `build/` and runs
-the whole sign-off of each (recording its figures in `runs/signoff.csv`),
-the project's own checks, flat timing, the hand-off views and their chip
-load, and the TAPS sweep; it took 56 minutes on 15 cores. `make formal`
-runs the proofs of two mutant survivors (about 6 minutes), and
+`make signoff` rebuilds both levels of 1.0 to GDS from an empty `build/`
+and runs the whole sign-off of each (recording its figures in
+`runs/signoff.csv`), the project's own checks, flat timing, the hand-off
+views and their chip load; then it makes release 1.1 as an ECO on 1.0's
+routed top (`make eco1-final`), runs its whole sign-off and 1.0's bench on
+its RTL and netlists, its own checks (`make check-eco1`), flat timing,
+hand-off views and chip load, compares its abstract with 1.0's, and ends
+with the TAPS sweep; it took 110 minutes on 15 cores. `make formal`
+runs the proofs of three mutant survivors (about 9 minutes), and
 `make worst-paths`, `make top-hold-paths` and `make top-hold-buffers` give
 the timing reports that the run records quote. `make help` lists the flow
 targets. Build results go to `build/`, which should be a link to a scratch
