@@ -42,7 +42,7 @@ eco1-src: $(ECO1_SRC)/sources.sha256
 
 # 1.0's bench on 1.1's RTL, with only the ID value and the accesses to 0x018
 # expected otherwise, for the runs on 1.1's RTL and netlist (the sign-off
-# configuration's variant bench=compat)
+# configuration's variant description=design_compat)
 ECO1_COMPAT := $(ECO1_BUILD)/compat
 ECO1_COMPAT_PATCHES := $(sort $(wildcard eco/eco1/compat/*.patch))
 

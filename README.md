@@ -169,4 +169,8 @@ gives their versions and which step each one runs).
   pin plans and clock trees with their sizes derived.
 - `doc/design_review.rst`: the review findings and what covers each, and
   the surviving mutants.
-- `runs/README.rst`: the table of layout runs, with a record of each.
+- `runs/README.rst`: the table of layout runs, with a record of each;
+  `runs/eco1.rst` is the ECO of release 1.1 and `runs/release.rst` the
+  release runs.
+- `eco/eco1/`: release 1.1's RTL, model, bench and test changes as
+  patches on the frozen sources.
