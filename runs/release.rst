@@ -42,3 +42,51 @@ What the release leaves as it was: the four mutant survivors that
 sign-off's bars allow (two with committed proofs), the SRAM's typical-only
 view behind every SRAM path, power and drop figure, and the hand-off files'
 ``generated-by`` lines. The README lists them under *Open items*.
+
+Release 1.1
+===========
+
+Release 1.1 (the channel hold, run record *Release 1.1 ECO*) was built and
+signed off in the fifth clean sign-off run: ``make signoff`` in a fresh
+clone of commit ``1f72cfc`` with an empty build folder, from 12:45 to
+14:35 UTC on 2026-12-25 (110 minutes). It rebuilt 1.0's tile and top, which
+gave SIGNOFF PASS with 27 and 29 checks and the figures of 1.0's record
+unchanged, made the ECO on the rebuilt top, and ran its whole sign-off,
+which gave SIGNOFF PASS with 30 checks (the lines are in
+``runs/signoff/mec_top_eco1.txt``). In the same run 1.0's twelve bench runs
+passed on 1.1's RTL and netlists, and every own check of both releases
+passed: ``check-tile``, ``check-top``, ``check-eco1`` (SLVT share 2.67%,
+fanout 11, clock tree, 41 chains flushed, four-state reset run, the bench
+with late synchronizers, 1,282 hold buffers), flat timing and the chip load
+of both hand-off sets, 1.1's abstract against 1.0's, and the TAPS sweep.
+
+The release bars were then run on that clone and its build,
+``signoff run signoff/mec_top_eco1.toml --release -j 4``, into a folder of
+its own. It passed in 36 minutes::
+
+  PASS  frozen       6 of 6 items passed, 55 s
+  PASS  equiv        6 of 6 items passed, 58 s
+  PASS  slack        36 of 36 items passed, 190 s
+  PASS  clocks       16 of 16 items passed, 454 s
+  PASS  rtl          6 of 6 items passed, 514 s
+  PASS  bench        16 of 16 items passed, 568 s
+  PASS  coverage     3 of 3 items passed, 690 s
+  PASS  ir           2 of 2 items passed, 704 s
+  PASS  drc          3 of 3 items passed, 2056 s
+  PASS  mutants      2 of 2 items passed, 2151 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS mec_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+1.0's two configurations still pass ``--only lock`` on the same clone, so
+1.0's RTL is the locked one. The figures: setup +145.7 ps at SS, hold
++4.6 ps at FF, drop 1.58%, power 114.8 mW, 24,207 placed cells; the ECO's
+targets met with 228 cells added, 181 removed, none resized or moved and
+810 nets rerouted. No pending item stands in ``signoff/``.
+
+What the release leaves as it was: the survivors that sign-off's mutant
+bars allow, the SRAM's typical-only view behind every SRAM path, power and
+drop figure, the hand-off files' ``generated-by`` lines, and the later
+clock of the ``HOLD`` flops behind their new clock gate. The README lists
+them under *Open items*.
