@@ -24,8 +24,9 @@ made release 1.1 as an ECO on 1.0's routed top, and gave SIGNOFF PASS for
 the tile, 1.0's top and 1.1's top, with the project's own checks, flat
 timing and the hand-off sets' chip load at both releases. 1.1 passed the
 release bars (`signoff run signoff/mec_top_eco1.toml --release`) on that
-run's build, and 1.0's two configurations pass `--only lock`. *Open items*
-lists what is still weak.
+run's build, and 1.0's two configurations pass `--only lock`. Commits
+after `1f72cfc` change documents and one comment only. *Open items* lists
+what is still weak.
 
 ### Release 1.1 against 1.0
 
