@@ -2,6 +2,10 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := help
 
+# a level's folder under build/ and flow/: its module's name, or its own
+# name where two levels build one module
+level_name = $(or $($(1)_NAME),$($(1)_TOP))
+
 include tools/flow.mk
 include flow/common/cells.mk
 
@@ -10,6 +14,8 @@ LEVELS :=
 include $(wildcard flow/*/level.mk)
 include tests/checks.mk
 include formal/formal.mk
+# the sources of release 2.0, the 1.2 GHz grade of release 1.1
+include grade/1200.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -20,7 +26,7 @@ STEPS := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_p
 define level_rules
 $(1)_RTL ?= $$(call design_files,$$($(1)_DESIGN))
 $(1)_SDC ?= constraints/$$($(1)_TOP).sdc
-$(1)_BUILD := build/$$($(1)_TOP)
+$(1)_BUILD := build/$$(call level_name,$(1))
 $(1)_RESULTS := $$(call flow_results,$(1))
 $(1)_NETLIST := $$($(1)_BUILD)/synth/$$($(1)_TOP).v
 $(1)_START := $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc \
@@ -31,7 +37,7 @@ $(1)_START := $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc \
 
 $(1)-synth: $$($(1)_NETLIST)
 
-$$($(1)_NETLIST): $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl flow/common/cells.mk flow/$$($(1)_TOP)/level.mk $$($(1)_MACRO_LIBS) | $$($(1)_DEPENDS)
+$$($(1)_NETLIST): $$(or $$($(1)_RTL_STAMP),$$($(1)_RTL)) $$($(1)_SDC) tools/synth.tcl flow/common/cells.mk flow/$$(call level_name,$(1))/level.mk $$($(1)_MACRO_LIBS) | $$($(1)_DEPENDS)
 	$$(call synthesize,$(1))
 
 # the flow reads the netlist as if its own synthesis had written it, and
@@ -79,8 +85,8 @@ $$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb flow/common/export.tcl
 	EXPORT_ODB=$$< EXPORT_DEF=$$@ EXPORT_NETLIST=$$(@:.def=.v) $$(layout_script) flow/common/export.tcl
 
 $(1)-check: $(1)-place
-	python3 tests/check_floorplan.py --config flow/$$($(1)_TOP)/config.mk \
-	  --limits signoff/$$($(1)_TOP).limits.toml \
+	python3 tests/check_floorplan.py --config flow/$$(call level_name,$(1))/config.mk \
+	  --limits signoff/$$(call level_name,$(1)).limits.toml \
 	  --floorplan $$($(1)_RESULTS)/2_floorplan.def --placed $$($(1)_RESULTS)/3_place.def \
 	  --lef $$(call layout_lefs,$$($(1)_LAYOUT_VT)) $$($(1)_MACRO_LEFS)
 
@@ -94,10 +100,10 @@ $(1)-outline: $$($(1)_NETLIST)
 	  OUTLINE_UTILIZATION=$$($(1)_UTILIZATION) OUTLINE_MARGIN=$$($(1)_MARGIN) $$(open_script) flow/common/outline.tcl
 
 $(1)-equiv: $(1)-place
-	$$(call equivalence,$(1),$$($(1)_RESULTS)/3_place.v,$$(realpath build)/$$($(1)_TOP)/equiv)
+	$$(call equivalence,$(1),$$($(1)_RESULTS)/3_place.v,$$(realpath build)/$$(call level_name,$(1))/equiv)
 
 $(1)-equiv-synth: $$($(1)_NETLIST)
-	$$(call equivalence,$(1),$$<,$$(realpath build)/$$($(1)_TOP)/equiv_synth)
+	$$(call equivalence,$(1),$$<,$$(realpath build)/$$(call level_name,$(1))/equiv_synth)
 
 $(1)-timing-%: $$($(1)_RESULTS)/%.odb
 	REPORT_SLOW_LIBS='$$(call slow_libs,$$($(1)_LAYOUT_VT))' REPORT_FAST_LIBS='$$(call fast_libs,$$($(1)_LAYOUT_VT))' \
@@ -115,7 +121,7 @@ $(1)-views: $$($(1)_RESULTS)/$$($(1)_VIEW_STEP).odb
 	$$(call timing_view,$(1),typical,$$(call typical_libs,$$($(1)_LAYOUT_VT)))
 
 $(1)-early: $(1)-place
-	signoff run signoff/$$($(1)_TOP).toml --early $$($(1)_RESULTS)/3_place.def
+	signoff run signoff/$$(call level_name,$(1)).toml --early $$($(1)_RESULTS)/3_place.def
 
 $(1)-clean:
 	rm -rf $$($(1)_BUILD)
@@ -155,7 +161,8 @@ FORCE:
 CI_LEVELS ?= tile
 
 .PHONY: ci ci-model ci-function ci-top-early ci-eco1
-ci: ci-model ci-function ci-eco1 $(foreach level,$(CI_LEVELS),$(level)-place $(level)-check $(level)-equiv $(level)-early) ci-top-early
+ci: ci-model ci-function ci-eco1 $(foreach level,$(CI_LEVELS),$(level)-place $(level)-check $(level)-equiv $(level)-early) ci-top-early \
+  ci-grade
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -167,6 +174,21 @@ ci-function:
 # release 1.1's patched copy: its description, bench and the lock
 ci-eco1: eco1-src
 	signoff run signoff/mec_top_eco1.toml --only lock,design,bench --out build/signoff/ci_mec_top_eco1 -j 4
+
+# release 2.0's copy: its descriptions, bench and the lock at both levels,
+# and the early constraint check of each level on its synthesized netlist,
+# the top's with the tile as an empty box
+CI_TOP1200_NETLIST := build/ci_top_1200/synth/mec_top.v
+
+.PHONY: ci-grade
+ci-grade: grade-src
+	signoff run signoff/mec_top_1200.toml --only lock,design,bench --out build/signoff/ci_mec_top_1200 -j 4
+	signoff run signoff/mec_tile_1200.toml --only lock,design,bench --out build/signoff/ci_mec_tile_1200 -j 4
+	$(MAKE) --no-print-directory tile1200-synth
+	signoff run signoff/mec_tile_1200.toml --early $(tile1200_NETLIST) --out build/signoff/ci_mec_tile_1200.early
+	$(MAKE) --no-print-directory top1200-synth top1200_NETLIST=$(CI_TOP1200_NETLIST) \
+	  top1200_MACRO_LIBS=$(LIB_DIR)/fakeregfile_64x64.lib top1200_MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+	signoff run signoff/mec_top_1200.toml --early $(CI_TOP1200_NETLIST) --out build/signoff/ci_mec_top_1200.early
 
 # without the routed tile's views the top is synthesized with the tile as an
 # empty box, which is all that the early constraint check needs
@@ -197,7 +219,22 @@ signoff:
 	  --out build/signoff/mec_top_eco1_compat
 	$(MAKE) --no-print-directory -k check-eco1
 	$(MAKE) --no-print-directory eco1-flat-timing eco1-handoff eco1-handoff-check eco1-lef-compare
+	$(MAKE) --no-print-directory grade-signoff
 	tests/taps_sweep.sh
+
+# release 2.0 alone: both levels of the 1.2 GHz grade rebuilt to GDS, their
+# sign-off and own checks, flat timing, the hand-off views and their chip
+# load, the drop of both levels added, and the abstract against 1.1's
+.PHONY: grade-signoff
+grade-signoff:
+	$(MAKE) --no-print-directory tile1200-final tile1200-views
+	signoff run signoff/mec_tile_1200.toml -j $(FLOW_THREADS) --record
+	$(MAKE) --no-print-directory -k check-tile1200
+	$(MAKE) --no-print-directory top1200-final
+	signoff run signoff/mec_top_1200.toml -j $(FLOW_THREADS) --record
+	$(MAKE) --no-print-directory -k check-top1200
+	$(MAKE) --no-print-directory grade-flat-timing grade-handoff grade-handoff-check grade-drop
+	$(MAKE) --no-print-directory eco1-handoff grade-lef-compare
 
 help:
 	@echo "levels: $(LEVELS)"

@@ -7,13 +7,15 @@ FLAT_SDC = $(top_SDC)
 # the top level that flat timing and the hand-off take: top, or a later
 # release's ECO with its own build, sign-off run and results
 FLAT_LEVEL ?= top
+# and the tile level whose routed netlist and parasitics every copy takes
+FLAT_TILE ?= tile
 level_final = $(or $($(1)_BUILD),build/$($(1)_TOP))/final/$($(1)_TOP)
 level_results = $(or $($(1)_RESULTS_DIR),$(call flow_results,$(1)))
 
 # sign-off's extraction of level $(1) at corner $(2) where it is newer than
 # the level's final layout, else the flow's own
-level_spef = $(or $(shell test build/signoff/$(or $($(1)_SIGNOFF_NAME),$($(1)_TOP))/parasitics/$(2).spef -nt $(call level_final,$(1)).def \
-  && echo build/signoff/$(or $($(1)_SIGNOFF_NAME),$($(1)_TOP))/parasitics/$(2).spef),$(call level_results,$(1))/6_final.spef)
+level_spef = $(or $(shell test build/signoff/$(or $($(1)_SIGNOFF_NAME),$(call level_name,$(1)))/parasitics/$(2).spef -nt $(call level_final,$(1)).def \
+  && echo build/signoff/$(or $($(1)_SIGNOFF_NAME),$(call level_name,$(1)))/parasitics/$(2).spef),$(call level_results,$(1))/6_final.spef)
 
 # the SRAM has a typical view only, which the constraints derate
 corner_libs = $(call $(if $(filter FF,$(1)),fast_libs,slow_libs),$(sort $(tile_LAYOUT_VT) $(top_LAYOUT_VT))) \
@@ -21,7 +23,7 @@ corner_libs = $(call $(if $(filter FF,$(1)),fast_libs,slow_libs),$(sort $(tile_L
 
 flat_mode = $(firstword $(subst -, ,$*))
 flat_corner = $(lastword $(subst -, ,$*))
-flat_netlists = $(call level_final,$(FLAT_LEVEL)).v build/$(tile_TOP)/final/$(tile_TOP).v
+flat_netlists = $(call level_final,$(FLAT_LEVEL)).v $(call level_final,$(FLAT_TILE)).v
 
 .PHONY: flat-timing
 flat-timing:
@@ -30,12 +32,12 @@ flat-timing:
 	done; exit $$status
 
 flat-timing-%: FORCE
-	$(call check_exists,$(flat_netlists) $(call level_spef,$(FLAT_LEVEL),$(flat_corner)) $(call level_spef,tile,$(flat_corner)))
+	$(call check_exists,$(flat_netlists) $(call level_spef,$(FLAT_LEVEL),$(flat_corner)) $(call level_spef,$(FLAT_TILE),$(flat_corner)))
 	mkdir -p $(FLAT_BUILD)/$*
-	@echo "flat timing, $(flat_mode) at $(flat_corner): $(call level_spef,$(FLAT_LEVEL),$(flat_corner)) $(call level_spef,tile,$(flat_corner))"
+	@echo "flat timing, $(flat_mode) at $(flat_corner): $(call level_spef,$(FLAT_LEVEL),$(flat_corner)) $(call level_spef,$(FLAT_TILE),$(flat_corner))"
 	@FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) FLAT_LIBS='$(call corner_libs,$(flat_corner))' \
 	  FLAT_TOP=$(top_TOP) FLAT_TOP_NETLIST=$(word 1,$(flat_netlists)) FLAT_TOP_SPEF=$(call level_spef,$(FLAT_LEVEL),$(flat_corner)) \
-	  FLAT_TILE=$(tile_TOP) FLAT_TILE_NETLIST=$(word 2,$(flat_netlists)) FLAT_TILE_SPEF=$(call level_spef,tile,$(flat_corner)) \
+	  FLAT_TILE=$(tile_TOP) FLAT_TILE_NETLIST=$(word 2,$(flat_netlists)) FLAT_TILE_SPEF=$(call level_spef,$(FLAT_TILE),$(flat_corner)) \
 	  FLAT_SDC=$(FLAT_SDC) FLAT_OUT=$(FLAT_BUILD)/$* \
 	  $(layout_script) tests/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1; status=$$?; \
 	  grep -E '^(mean arrival|setup|hold|PASS|FAIL|Error)' $(FLAT_BUILD)/$*.log || tail -5 $(FLAT_BUILD)/$*.log; exit $$status
@@ -51,7 +53,7 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
 handoff_odb = $(call level_results,$(FLAT_LEVEL))/6_final.odb
 handoff_corner = $(if $(filter fast,$(1)),FF,SS)
-handoff_libs = $(call $(1)_libs,$(top_LAYOUT_VT)) $(subst _slow.lib,_$(1).lib,$(top_MACRO_LIBS))
+handoff_libs = $(call $(1)_libs,$(top_LAYOUT_VT)) $(subst _slow.lib,_$(1).lib,$(or $($(FLAT_LEVEL)_MACRO_LIBS),$(top_MACRO_LIBS)))
 handoff_files = $(addprefix $(HANDOFF_NAME),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef \
   $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc))) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(tile_TOP)_$(corner).spef)
 
@@ -59,7 +61,7 @@ handoff_files = $(addprefix $(HANDOFF_NAME),.gds .lef .v $(foreach corner,$(HAND
 .PHONY: handoff
 handoff: $(handoff_files)
 	python3 tests/lef_bands.py check --lef $(HANDOFF_NAME).lef --def $(HANDOFF_WORK)/route.def
-	klayout -b -rd gds=$(HANDOFF_NAME).gds -rd block=$(tile_BUILD)/final/$(tile_TOP).gds -rd cell=$(tile_TOP) -r tests/handoff_gds.py
+	klayout -b -rd gds=$(HANDOFF_NAME).gds -rd block=$(call level_final,$(FLAT_TILE)).gds -rd cell=$(tile_TOP) -r tests/handoff_gds.py
 	@! grep -n -E '^ *source |reference_pin|mean_arrival|get_(pins|cells|nets) ' $(filter %.sdc,$^) \
 	  || { echo "FAIL hand-off constraints do not stand alone"; exit 1; }
 
@@ -81,11 +83,11 @@ $(HANDOFF_NAME)_%.spef: FORCE
 
 $(HANDOFF)/$(tile_TOP)_%.spef: FORCE
 	mkdir -p $(dir $@)
-	cmp -s $(call level_spef,tile,$(call handoff_corner,$*)) $@ || cp $(call level_spef,tile,$(call handoff_corner,$*)) $@
+	cmp -s $(call level_spef,$(FLAT_TILE),$(call handoff_corner,$*)) $@ || cp $(call level_spef,$(FLAT_TILE),$(call handoff_corner,$*)) $@
 
 # a timing view counts the port drivers into its arcs, the clock's into
 # every one, so the views are written without them
-$(HANDOFF_WORK)/views.sdc: constraints/$(top_TOP).sdc
+$(HANDOFF_WORK)/views.sdc: $(FLAT_SDC)
 	mkdir -p $(dir $@)
 	sed '/^ *set_driving_cell /d' $< > $@
 	! cmp -s $< $@ && ! grep -q set_driving_cell $@
@@ -95,11 +97,11 @@ $(HANDOFF_WORK)/views.sdc: constraints/$(top_TOP).sdc
 # the tiles by their views, the scan ports through the tiles read up to 5 ps
 # off flat timing.
 $(HANDOFF_NAME)_%.lib: $(flat_netlists) $(HANDOFF_WORK)/views.sdc flow/common/views.tcl \
-  $$(call level_spef,$(FLAT_LEVEL),$$(call handoff_corner,$$*)) $$(call level_spef,tile,$$(call handoff_corner,$$*))
-	$(call check_exists,$(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$*)) $(call level_spef,tile,$(call handoff_corner,$*)))
+  $$(call level_spef,$(FLAT_LEVEL),$$(call handoff_corner,$$*)) $$(call level_spef,$(FLAT_TILE),$$(call handoff_corner,$$*))
+	$(call check_exists,$(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$*)) $(call level_spef,$(FLAT_TILE),$(call handoff_corner,$*)))
 	VIEW_LIBS='$(call corner_libs,$(call handoff_corner,$*))' VIEW_TOP=$(top_TOP) VIEW_BLOCK=$(tile_TOP) \
 	  VIEW_NETLISTS='$(word 2,$(flat_netlists)) $(word 1,$(flat_netlists))' \
-	  VIEW_SPEF=$(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$*)) VIEW_BLOCK_SPEF=$(call level_spef,tile,$(call handoff_corner,$*)) \
+	  VIEW_SPEF=$(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$*)) VIEW_BLOCK_SPEF=$(call level_spef,$(FLAT_TILE),$(call handoff_corner,$*)) \
 	  VIEW_SDC=$(HANDOFF_WORK)/views.sdc VIEW_NAME=$(top_TOP)_$* VIEW_LIB=$@ \
 	  $(layout_script) flow/common/views.tcl > $(HANDOFF_WORK)/view_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/view_$*.log; exit 1; }
@@ -113,7 +115,7 @@ $(HANDOFF_WORK)/$(top_TOP)_blocked.lef: $(handoff_odb) $(HANDOFF_WORK)/views.sdc
 # The abstract blocks every layer that the top uses over the whole die, M7
 # too, so the bands are cut out of it again. They are read from the
 # router's database, since the finish step drops routing blockages.
-$(HANDOFF_WORK)/route.def: $(or $($(FLAT_LEVEL)_ROUTE_ODB),$(call flow_results,top)/5_route.odb) flow/common/export.tcl
+$(HANDOFF_WORK)/route.def: $(or $($(FLAT_LEVEL)_ROUTE_ODB),$(call flow_results,$(FLAT_LEVEL))/5_route.odb) flow/common/export.tcl
 	mkdir -p $(dir $@)
 	EXPORT_ODB=$< EXPORT_DEF=$@ EXPORT_NETLIST=$(@:.def=.v) $(layout_script) flow/common/export.tcl \
 	  > $(HANDOFF_WORK)/route.log 2>&1 || { tail -20 $(HANDOFF_WORK)/route.log; exit 1; }
@@ -127,11 +129,11 @@ $(HANDOFF_NAME).lef: $(HANDOFF_WORK)/$(top_TOP)_blocked.lef $(HANDOFF_WORK)/rout
 handoff_mode = $(firstword $(subst _, ,$*))
 handoff_sdc_corner = $(lastword $(subst _, ,$*))
 
-$(HANDOFF_NAME)_%.sdc: $(handoff_odb) constraints/$(top_TOP).sdc flow/common/views.tcl \
+$(HANDOFF_NAME)_%.sdc: $(handoff_odb) $(FLAT_SDC) flow/common/views.tcl \
   $$(call level_spef,$(FLAT_LEVEL),$$(call handoff_corner,$$(handoff_sdc_corner)))
 	mkdir -p $(HANDOFF_WORK)
 	SIGNOFF_MODE=$(handoff_mode) VIEW_LIBS='$(call handoff_libs,$(handoff_sdc_corner))' VIEW_ODB=$(handoff_odb) \
-	  VIEW_SPEF=$(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$(handoff_sdc_corner))) VIEW_SDC=constraints/$(top_TOP).sdc \
+	  VIEW_SPEF=$(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$(handoff_sdc_corner))) VIEW_SDC=$(FLAT_SDC) \
 	  VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_CONSTRAINTS=$@ $(layout_script) flow/common/views.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	grep -E '^port budgets' $(HANDOFF_WORK)/sdc_$*.log
@@ -174,11 +176,11 @@ $(HANDOFF_CHECK)/chip_%.txt: $(HANDOFF_CHECK)/chip.v $(HANDOFF_NAME).lef $(HANDO
 # flat timing as make flat-timing runs it, with the port figures written
 # at the end
 $(HANDOFF_CHECK)/flat_%.txt: tests/handoff_check.tcl FORCE
-	$(call check_exists,$(flat_netlists) $(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$*)) $(call level_spef,tile,$(call handoff_corner,$*)))
+	$(call check_exists,$(flat_netlists) $(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$*)) $(call level_spef,$(FLAT_TILE),$(call handoff_corner,$*)))
 	mkdir -p $(HANDOFF_CHECK)/flat_$*
 	FLAT_MODE=$(HANDOFF_CHECK_MODE) FLAT_CORNER=$(call handoff_corner,$*) FLAT_LIBS='$(call corner_libs,$(call handoff_corner,$*))' \
 	  FLAT_TOP=$(top_TOP) FLAT_TOP_NETLIST=$(word 1,$(flat_netlists)) FLAT_TOP_SPEF=$(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$*)) \
-	  FLAT_TILE=$(tile_TOP) FLAT_TILE_NETLIST=$(word 2,$(flat_netlists)) FLAT_TILE_SPEF=$(call level_spef,tile,$(call handoff_corner,$*)) \
+	  FLAT_TILE=$(tile_TOP) FLAT_TILE_NETLIST=$(word 2,$(flat_netlists)) FLAT_TILE_SPEF=$(call level_spef,$(FLAT_TILE),$(call handoff_corner,$*)) \
 	  FLAT_SDC=$(FLAT_SDC) FLAT_OUT=$(HANDOFF_CHECK)/flat_$* CHECK_FIGURES=$@ \
 	  $(layout_script) tests/handoff_check.tcl > $(HANDOFF_CHECK)/flat_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_CHECK)/flat_$*.log; exit 1; }
@@ -196,7 +198,9 @@ WORST_SESSIONS := tile-setup tile-hold top-setup top-hold flat-setup flat-hold
 worst_corner = $(if $(filter hold,$(2)),FF,SS)
 worst_level = $(firstword $(subst -, ,$(1)))
 worst_check = $(lastword $(subst -, ,$(1)))
-worst_view = $(TILE_VIEWS)/mec_tile_$(if $(filter FF,$(1)),fast,slow).lib
+WORST_BUILD ?= build/worst
+WORST_VIEWS ?= $(TILE_VIEWS)
+worst_view = $(WORST_VIEWS)/mec_tile_$(if $(filter FF,$(1)),fast,slow).lib
 
 .PHONY: worst-paths
 worst-paths:
@@ -205,20 +209,20 @@ worst-paths:
 	done; exit $$status
 
 worst-paths-%: FORCE
-	mkdir -p build/worst
+	mkdir -p $(WORST_BUILD)
 	@corner=$(call worst_corner,,$(call worst_check,$*)); level=$(call worst_level,$*); \
 	case $$level in \
-	  tile) netlists=build/$(tile_TOP)/final/$(tile_TOP).v; top=$(tile_TOP); sdc=$(tile_SDC); \
-	    spef=$(call level_spef,tile,$(call worst_corner,,$(call worst_check,$*))); extra=;; \
-	  top) netlists=build/$(top_TOP)/final/$(top_TOP).v; top=$(top_TOP); sdc=$(top_SDC); \
-	    spef=$(call level_spef,top,$(call worst_corner,,$(call worst_check,$*))); \
+	  tile) netlists=$(call level_final,$(FLAT_TILE)).v; top=$(tile_TOP); sdc=$($(FLAT_TILE)_SDC); \
+	    spef=$(call level_spef,$(FLAT_TILE),$(call worst_corner,,$(call worst_check,$*))); extra=;; \
+	  top) netlists=$(call level_final,$(FLAT_LEVEL)).v; top=$(top_TOP); sdc=$(FLAT_SDC); \
+	    spef=$(call level_spef,$(FLAT_LEVEL),$(call worst_corner,,$(call worst_check,$*))); \
 	    extra=$(call worst_view,$(call worst_corner,,$(call worst_check,$*)));; \
-	  flat) netlists='$(flat_netlists)'; top=$(top_TOP); sdc=$(top_SDC); \
-	    spef=$(call level_spef,top,$(call worst_corner,,$(call worst_check,$*))); extra=;; \
+	  flat) netlists='$(flat_netlists)'; top=$(top_TOP); sdc=$(FLAT_SDC); \
+	    spef=$(call level_spef,$(FLAT_LEVEL),$(call worst_corner,,$(call worst_check,$*))); extra=;; \
 	esac; \
 	WORST_LIBS="$(call corner_libs,$(call worst_corner,,$(call worst_check,$*))) $$extra" WORST_NETLISTS="$$netlists" \
 	  WORST_TOP=$$top WORST_SDC=$$sdc WORST_SPEF=$$spef WORST_MODE=func WORST_CORNER=$$corner \
 	  WORST_CHECK=$(call worst_check,$*) \
-	  $(if $(filter flat-%,$*),WORST_TILE_SPEF=$(call level_spef,tile,$(call worst_corner,,$(call worst_check,$*)))) \
-	  $(layout_script) tests/worst_paths.tcl > build/worst/$*.log 2>&1; status=$$?; \
-	  echo "== $*"; sed -n '/^slack /,$$p' build/worst/$*.log | grep -v '^wrote\|^\[' ; exit $$status
+	  $(if $(filter flat-%,$*),WORST_TILE_SPEF=$(call level_spef,$(FLAT_TILE),$(call worst_corner,,$(call worst_check,$*)))) \
+	  $(layout_script) tests/worst_paths.tcl > $(WORST_BUILD)/$*.log 2>&1; status=$$?; \
+	  echo "== $*"; sed -n '/^slack /,$$p' $(WORST_BUILD)/$*.log | grep -v '^wrote\|^\[' ; exit $$status

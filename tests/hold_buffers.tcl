@@ -68,3 +68,12 @@ puts "hold buffers: $total"
 foreach {class count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
   puts [format "  %-28s %6d" $class $count]
 }
+
+# the grade's target: fewer hold buffers than the limit
+if {[info exists ::env(HOLD_LIMIT)]} {
+  if {$total >= $::env(HOLD_LIMIT)} {
+    puts "FAIL $total hold buffers, limit under $::env(HOLD_LIMIT)"
+    exit 1
+  }
+  puts "PASS $total hold buffers, under $::env(HOLD_LIMIT)"
+}
