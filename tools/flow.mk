@@ -43,15 +43,15 @@ endef
 
 # the open flow on the router, from the synthesized netlist; the netlist is
 # copied in by make so the flow's own synthesis steps never run
-flow_results = $(abspath build/$($(1)_TOP)/flow/results/asap7/$($(1)_TOP)/base)
+flow_results = $(abspath build/$(call level_name,$(1))/flow/results/asap7/$($(1)_TOP)/base)
 flow_call = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/$($(1)_TOP)/config.mk) \
-  WORK_HOME=$(abspath build/$($(1)_TOP)/flow) \
+  DESIGN_CONFIG=$(abspath flow/$(call level_name,$(1))/config.mk) \
+  WORK_HOME=$(abspath build/$(call level_name,$(1))/flow) \
   FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(FLOW_THREADS) \
   OR_SEED=$(FLOW_SEED) \
-  SYNTH_NETLIST_FILES=$(abspath build/$($(1)_TOP)/synth/$($(1)_TOP).v) \
+  SYNTH_NETLIST_FILES=$(abspath build/$(call level_name,$(1))/synth/$($(1)_TOP).v) \
   -o $(call flow_results,$(1))/1_2_yosys.v \
   -o $(call flow_results,$(1))/1_2_yosys.sdc
 
@@ -69,7 +69,7 @@ define equivalence
 	rm -rf $(3)
 	mkdir -p $(3)/in
 	python3 tools/eqcheck/without_scan_out.py $(2) $(3)/in/netlist.v
-	cp -r build/$($(1)_TOP)/synth/stages $(3)/in/stages
+	cp -r build/$(call level_name,$(1))/synth/stages $(3)/in/stages
 	$(GATESYN) ref --top $($(1)_TOP) $(foreach parameter,$($(1)_PARAMS),-G $(parameter)) \
 	  $(foreach box,$($(1)_BLACKBOXES),--blackbox $(box)) \
 	  $(foreach lib,$(call slow_libs,$($(1)_LAYOUT_VT)) $($(1)_MACRO_LIBS),--lib $(lib)) \
