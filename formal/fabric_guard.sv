@@ -1,6 +1,8 @@
 module fabric_guard_check #(
   parameter int MINIMUM_RESET = 8,
-  parameter int MINIMUM_GAP = 3
+  parameter int MINIMUM_GAP = 3,
+  parameter int RISES_MINIMUM = 2,
+  parameter int RISES_MAXIMUM = 3
 ) (
   input  logic        clk_step,
   input  logic        hclk_step,
@@ -20,14 +22,17 @@ module fabric_guard_check #(
 
   // clocks
   // either clock may move at a step, but both never rise together, and every
-  // hclk period holds two or three clk rises (1.0 ns against 2.5 ns at any
-  // phase, with drift)
+  // hclk period holds RISES_MINIMUM to RISES_MAXIMUM clk rises: two or three
+  // for 1.0 ns against 2.5 ns at any phase with drift, three or four for 0.833 ns
+  localparam logic [2:0] RISES_LOW = RISES_MINIMUM;
+  localparam logic [2:0] RISES_HIGH = RISES_MAXIMUM;
+
   (* gclk *) logic formal_clock;
   logic       clk = 1'b0;
   logic       hclk = 1'b0;
   logic       clk_rising;
   logic       hclk_rising;
-  logic [1:0] clk_rises = 2'd2;
+  logic [2:0] clk_rises = RISES_LOW;
 
   assign clk_rising = clk_step && !clk;
   assign hclk_rising = hclk_step && !hclk;
@@ -36,19 +41,19 @@ module fabric_guard_check #(
     clk <= clk ^ clk_step;
     hclk <= hclk ^ hclk_step;
     if (hclk_rising) begin
-      clk_rises <= 2'd0;
+      clk_rises <= 3'd0;
     end else if (clk_rising) begin
-      clk_rises <= clk_rises + 2'd1;
+      clk_rises <= clk_rises + 3'd1;
     end
   end
 
   always_comb begin
     assume (!(clk_rising && hclk_rising));
     if (hclk_rising) begin
-      assume (clk_rises >= 2'd2);
+      assume (clk_rises >= RISES_LOW);
     end
     if (clk_rising) begin
-      assume (clk_rises <= 2'd2);
+      assume (clk_rises < RISES_HIGH);
     end
   end
 

@@ -1,10 +1,12 @@
 FORMAL_BUILD ?= build/verif/formal
 FORMAL_JOBS := coef_reset_minimum coef_reset_short shadow_order_last shadow_order_first \
-  fabric_guard_minimum fabric_guard_short fabric_guard_soon
+  fabric_guard_minimum fabric_guard_short fabric_guard_soon \
+  fabric_guard_minimum_1200 fabric_guard_short_1200 fabric_guard_soon_1200
 
 # each task states the result it must give (sby's expect), so a short reset, a
 # reset soon after the last or the first tile's word, which must fail, also
-# fails the target if it passes
+# fails the target if it passes; the fabric guard's tasks named _1200 take the
+# 1.2 GHz grade's three or four clk rises per hclk period
 .PHONY: formal
 formal: $(addprefix $(FORMAL_BUILD)/,$(addsuffix /status,$(FORMAL_JOBS)))
 	@grep -H . $^

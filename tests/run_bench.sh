@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build="${BENCH_BUILD:-$root/build/tb}"
 cells=/opt/orfs/flow/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-period_ns=1.0
+period_ns="${BENCH_PERIOD:-1.0}"
 mkdir -p "$build"
 
 # the platform models only the RVT clock gate, which behaves as the LVT cell in the RTL
