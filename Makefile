@@ -202,9 +202,23 @@ ci-top-early:
 # the whole sign-off: every level rebuilt to GDS, the tile first since the
 # top is timed and placed by its views, then the command and the project's
 # own checks at each level; then release 1.1's ECO on the routed top, with
-# 1.0's bench on its RTL and netlist
-.PHONY: signoff
+# 1.0's bench on its RTL and netlist. Release 2.0 shares no build with them
+# and runs beside them; its abstract is compared with 1.1's at the end.
+.PHONY: signoff signoff-1.0-1.1
+# The two runs go to logs of their own, and each make runs its steps one
+# at a time.
 signoff:
+	mkdir -p build
+	$(MAKE) --no-print-directory signoff-1.0-1.1 > build/signoff_1.0_1.1.log 2>&1 & releases=$$!; \
+	  $(MAKE) --no-print-directory grade-signoff > build/signoff_2.0.log 2>&1; grade=$$?; \
+	  wait $$releases; first=$$?; \
+	  tail -n 30 build/signoff_1.0_1.1.log build/signoff_2.0.log; \
+	  echo "releases 1.0 and 1.1: exit $$first, release 2.0: exit $$grade"; \
+	  test $$first -eq 0 && test $$grade -eq 0
+	$(MAKE) --no-print-directory grade-lef-compare
+	tests/taps_sweep.sh
+
+signoff-1.0-1.1:
 	$(MAKE) --no-print-directory tile-final tile-views
 	signoff run signoff/mec_tile.toml -j $(FLOW_THREADS) --record
 	$(MAKE) --no-print-directory -k check-tile
@@ -219,12 +233,10 @@ signoff:
 	  --out build/signoff/mec_top_eco1_compat
 	$(MAKE) --no-print-directory -k check-eco1
 	$(MAKE) --no-print-directory eco1-flat-timing eco1-handoff eco1-handoff-check eco1-lef-compare
-	$(MAKE) --no-print-directory grade-signoff
-	tests/taps_sweep.sh
 
 # release 2.0 alone: both levels of the 1.2 GHz grade rebuilt to GDS, their
 # sign-off and own checks, flat timing, the hand-off views and their chip
-# load, the drop of both levels added, and the abstract against 1.1's
+# load, and the drop of both levels added
 .PHONY: grade-signoff
 grade-signoff:
 	$(MAKE) --no-print-directory tile1200-final tile1200-views
@@ -234,7 +246,6 @@ grade-signoff:
 	signoff run signoff/mec_top_1200.toml -j $(FLOW_THREADS) --record
 	$(MAKE) --no-print-directory -k check-top1200
 	$(MAKE) --no-print-directory grade-flat-timing grade-handoff grade-handoff-check grade-drop
-	$(MAKE) --no-print-directory eco1-handoff grade-lef-compare
 
 help:
 	@echo "levels: $(LEVELS)"

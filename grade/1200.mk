@@ -97,3 +97,10 @@ GRADE_DROP_LIMITS := VDD=1.65 VSS=1.70
 grade-drop:
 	python3 tests/drop_sum.py --report build/signoff/mec_top_1200/report.json --report build/signoff/mec_tile_1200/report.json \
 	  $(foreach limit,$(GRADE_DROP_LIMITS),--limit $(limit))
+
+# the routed top of the grade for the run records, about 1,000 pixels wide
+.PHONY: grade-picture
+grade-picture: $(top1200_BUILD)/final/mec_top.def
+	PICTURE_DEF=$< PICTURE=runs/mec_top_1200_layout.png PICTURE_RESOLUTION=0.49 \
+	  PICTURE_LEFS='$(call layout_lefs,$(top1200_LAYOUT_VT)) $(top1200_MACRO_LEFS)' \
+	  $(open_script) flow/common/picture.tcl
