@@ -49,7 +49,7 @@ GRADE_HOLD_LIMIT := 2000
 
 .PHONY: check-top1200-four-state check-top1200-bench-late check-top1200-hold-buffers
 check-top1200-four-state: grade-src
-	python3 tests/four_state_reset.py --design $(GRADE_BUILD)/design.json --work $(CHECKS_BUILD)/grade_four_state \
+	python3 tests/four_state_reset.py --design $(GRADE_SRC)/design.json --work $(CHECKS_BUILD)/grade_four_state \
 	  --cells $(check_cell_models) --models $(check_top_models) --simulate '$(four_state_simulate)'
 
 check-top1200-bench-late: grade-src
