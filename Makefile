@@ -241,10 +241,10 @@ signoff-1.0-1.1:
 grade-signoff:
 	$(MAKE) --no-print-directory tile1200-final tile1200-views
 	signoff run signoff/mec_tile_1200.toml -j $(FLOW_THREADS) --record
-	$(MAKE) --no-print-directory -k check-tile1200
+	$(MAKE) --no-print-directory -k check-tile1200 tile1200-check
 	$(MAKE) --no-print-directory top1200-final
 	signoff run signoff/mec_top_1200.toml -j $(FLOW_THREADS) --record
-	$(MAKE) --no-print-directory -k check-top1200
+	$(MAKE) --no-print-directory -k check-top1200 grade-route-check
 	$(MAKE) --no-print-directory grade-flat-timing grade-handoff grade-handoff-check grade-drop
 
 help:

@@ -100,7 +100,15 @@ grade-drop:
 
 # the routed top of the grade for the run records, about 1,000 pixels wide
 .PHONY: grade-picture
-grade-picture: $(top1200_BUILD)/final/mec_top.def
+grade-picture: build/mec_top_1200/final/mec_top.def
 	PICTURE_DEF=$< PICTURE=runs/mec_top_1200_layout.png PICTURE_RESOLUTION=0.49 \
 	  PICTURE_LEFS='$(call layout_lefs,$(top1200_LAYOUT_VT)) $(top1200_MACRO_LEFS)' \
 	  $(open_script) flow/common/picture.tcl
+
+# the floorplan rules of both levels, as for 1.0: the tile's on its placed
+# layout (make tile1200-check), the top's on the router's DEF, which still
+# holds the M7 bands
+.PHONY: grade-route-check
+grade-route-check: top1200-route
+	python3 tests/check_top_floorplan.py --def $(top1200_RESULTS)/5_route.def --config flow/mec_top_1200/config.mk \
+	  $(foreach lef,$(call layout_lefs,$(top1200_LAYOUT_VT)) $(top1200_MACRO_LEFS),--lef $(lef))

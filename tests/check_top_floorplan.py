@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import math
+import os
 import re
 import sys
 
@@ -130,6 +131,19 @@ def wiring(body, dbu, widths, vias, special):
             index += 1
 
 
+def read_config_text(path):
+    # a level that builds on another level's flow includes its settings,
+    # which come first, so that the level's own later lines override them
+    text = ''
+    for line in open(path):
+        included = re.match(r'\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)', line)
+        if included:
+            text += read_config_text(os.path.join(os.path.dirname(path), included.group(1)))
+        else:
+            text += line
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description='the top floorplan on a placed or routed DEF')
     parser.add_argument('--def', dest='def_file', required=True)
@@ -140,8 +154,7 @@ def main():
     try:
         with open(args.def_file) as handle:
             text = handle.read()
-        with open(args.config) as handle:
-            config = handle.read()
+        config = read_config_text(args.config)
         sizes, vias, widths = read_lefs(args.lef)
     except OSError as error:
         print(f'FAIL: {error}')
@@ -160,9 +173,9 @@ def main():
 
     # settings
     for name, value in (('MIN_ROUTING_LAYER', 'M2'), ('MAX_ROUTING_LAYER', TOP_SIGNAL_LAYER)):
-        found = re.search(rf'^export\s+{name}\s*\??=\s*(\S+)', config, re.M)
-        if not found or found.group(1) != value:
-            faults.append(f'{name} is {found.group(1) if found else "unset"}, not {value}')
+        found = (re.findall(rf'^export\s+{name}\s*\??=\s*(\S+)', config, re.M) or [None])[-1]
+        if found != value:
+            faults.append(f'{name} is {found or "unset"}, not {value}')
 
     # components
     components = {}
