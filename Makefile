@@ -244,7 +244,7 @@ grade-signoff:
 	$(MAKE) --no-print-directory -k check-tile1200 tile1200-check
 	$(MAKE) --no-print-directory top1200-final
 	signoff run signoff/mec_top_1200.toml -j $(FLOW_THREADS) --record
-	$(MAKE) --no-print-directory -k check-top1200 grade-route-check
+	$(MAKE) --no-print-directory -k check-top1200 grade-route-check grade-vt-stages
 	$(MAKE) --no-print-directory grade-flat-timing grade-handoff grade-handoff-check grade-drop
 
 help:

@@ -112,3 +112,20 @@ grade-picture: build/mec_top_1200/final/mec_top.def
 grade-route-check: top1200-route
 	python3 tests/check_top_floorplan.py --def $(top1200_RESULTS)/5_route.def --config flow/mec_top_1200/config.mk \
 	  $(foreach lef,$(call layout_lefs,$(top1200_LAYOUT_VT)) $(top1200_MACRO_LEFS),--lef $(lef))
+
+# the SLVT share of each level after every stage: synthesis, placement,
+# the tree, routing and the finished layout
+GRADE_VT_STAGES := 3_place 4_cts 5_route
+
+.PHONY: grade-vt-stages
+grade-vt-stages:
+	@status=0; for level in tile1200 top1200; do \
+	  $(MAKE) --no-print-directory grade-vt-stages-$$level || status=1; \
+	done; exit $$status
+
+grade-vt-stages-%: FORCE
+	$(MAKE) --no-print-directory $(foreach stage,$(GRADE_VT_STAGES),$($*_RESULTS)/$(stage).def)
+	@status=0; for design in $($*_NETLIST) $(foreach stage,$(GRADE_VT_STAGES),$($*_RESULTS)/$(stage).def) \
+	  $($*_BUILD)/final/$($*_TOP).def; do \
+	  echo "$$design"; python3 tests/check_vt_share.py $$design | grep -E '^(FIGURE|FAIL)' || status=1; \
+	done; exit $$status
