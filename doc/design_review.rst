@@ -205,6 +205,13 @@ jobs.
        still counts it as a survivor.
      - proof ``coef_reset``
 
+In release 2.0 at 0.833 ns the same four survive: the tile's reset copy,
+the tile 3 shadow enable, ``u_regs.armed``, which the grade's bench with
+late synchronizers catches at 0.833 ns, and ``u_ahb.cleared``, which
+1.1's ``regs`` run had caught by its bus timing and the grade's does not.
+``fabric_guard`` runs again at the grade's three or four ``clk`` rises per
+``hclk`` period (verification record, *Release 2.0*).
+
 Release 1.1: channel hold
 -------------------------
 
@@ -269,3 +276,73 @@ case and changed the plan of the ECO.
        1.0's rates, with a stated allowance for the router's neighbours.
      - The ECO's ``frozen`` and ``goals`` checks, with the derivation in
        the run record *Release 1.1 ECO*
+
+Release 2.0: 1.2 GHz grade
+--------------------------
+
+The plan of the 1.2 GHz grade was read against the released
+specification, the integration notes, the worst-path and sign-off records,
+the constraints, the bench and the RTL before the grade was built. Each
+finding below came with its failing case and changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - The integration notes leave the chip 1.35% (VDD) and 1.30% (VSS) of
+       the 3% after the block's 1.65% and 1.70%. At 1.2 times the power the
+       top reaches about 1.9%, so a chip grid built to 1.1's share sees up
+       to about 3.4% at a cell. Raising the levels' limits would hide it,
+       and more M9 straps would change the supply pins.
+     - The levels keep 2.0% and 1.0%, and the block's total per rail stays
+       within 1.65% and 1.70%. The M9 straps and pins stay as in 1.1. M8
+       gains straps; where the drop builds up below M8, the SRAMs' macro
+       grid gains M5, M6 and M7 straps (run record *Release 2.0 layout*).
+     - Sign-off ``ir`` at both levels; ``make grade-drop`` (the worst
+       points of both levels added per rail); ``make grade-lef-compare``
+   * - G2
+     - high
+     - From 1.0's slack scaled to 0.833 ns, the estimator's product and
+       block accumulator both miss by about 85 ps, so moving logic between
+       them gains nothing, and the accumulator is a one-cycle loop.
+       Correction stage 5 misses by 75 to 85 ps.
+     - The starting point counts stage 5. If synthesis and SLVT on the
+       critical cones do not close the tile, the upper carry-propagate
+       bits move into stage 6, the regressor's recoding moves ahead of the
+       product and the accumulator gets a faster adder, with no output or
+       cycle changed. Synthesis at 0.833 ns closed the tile without them.
+     - Sign-off ``slack`` of ``mec_tile_1200``; the worst paths of the
+       grade (``make grade-worst-paths``) beside 1.0's
+   * - G3
+     - medium
+     - The bench runs at 1.0 ns by default and places ``hclk`` edges
+       between whole nanoseconds, which fails at 0.833 ns, since 2.5 ns is
+       three periods and 1 ps. Its late-synchronizer plan for
+       ``u_regs.armed`` counts on 2.5 ``clk`` cycles per ``hclk`` cycle,
+       and the fabric guard proof on two or three ``clk`` rises per
+       ``hclk`` period.
+     - Every bench run of the grade gets ``+period_ns=0.833``. The grade's
+       bench, a patch on the copy that removes no check
+       (``grade/1200/bench.patch``), derives the ``hclk`` phases and the
+       late-synchronizer plan from the period. The proof runs again with
+       three or four rises per ``hclk`` period.
+     - The grade's twelve bench runs and gate-level runs; the
+       late-synchronizer ``crossing`` run catching ``u_regs.armed``;
+       ``make formal`` (the proof at the grade's ratio and its variants
+       that must fail)
+   * - G4
+     - low
+     - The chip was told to keep its ``rst_n`` wire under 940 ps, one
+       period less the block's 55 ps. At 0.833 ns only about 778 ps is
+       left.
+     - The grade's integration notes give the chip's bound, with every
+       other figure that changes for the chip.
+     - Flat timing of ``rst_n`` at SS; the integration notes, section
+       *Release 2.0*

@@ -122,8 +122,10 @@ the top's lies at the SRAMs and not under a tile, the block uses 1.65% on
 VDD and 1.70% on VSS, which leaves 1.35% and 1.30% (9.4 and 9.1 mV) to the
 chip's own grid up to the straps. The levels' own limits, 2.0% and 1.0%,
 would leave the chip nothing, so it is held to the measured figures. The
-drop counts each SRAM at 2 mW and each tile with the power of its own
-workload run, and is an estimate because of the SRAM's typical-only view.
+drop counts each SRAM with its view's power on the workload and the
+specification's 2 mW added (7.5 mW at 1.0 GHz), and each tile with the
+power of its own workload run, and is an estimate because of the SRAM's
+typical-only view.
 
 Reserved M7 bands
 -----------------
@@ -348,6 +350,73 @@ register is among them. The port budgets count from a register near the
 mean arrival over all registers, which the new registers moved by 1.6 ps
 at SS. The longest chain now takes 957 shift cycles (9.57 us at
 100 MHz).
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1's function with ``clk`` at 0.833 ns (1.2 GHz),
+built again at both levels. ``make grade-handoff`` writes its hand-off set,
+with the same files as above and the constraints at 0.833 ns, into
+``build/mec_1200/handoff``, and ``make grade-handoff-check`` loads it as
+the chip would. Its abstract equals 1.1's line for line but for the
+writer's comment (``make grade-lef-compare``), so the chip's floorplan,
+pin plan, supply straps and transmit buses do not change. What differs for
+the chip:
+
+=============================== ======================== ========================
+item                            1.1                      2.0
+=============================== ======================== ========================
+``clk`` period                  1.0 ns                   0.833 ns, uncertainty
+                                                         30 and 8 ps as before
+``clk`` tree path, latest       365.3 ps SS, 222.2 ps FF 329.0 ps SS,
+register                        (1.0: 317.6 and 196.5)   206.3 ps FF
+``clk`` tree path, earliest     229.8 ps SS, 143.9 ps FF 220.3 ps SS,
+register                        (1.0 the same)           139.4 ps FF
+``hclk`` tree paths             48.1 to 53.6 ps SS,      57.4 to 61.8 ps SS,
+                                30.8 to 34.2 ps FF       37.9 to 41.4 ps FF
+budget reference, ``clk``       271.0 and 322.5 ps SS,   284.1 and 332.6 ps SS,
+(early and late)                166.3 and 197.5 ps FF    174.7 and 202.5 ps FF
+budget reference, ``hclk``      51.5 and 61.9 ps SS,     58.9 and 70.1 ps SS,
+(early and late)                31.4 and 37.0 ps FF      37.0 and 43.8 ps FF
+the chip's ``rst_n`` wire       at most 940 ps           at most 780 ps
+top's chains 32 to 38           957 (chain 32), 932      935 flops each (chain
+                                                         39: 934)
+chip load against flat timing   within 2.81 ps           within 2.47 ps
+power on the workload, TT       114.8 mW                 136.9 mW
+=============================== ======================== ========================
+
+The figures come from the clean sign-off run of commit ``607105e``, in
+which make built release 2.0 beside 1.0 and 1.1 (run record *Release
+2.0*). The latest ``clk`` tree path is 36 ps shorter at SS than 1.1's,
+whose latest registers were the ``HOLD`` flops behind their clock gate at
+a leaf's end; the grade's tree was built with that gate in place.
+
+The port budgets themselves are unchanged: 400 ps on ``adc_``, 500 ps on
+``ddc_`` and 1.1 ns on ``ahb_``, now in a period of 0.833 ns for ``clk``.
+``rst_n`` is bounded to one period, of which the block takes 48.5 ps at SS
+(flat timing), so the chip's wire gets 780 ps.
+
+The static drop at TT with the workload's activity, the worst point of
+each level and their sum:
+
+======== ========================= ========================= ===========
+net      top (limit 2.0%)          tile (limit 1.0%)         block
+======== ========================= ========================= ===========
+VDD      0.87% (6.05 mV), at a     0.15% (1.04 mV)           1.01%
+         tile
+VSS      0.85% (5.98 mV), at a     0.11% (0.76 mV)           0.96%
+         tile
+======== ========================= ========================= ===========
+
+The block stays within 1.1's share of 1.65% (VDD) and 1.70% (VSS), so the
+chip keeps at least its 1.35% and 1.30%. The grade's grid has more metal
+under the M9 straps (M8 at half pitch, and M5 to M7 straps over the SRAMs),
+and the straps that the chip reaches are 1.1's. Sign-off counts each SRAM
+with its view's power on the workload and the specification's 2 mW added,
+8.6 mW at 1.2 GHz, and each tile with the power of its own workload run
+(11.4 mW), so these figures are estimates on the SRAM's typical view. The
+power of 136.9 mW splits into 125.7 mW for the tiles and SRAMs and 11.2 mW
+in the top's own cells.
 
 Ports and registers
 -------------------

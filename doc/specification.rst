@@ -381,3 +381,14 @@ build applies to a copy, so that the frozen design can still be rebuilt.
 Release 1.1 adds the register ``HOLD`` and the held mask as such an ECO on
 the routed top. Its RTL differs from 1.0 in the register file and the update
 unit only, and the tile does not change.
+
+Release 2.0 is a second implementation of release 1.1's function with
+``clk`` at 0.833 ns (1.2 GHz), for ADCs at 4.8 GS/s, 38.4 GS/s in all. Its
+RTL is 1.1's, built again at both levels as ``mec_tile_1200`` and
+``mec_top_1200`` with the same modules, instances, ports, outline and pin
+map. Every figure in cycles in this specification holds unchanged at the
+grade: the latency of 8 cycles (6.66 ns), the schedule, the sweeps and the
+minimum reset lengths (8 ``clk`` cycles and 8 ``hclk`` cycles, with at
+least 3 ``hclk`` cycles between fabric resets). ``hclk`` stays at 400 MHz,
+so a ``hclk`` period holds three or four ``clk`` rises, and the crossings
+are bounded to one ``clk`` period of 0.833 ns.

@@ -264,3 +264,41 @@ above M7 or a supply above M9. It reads the DEF that the flow writes after
 placement. ``make top-route-check`` runs the same rules on the detailed
 router's DEF, since the finish step takes the routing blockages, and with
 them the bands, out of the final DEF.
+
+Release 2.0
+-----------
+
+The 1.2 GHz grade keeps this floorplan, the pin plan, the M7 bands and the
+M9 straps, so its abstract equals 1.1's. Two things differ, both in the
+grade's own scripts (``flow/mec_top_1200/``).
+
+The grid gains metal where the drop builds up. At 1.2 GHz each SRAM counts
+with 8.6 mW in sign-off's analysis (its view's power on the workload and
+the specification's 2 mW), and with 1.1's grid the top dropped 1.74% on
+VDD and 1.81% on VSS at the macros, which leaves the block over its share
+once the tile's part is added. Most of that drop lies in the macros' M4
+lines and the M5 and M6 straps over them, and even an M8 without
+resistance left 1.56% and 1.64% (run record *Release 2.0 layout*). The
+grade's grid therefore has:
+
+============ ========= ========= ======== =========================================
+layer        width     pitch     runs     change from 1.1
+============ ========= ========= ======== =========================================
+M5           0.12 um   1.08 um   up       added over each SRAM, in its macro grid
+M6           0.288 um  2.16 um   across   added over each SRAM
+M7           0.544 um  4.32 um   up       two pairs added over each SRAM
+M8           1.6 um    5.4 um    across   half of 1.1's pitch over the whole die
+============ ========= ========= ======== =========================================
+
+The macros' own M7 pairs are needed because the core's M7 pitch leaves no
+VDD strap over the two unmirrored macros, whose new straps then had no way
+up to M8. Sign-off reads 0.62% on VDD and 0.85% on VSS at the top.
+
+The tree is built as for 1.0, but two groups of registers came out well
+before the mean arrival at FF: the DDC output registers, whose output
+budgets count from that mean, and the 1,536 power accumulators, which the
+snapshot registers copy. After the tree each leaf that clocks only
+registers of one of these groups gets one more buffer of its own size
+(113 leaves), which took the top from 2,707 to 1,652 hold buffers. The
+``HOLD`` flops of release 1.1 and their clock gate are in the netlist from
+synthesis on, so the tree is built with them.

@@ -533,6 +533,92 @@ since the cases keep bus writes within block cycles 16 to 200; whether a
 compute reset clears the sweep's copy of the mask, which no port shows;
 ``TAPS`` other than 4.
 
+Release 2.0
+-----------
+
+Release 2.0 runs release 1.1's RTL with ``clk`` at 0.833 ns. Its bench is
+1.1's with the patch ``grade/1200/bench.patch``, in the grade's copy
+``build/mec_1200/src``, and every run of it, in sign-off and in the
+project's own builds, gets ``+period_ns=0.833``. The patch removes no check.
+It changes the bench in three ways:
+
+* ``hclk`` phases are worked out from both periods so that every ``hclk``
+  rise, its sampling strobe and its fall stay 40 ps clear of every ``clk``
+  edge. At 0.833 ns ``hclk`` drifts 1 ps a cycle against ``clk``, and a
+  rise that has drifted within 20 ps of a ``clk`` edge is moved on to the
+  next clear phase. A new check fails the run if any ``hclk`` event comes
+  within 10 ps of a ``clk`` edge. With a 1.0 ns ``clk`` the draws and
+  phases are those of 1.1's bench, and every run but ``regs`` gives the
+  same output.
+* The late-synchronizer plan for a compute reset that cuts an ``ID`` or
+  ``STATUS`` read predicts each synchronizer change from both periods. At
+  1.0 ns it is 1.1's plan. At 0.833 ns two ``hclk`` cycles span six ``clk``
+  cycles, longer than the stale answer lasts, so the plan shows the reset
+  to ``hclk`` one cycle late and issues a ``COEF`` read in the second
+  cycle of the ERROR response that ends the cut read, checked against the
+  model.
+* ``regs`` (seed 1) gains the ``HOLD`` cases that 1.1's bench lacks
+  (finding of 1.1's record, *Not checked for 1.1*): in two-block periods,
+  ``HOLD[2]`` first sampled by the top at a period's first edge (block
+  cycle 0) counts in that period only, so the update at that boundary
+  steps channel 2 and the next one does not, and ``HOLD[5]`` first sampled
+  at the period's last edge (block cycle 255) counts in that period, so
+  its update leaves channel 5 unchanged. Both are checked on every output
+  cycle and by ``COEF`` and ``HOLD`` reads, and the run fails if the model
+  would not have moved those channels. Planned one edge early or late,
+  the writes make ``regs`` fail.
+
+Release 1.1's released bench stays as it was, without these cases.
+
+Figures of the sign-off runs of ``signoff/mec_tile_1200.toml`` and
+``signoff/mec_top_1200.toml`` and of ``make check-tile1200 check-top1200``
+in the clean sign-off run of commit ``607105e`` (run record *Release 2.0*),
+which rebuilt the work build's layouts byte for byte:
+
+======================================= ============== ==============
+figure                                  tile           top
+======================================= ============== ==============
+bench runs at 0.833 ns                  12 of 12 pass  12 of 12 pass,
+                                                       38.415 GS/s
+gate-level runs (synthesized and final  --             24 of 24 pass
+netlists, four starts each)
+lines, branches covered                 100%, 100%     99.45%, 99.03%
+mutants caught, all and control         29 of 30,      29 of 30,
+                                        20 of 20       18 of 20
+scan chains flushed                     4              41, chains 32 to
+                                                       38 of 935 flops
+four-state reset run                    --             3 of 3 seeds
+the project's bench with late           --             12 of 12 pass
+synchronizers, at 0.833 ns
+======================================= ============== ==============
+
+The tile's survivor is its reset copy (proof ``coef_reset``). The top's
+are the tile 3 shadow enable (proof ``shadow_order``), ``u_regs.armed``
+and ``u_ahb.cleared`` inverted. ``u_regs.armed`` was made by hand as
+sign-off's mutant makes it (``capture`` no longer waits for ``armed``) and
+run in the project's bench build with late synchronizers: at 0.833 ns the
+``crossing`` run with seed 1 fails on it with five errors (seeds 1 to 8 all
+fail) and passes without it, and the same run of 1.1's bench at 0.833 ns
+does not catch it. ``u_ahb.cleared`` inverted is the survivor of 1.0,
+which 1.1's ``regs`` run happened to catch through an ``ID`` read that
+waited while busy; the grade's ``regs`` run has other bus timing and does
+not. It changes only the wait states of the first transfer after a fabric
+reset, which the interface does not bound, and the proof
+``fabric_guard`` covers the guard at both clock ratios (below).
+
+The proof ``fabric_guard`` (``make formal``) now takes the number of
+``clk`` rises in a ``hclk`` period as a parameter, and runs again with
+three or four rises, the grade's ratio. With the specification's minimum
+fabric reset of 8 cycles and 3 cycles between resets the guard stays idle
+(abc pdr, PASS in 12 s). A 6-cycle reset (FAIL at step 117) and a 2-cycle
+gap (FAIL at step 76) break it, as they must; the tasks expect those
+failures, so a pass fails the target. At this ratio a 7-cycle reset also
+holds (abc pdr), so the grade's minimum keeps one cycle of margin.
+
+Not checked for 2.0: fabric resets are still asserted at random times,
+not kept clear of ``clk`` edges; the bench ran at ``TAPS`` = 4 only, and
+the TAPS sweep at the end of ``make signoff`` runs at 1.0 ns.
+
 Not run
 -------
 

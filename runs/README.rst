@@ -221,6 +221,46 @@ stand-in tile abstract are estimates.
      - 0
      - 2,691, 4,252, 4,265
      - *Clean sign-off run*, *Release 1.1*
+   * - 2.0 tile, first routed (SLVT flops allowed)
+     - tile 2.0
+     - GDS, sign-off ``slack``
+     - +23.0
+     - 0
+     - +8.7
+     - 0
+     - not run
+     - --
+     - *Release 2.0 layout*
+   * - 2.0 tile, registers on LVT, work build
+     - tile 2.0
+     - GDS, sign-off (all but ``record``)
+     - +22.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 2,719
+     - *Release 2.0 layout*
+   * - 2.0 top, first routed, 1.1's grid
+     - top 2.0
+     - GDS, sign-off ``slack``, ``ir``
+     - +51.9
+     - 0
+     - +2.7
+     - 0
+     - not run
+     - --
+     - *Release 2.0 layout* (drop 1.74% and 1.81%, 2,304 hold buffers)
+   * - 2.0 top, grade grid and late leaves, work build
+     - top 2.0
+     - GDS, sign-off (all but ``levels``, ``record``)
+     - +78.9
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 4,317
+     - *Release 2.0 layout* (drop 0.87% and 0.85%, 1,652 hold buffers)
 
 Records of work other than layout runs: *Surviving mutants: late
 synchronizers and proofs* (the bench run with late synchronizers and the

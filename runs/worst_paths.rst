@@ -110,3 +110,58 @@ the next register, and the 32-bit snapshot counter and 48-bit additions
 behind it would be split into carry halves. Hold would then need the same
 treatment as now, at a tree that a shorter period would make relatively
 deeper.
+
+Release 2.0
+-----------
+
+The same report of the 1.2 GHz grade at 0.833 ns (``make
+grade-worst-paths``), with sign-off's parasitics of each level.
+
+Tile, setup at SS::
+
+  slack  startpoint -> endpoint                                          cells  cell   wire  skew
+  22.7   phases[3].slots[2].restart_q[0] -> total_q[23]                    22  662.9   2.5   2.7
+  24.6   phases[1].slots[4].restart_q[0] -> total_q[22]                    24  668.7   3.2  -0.8
+  24.8   phases[2].slots[4].restart_q[0] -> total_q[22]                    24  677.9   3.5   0.3
+  25.2   phases[2].slots[1].restart_q[0] -> total_q[23]                    22  674.1   2.8  -0.1
+  25.7   phases[3].slots[0] regressor_q[1] -> product_q[15]                20  647.6   2.2   0.4
+  27.5   phases[2].slots[1].restart_q[0] -> total_q[22]                    21  658.7   2.7   3.8
+  27.7   phases[1].slots[1].restart_q[0] -> total_q[23]                    24  669.5   2.9  -0.9
+  27.9   phases[0].slots[1] regressor_q[1] -> product_q[15]                22  643.6   2.8   2.2
+  28.4   phases[2].slots[2] regressor_q[1] -> product_q[15]                20  642.9   2.3   5.7
+  29.1   phases[3].slots[3].restart_q[0] -> total_q[23]                    21  668.7   3.2   1.4
+
+The same two estimator paths bind as at 1.0 ns, now with 640 to 680 ps of
+cells where 1.0 had 745 to 770 with about as many cells: the product and
+the block accumulator, mapped for 0.833 ns with SLVT on these cones. The
+correction datapath, stage 5 included, is not among the ten.
+
+Tile, hold at FF: +8.8 ps, the input ``smp_data[11]`` into a tap copy
+register, then such inputs and scan hops at +9.1 to +9.5 ps, as at 1.0 ns.
+
+Top, setup at SS: +77.4 ps on the last DDC register's scan output, then
+the accumulator's 48-bit addition (+77.8 ps) and the 32-bit snapshot
+counter (+78.9 ps), then DDC outputs at about +82 ps. The update engine's
+coefficient step, the worst at 1.0 ns, is not among the ten.
+
+Top, hold at FF::
+
+  slack  startpoint -> endpoint                                          cells  cell   wire  skew
+  3.1    u_acc.g_group[1].previous[22] -> write_value[23] (SI)              0    0.0   0.1  -1.2
+  3.4    u_acc.g_group[0].previous[39] -> upper[15]                         1    4.9   0.2   4.2
+  3.9    u_update.coef_current[20] -> ...g_key[10].value[10] (SI)           0    0.0   0.1   2.3
+  3.9    u_outstage.ddc_data[39] -> ddc_data[56] (SI)                       0    0.0   0.7   9.4
+  4.2    ahb_hwdata[14] -> u_ahb.payload_wdata[14]                          2   22.4   0.2    --
+  4.3    u_update.write_data[66] -> write_data[82] (SI)                     0    0.0   0.1   1.2
+  4.3    u_acc.g_group[1].write_value[15] -> ...g_word[0].power_value[15]   1    7.3   0.5  15.4
+  4.6    u_update.coef_data[11] -> ...g_key[0].value[5] (SI)                0    0.0   0.1   2.4
+  4.7    ...g_word[2].power_value[1] -> ...g_word[4].power_value[1] (SI)    0    0.0   0.2  -1.0
+  4.7    ...g_word[15].power_value[40] -> ...g_word[14].power_value[40] (SI) 0    0.0   0.1   3.5
+
+As at 1.0 ns, these are ends that the repair left just above its 5 ps
+margin, less what extraction took back: scan hops, copies into the
+accumulators and the AHB inputs.
+
+Flat: setup gives the tile's worst path in all eight copies (+22.7 ps),
+so the hierarchy adds nothing to setup, and hold gives the top's ten at
+the same slack, +3.1 ps the worst.
