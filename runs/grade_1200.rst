@@ -8,6 +8,10 @@ with 1.0's floorplans, pin plans, M7 bands and scripts, as the levels
 work build. Setup is at SS and hold at FF, from sign-off's extraction
 unless a figure is marked as the flow's.
 
+The routed top of the grade (``make grade-picture``,
+``runs/mec_top_1200_layout.png``) shows 1.0's floorplan; the added straps
+are supply nets, which the picture leaves out.
+
 Tile
 ----
 

@@ -10,7 +10,10 @@ new set to all tiles on one cycle. AHB-Lite on a 400 MHz fabric clock gives
 software the coefficients, the step size and a snapshot of the correlations.
 
 The block is one hierarchical hard macro in ASAP7: eight copies of the
-hardened partition `mec_tile` in one row under `mec_top`.
+hardened partition `mec_tile` in one row under `mec_top`. Release 2.0 is a
+second implementation of release 1.1's function with the compute clock at
+1.2 GHz (0.833 ns, 38.4 GS/s), for ADCs at 4.8 GS/s, with the same outline,
+pins and abstract.
 
 ![Routed top](runs/mec_top_layout.png)
 
@@ -50,6 +53,23 @@ what is still weak.
 The control block of the routed 1.1 top: 1.0's cells grey, the cells that
 the ECO added red, the SRAMs and the first tile outlined.
 
+### Release 2.0 against 1.1
+
+- The same RTL as 1.1 (1.0's files with 1.1's patches), built again at both
+  levels as `mec_tile_1200` and `mec_top_1200` with `clk` at 0.833 ns, in a
+  copy of the sources (`grade/1200.mk`). No output, register or cycle
+  changes; the latency stays 8 cycles (6.66 ns).
+- The same floorplans, pins, M9 straps and M7 bands, so the abstract equals
+  1.1's line for line (`make grade-lef-compare`). The grid gains M5, M6 and
+  M7 straps over the SRAMs and M8 at half pitch, and two groups of leaves
+  get one more clock buffer (run record *Release 2.0 layout*). Registers
+  stay on LVT.
+- The tile closed at 0.833 ns from synthesis with SLVT on its critical
+  cones (6.6% of its cells), with none of the plan's RTL fallbacks.
+- Its bench is 1.1's with `grade/1200/bench.patch`, which derives the
+  `hclk` phases and the late-synchronizer plan from the period and adds the
+  `HOLD` writes at a period's first and last edge.
+
 ## Targets and results
 
 Figures are from the clean sign-off run of commit `1f72cfc`; the tile is
@@ -82,6 +102,35 @@ the same in both releases.
 | cells | about 15,500 a tile and 17,000 top (specification, Size); ceilings 31,000 and 28,000 | 15,338 synthesized, 16,456 placed | 16,957 synthesized, 24,160 placed | 17,037 synthesized, 24,207 placed | sign-off `size` |
 | hold buffers at the top | under 2,000 | 482 | 1,271 | 1,282 | `make top-hold-buffers`, `make check-eco1` |
 | ECO targets | goals of `signoff/mec_top_eco1.toml` | -- | -- | all met | sign-off `frozen`, `goals` |
+
+### Release 2.0 targets
+
+Every target of 1.0 holds at 0.833 ns, with the grade's own in addition.
+Figures are from the clean sign-off run of commit `607105e`.
+
+| target | limit | 1.1 (top), tile | 2.0 tile | 2.0 top | run |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS, PASS | PASS, 28 checks | PASS, 30 checks | `runs/signoff/` |
+| clock `clk`, setup at SS | 0.833 ns, slack >= 0 | +145.7, +79.8 ps at 1.0 ns | +22.7 ps | +78.9 ps | sign-off `slack` |
+| hold at FF | slack >= 0 | +4.6, +9.4 ps | +9.2 ps | +3.1 ps | sign-off `slack` |
+| flat timing, both modes | slack >= 0 | setup +79.5, hold +4.6 ps | -- | setup +22.7, hold +3.1 ps | `make grade-flat-timing` |
+| hand-off set loaded as a macro | within 3 ps of flat timing | 2.81 ps | -- | 2.47 ps | `make grade-handoff-check` |
+| latency ADC to DDC | 8 cycles on each of the 32 lanes | 8 cycles | -- | 8 cycles (6.66 ns) | bench `+test=latency` |
+| throughput | 38.4 GS/s, every run at 0.833 ns | 32.0 GS/s | 38.415 GS/s | 38.415 GS/s | bench `+test=workload` |
+| bit-exact against the model | every output bit | 12 runs | 12 runs, 0 mismatches | 12 runs, 0 mismatches | bench |
+| coverage, lines and branches | 90% | 99.5%, 99.0% | 100%, 100% | 99.5%, 99.0% | sign-off `coverage` |
+| mutants caught, all and control | 85%, 70% | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
+| SLVT share, every stage | at most 35% | 2.7% | 6.6% | 3.2% | own check `check_vt_share.py` |
+| flop fanout after routing | at most 20 | 11, 18 | 17 | 7 | own check `check_fanout.py` |
+| static IR drop, worst rail | 1.0% tile, 2.0% top | 1.58%, 0.13% | 0.15% | 0.87% | sign-off `ir` |
+| drop of both levels added | 1.65% VDD, 1.70% VSS | 1.65%, 1.70% | -- | 1.01%, 0.96% | `make grade-drop` |
+| hold buffers at the top | under 2,000 | 1,282 | -- | 1,652 | `make check-top1200` |
+| clock slew at register pins, TT | 60 ps | 49.1 ps | 27.6 ps | 28.4 ps | sign-off `clocks` |
+| port register skew | 5% of the period (41.7 ps) | 11.9 ps | 7.1 ps | 25.1 ps | sign-off `clocks` |
+| abstract | 1.1's outline, pins, bands | -- | -- | equal to 1.1's | `make grade-lef-compare` |
+| routing, DRC, LVS | no fault | 0 | 0 | 0 | sign-off `routing`, `drc`, `lvs` |
+| cells | ceilings 31,000 tile, 28,000 top | 17,037, 15,338 | 15,503 synthesized, 16,712 placed | 17,088 synthesized, 24,698 placed | sign-off `size` |
+| power on the workload, TT | -- | 114.8 mW | 11.4 mW | 136.9 mW | sign-off `power` |
 
 Power, IR drop and every path through the SRAMs rest on the SRAM's
 typical-only view, and are estimates.
@@ -122,17 +171,40 @@ typical-only view, and are estimates.
   see each tile's clock pin about 5 ps late; flat timing covers them with
   their own netlists.
 - The ECO's router moves wires that the patch does not touch (counted in
-  `nets_rerouted`, not held as fixed wiring), and `HOLD` writes at a
-  period's first or last edge are not tested.
+  `nets_rerouted`, not held as fixed wiring), and 1.1's released bench
+  does not test `HOLD` writes at a period's first or last edge; the grade's
+  bench does.
+- 2.0's top has the thinnest hold of all: +3.1 ps at FF alone and flat, on
+  scan hops and accumulator copies that the repair left just above its
+  5 ps margin. Its 1,652 hold buffers rest on one more clock buffer on the
+  leaves of the DDC output registers and of the power accumulators, which
+  the tree clocked well before the mean arrival (run record *Release 2.0
+  layout*); 896 of them still sit at the ADC inputs.
+- In 2.0 `u_ahb.cleared` survives sign-off's mutants again, since the
+  grade's `regs` run has other bus timing than 1.1's; the proof
+  `fabric_guard`, run again at three or four `clk` rises per `hclk`
+  period, covers its guard.
+- 2.0's grid differs from the plan, which asked for added straps on M8
+  only: an M8 without resistance still left the top at 1.56% and 1.64%,
+  so the SRAMs' macro grid also gained M5, M6 and M7 straps. The M9 straps
+  and the abstract are 1.1's.
+- Sign-off counts each SRAM with its view's power on the workload plus
+  the specification's 2 mW (7.5 mW at 1.0 GHz, 8.6 mW at 1.2 GHz), where
+  the specification asks for 2 mW, so every drop figure is pessimistic at
+  the SRAMs.
+- The grade's bench still asserts fabric resets at random times, not kept
+  clear of `clk` edges.
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs what it needs and runs
-`make ci` (about 15 minutes): the model's tests, sign-off's lock, design,
+`make ci` (about 17 minutes): the model's tests, sign-off's lock, design,
 bench, mutant and coverage checks, the same lock, design and bench checks
 of 1.1's patched copy, the tile through placement with its floorplan,
-scan, equivalence and early constraint checks, and the top's early
-constraint check.
+scan, equivalence and early constraint checks, the top's early
+constraint check, and for release 2.0 the lock, design and bench checks
+of both levels at 0.833 ns and the early constraint check of each level on
+its synthesized netlist.
 
 `make signoff` rebuilds both levels of 1.0 to GDS from an empty `build/`
 and runs the whole sign-off of each (recording its figures in
@@ -140,9 +212,14 @@ and runs the whole sign-off of each (recording its figures in
 views and their chip load; then it makes release 1.1 as an ECO on 1.0's
 routed top (`make eco1-final`), runs its whole sign-off and 1.0's bench on
 its RTL and netlists, its own checks (`make check-eco1`), flat timing,
-hand-off views and chip load, compares its abstract with 1.0's, and ends
-with the TAPS sweep; it took 110 minutes on 15 cores. `make formal`
-runs the proofs of three mutant survivors (about 9 minutes), and
+hand-off views and chip load, and compares its abstract with 1.0's.
+Beside that, in a log of its own, it builds both levels of release 2.0
+(`make grade-signoff`), runs their whole sign-off, their own checks, the
+floorplan rules, flat timing, the hand-off views and their chip load and
+the drop of both levels added; it then compares 2.0's abstract with 1.1's
+and ends with the TAPS sweep. `make -j 4 formal` runs the proofs of
+three mutant survivors, the fabric guard at both clock ratios, in about 4
+minutes, and
 `make worst-paths`, `make top-hold-paths` and `make top-hold-buffers` give
 the timing reports that the run records quote. `make help` lists the flow
 targets. Build results go to `build/`, which should be a link to a scratch
@@ -175,3 +252,7 @@ gives their versions and which step each one runs).
   release runs.
 - `eco/eco1/`: release 1.1's RTL, model, bench and test changes as
   patches on the frozen sources.
+- `grade/1200.mk`, `grade/1200/`: release 2.0's copy of the sources, its
+  bench patch, checks and hand-off; `flow/mec_tile_1200/`,
+  `flow/mec_top_1200/` its flows; `runs/grade_1200.rst` its layout
+  record.
