@@ -261,6 +261,16 @@ stand-in tile abstract are estimates.
      - 0
      - 4,317
      - *Release 2.0 layout* (drop 0.87% and 0.85%, 1,652 hold buffers)
+   * - clean sign-off, run 6, commit 607105e (1.0 and 1.1 as in run 5)
+     - tile 2.0, top 2.0
+     - SIGNOFF PASS at all five levels, ``--release`` PASS at 2.0's
+     - +22.7, +78.9
+     - 0
+     - +9.2, +3.1
+     - 0
+     - 0
+     - 2,719, 4,317
+     - *Release 2.0*, *Release 2.0 layout*
 
 Records of work other than layout runs: *Surviving mutants: late
 synchronizers and proofs* (the bench run with late synchronizers and the

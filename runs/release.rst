@@ -90,3 +90,68 @@ bars allow, the SRAM's typical-only view behind every SRAM path, power and
 drop figure, the hand-off files' ``generated-by`` lines, and the later
 clock of the ``HOLD`` flops behind their new clock gate. The README lists
 them under *Open items*.
+
+Release 2.0
+===========
+
+Release 2.0 (the 1.2 GHz grade, run record *Release 2.0 layout*) was built
+and signed off in the sixth clean sign-off run: ``make signoff`` in a fresh
+clone of commit ``607105e`` with an empty build folder, started at 17:36
+UTC on 2026-12-25. ``make`` ran release 2.0 beside releases 1.0 and 1.1,
+each in a log of its own. The grade's part ended at 18:30 (54 minutes):
+SIGNOFF PASS for ``mec_tile_1200`` with 27 checks and for ``mec_top_1200``
+with 29 (the lines are in ``runs/signoff/mec_tile_1200.txt`` and
+``mec_top_1200.txt``), and every own check of the grade passed:
+``check-tile1200`` and ``check-top1200`` (SLVT share 6.6% and 3.2%,
+fanout 17 and 7, clock trees, 4 and 41 chains flushed, the four-state
+reset run, the bench with late synchronizers at 0.833 ns, 1,652 hold
+buffers under 2,000), flat timing in both modes and corners (setup
++22.7 ps, hold +3.1 ps), the chip load of the hand-off set (within
+2.47 ps) and the drop of both levels added (1.01% on VDD, 0.96% on VSS).
+The layouts and netlists equal the work build's byte for byte. The
+other part rebuilt 1.0 and made 1.1 on it, with SIGNOFF PASS for
+``mec_tile`` (27 checks), ``mec_top`` (29) and ``mec_top_eco1`` (30), 1.0's
+bench on 1.1's RTL and netlists, every own check of both releases and the
+same figures in ``runs/signoff.csv`` as run 5. The whole run, with the
+comparison of 2.0's abstract with 1.1's (equal line for line, 1,023 pins)
+and the TAPS sweep, ended at 19:16 after 100 minutes.
+
+The floorplan rules of both grade levels and the SLVT share after every
+stage were added to ``make grade-signoff`` after that commit. They were
+run on the same build by hand with the later scripts, and passed: the
+tile's placed checks (364 items), the top's rules on the router's DEF, and
+an SLVT share of 5.3%, 8.6%, 6.7%, 6.6% and 6.6% in the tile and 3.5%,
+0.9%, 2.5%, 3.2% and 3.2% at the top after synthesis, placement, the
+tree, routing and the finish.
+
+The release bars were then run on that clone and its build, beside the
+rest of the run, into folders of their own:
+``signoff run signoff/mec_tile_1200.toml --release -j 3`` passed in 16
+minutes with 28 checks, and ``signoff run signoff/mec_top_1200.toml
+--release -j 4`` in 32 minutes::
+
+  PASS  equiv        6 of 6 items passed, 133 s
+  PASS  slack        36 of 36 items passed, 220 s
+  PASS  rtl          6 of 6 items passed, 536 s
+  PASS  coverage     3 of 3 items passed, 541 s
+  PASS  ir           2 of 2 items passed, 583 s
+  PASS  bench        16 of 16 items passed, 598 s
+  PASS  clocks       16 of 16 items passed, 626 s
+  PASS  gatesim      24 of 24 items passed, 779 s
+  PASS  drc          3 of 3 items passed, 1776 s
+  PASS  mutants      2 of 2 items passed, 1912 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS mec_top_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures: tile setup +22.7 ps at SS and hold +9.2 ps at FF; top setup
++78.9 ps and hold +3.1 ps; 38.415 GS/s; drop 0.15% (tile) and 0.87%
+(top); power 11.4 mW per tile and 136.9 mW for the block on the workload
+at TT. ``tb/pending`` holds no row, since nothing of the grade is open.
+
+What the release leaves as it was: the thin hold at the top, the
+survivors that sign-off's mutant bars allow (``u_ahb.cleared`` among them
+again), the SRAM's typical-only view behind every SRAM path, power and
+drop figure, and the hand-off files' ``generated-by`` lines. The README
+lists them under *Open items*.

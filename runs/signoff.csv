@@ -12,6 +12,19 @@ mec_tile,setup_slack_ns,0.079785
 mec_tile,synth_cells,15338
 mec_tile,timed_endpoints,13148
 mec_tile,wire_length_um,61788.2
+mec_tile_1200,bench_gsps,38.415
+mec_tile_1200,cell_area_um2,2718.6
+mec_tile_1200,core_area_um2,4464.54
+mec_tile_1200,die_area_um2,4776.55
+mec_tile_1200,excepted_endpoints,0
+mec_tile_1200,exceptions,1
+mec_tile_1200,hold_slack_ns,0.009164
+mec_tile_1200,period_ns,0.833
+mec_tile_1200,power_mw,11.4191
+mec_tile_1200,setup_slack_ns,0.022714
+mec_tile_1200,synth_cells,15503
+mec_tile_1200,timed_endpoints,13148
+mec_tile_1200,wire_length_um,62555.3
 mec_top,bench_gsps,32
 mec_top,cell_area_um2,4252.43
 mec_top,core_area_um2,53925.7
@@ -26,6 +39,20 @@ mec_top,setup_slack_ns,0.158814
 mec_top,synth_cells,16957
 mec_top,timed_endpoints,33206
 mec_top,wire_length_um,176158
+mec_top_1200,bench_gsps,38.415
+mec_top_1200,cell_area_um2,4316.9
+mec_top_1200,core_area_um2,53925.7
+mec_top_1200,die_area_um2,55221.7
+mec_top_1200,excepted_endpoints,272
+mec_top_1200,exceptions,7
+mec_top_1200,hold_slack_ns,0.003057
+mec_top_1200,max_delays_ns,10.833
+mec_top_1200,period_ns,0.833
+mec_top_1200,power_mw,136.93
+mec_top_1200,setup_slack_ns,0.078909
+mec_top_1200,synth_cells,17088
+mec_top_1200,timed_endpoints,33308
+mec_top_1200,wire_length_um,177007
 mec_top_eco1,bench_gsps,32
 mec_top_eco1,cell_area_um2,4265.13
 mec_top_eco1,core_area_um2,53925.7

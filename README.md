@@ -21,15 +21,19 @@ The routed top of the clean sign-off run (runs/, *Clean sign-off run*): the
 west control block with its four SRAMs, the eight tiles, the south and
 north strips, and no top M7 wiring in the bands kept over the tiles.
 
-**Status: release 1.1, signed off.** One `make signoff` from a clean
-checkout of commit `1f72cfc` rebuilt release 1.0 (tile and top) to GDS,
-made release 1.1 as an ECO on 1.0's routed top, and gave SIGNOFF PASS for
-the tile, 1.0's top and 1.1's top, with the project's own checks, flat
-timing and the hand-off sets' chip load at both releases. 1.1 passed the
-release bars (`signoff run signoff/mec_top_eco1.toml --release`) on that
-run's build, and 1.0's two configurations pass `--only lock`. Commits
-after `1f72cfc` change documents and one comment only. *Open items* lists
-what is still weak.
+**Status: releases 1.0, 1.1 and 2.0 signed off.** One `make signoff` from
+a clean checkout of commit `607105e` rebuilt release 1.0 (tile and top) to
+GDS, made release 1.1 as an ECO on 1.0's routed top, built release 2.0's
+tile and top beside them, and gave SIGNOFF PASS for `mec_tile`, `mec_top`,
+`mec_top_eco1`, `mec_tile_1200` and `mec_top_1200`, with the project's own
+checks, flat timing and the hand-off sets' chip load at every release.
+Both 2.0 configurations passed the release bars (`signoff run
+signoff/mec_tile_1200.toml --release`, and the same for `mec_top_1200`) on
+that run's build (run record *Release 2.0*). The commits after `607105e`
+add the grade's floorplan rules and its SLVT share after every stage to
+`make grade-signoff`, which were run by hand on that build and passed, and
+change documents and the tools notes. *Open items* lists what is still
+weak.
 
 ### Release 1.1 against 1.0
 
@@ -72,8 +76,8 @@ the ECO added red, the SRAMs and the first tile outlined.
 
 ## Targets and results
 
-Figures are from the clean sign-off run of commit `1f72cfc`; the tile is
-the same in both releases.
+Figures are from the clean sign-off run of commit `1f72cfc`, which the
+run of `607105e` gave again; the tile is the same in both releases.
 
 | target | limit | tile | top 1.0 | top 1.1 | run |
 |---|---|---|---|---|---|
@@ -106,11 +110,12 @@ the same in both releases.
 ### Release 2.0 targets
 
 Every target of 1.0 holds at 0.833 ns, with the grade's own in addition.
-Figures are from the clean sign-off run of commit `607105e`.
+Figures are from the clean sign-off run of commit `607105e`; the 1.1 column
+repeats the table above at 1.0 ns.
 
 | target | limit | 1.1 (top), tile | 2.0 tile | 2.0 top | run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, PASS | PASS, 28 checks | PASS, 30 checks | `runs/signoff/` |
+| sign-off verdict | SIGNOFF PASS, then `--release` | PASS, PASS | PASS (27), release PASS (28) | PASS (29), release PASS (30) | `runs/signoff/`, `runs/release.rst` |
 | clock `clk`, setup at SS | 0.833 ns, slack >= 0 | +145.7, +79.8 ps at 1.0 ns | +22.7 ps | +78.9 ps | sign-off `slack` |
 | hold at FF | slack >= 0 | +4.6, +9.4 ps | +9.2 ps | +3.1 ps | sign-off `slack` |
 | flat timing, both modes | slack >= 0 | setup +79.5, hold +4.6 ps | -- | setup +22.7, hold +3.1 ps | `make grade-flat-timing` |
