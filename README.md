@@ -125,7 +125,8 @@ repeats the table above at 1.0 ns.
 | bit-exact against the model | every output bit | 12 runs | 12 runs, 0 mismatches | 12 runs, 0 mismatches | bench |
 | coverage, lines and branches | 90% | 99.5%, 99.0% | 100%, 100% | 99.5%, 99.0% | sign-off `coverage` |
 | mutants caught, all and control | 85%, 70% | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
-| SLVT share, every stage | at most 35% | 2.7% | 6.6% | 3.2% | own check `check_vt_share.py` |
+| SLVT share, every stage | at most 35% | 2.7% | at most 8.6% (placed), 6.6% routed | at most 3.5% (synthesized), 3.2% routed | own check `check_vt_share.py`, `make grade-vt-stages` |
+| scan chains flushed | every chain | 41, chain 32 of 957 flops | 4 | 41, chains 32 to 38 of 935 flops | own check `scan_shift.py` |
 | flop fanout after routing | at most 20 | 11, 18 | 17 | 7 | own check `check_fanout.py` |
 | static IR drop, worst rail | 1.0% tile, 2.0% top | 1.58%, 0.13% | 0.15% | 0.87% | sign-off `ir` |
 | drop of both levels added | 1.65% VDD, 1.70% VSS | 1.65%, 1.70% | -- | 1.01%, 0.96% | `make grade-drop` |
