@@ -396,8 +396,8 @@ The port budgets themselves are unchanged: 400 ps on ``adc_``, 500 ps on
 ``rst_n`` is bounded to one period, of which the block takes 48.5 ps at SS
 (flat timing), so the chip's wire gets 780 ps.
 
-The static drop at TT with the workload's activity, the worst point of
-each level and their sum:
+The static drop at TT with the workload's activity in the same run, the
+worst point of each level and their sum:
 
 ======== ========================= ========================= ===========
 net      top (limit 2.0%)          tile (limit 1.0%)         block

@@ -292,7 +292,9 @@ M8           1.6 um    5.4 um    across   half of 1.1's pitch over the whole die
 
 The macros' own M7 pairs are needed because the core's M7 pitch leaves no
 VDD strap over the two unmirrored macros, whose new straps then had no way
-up to M8. Sign-off reads 0.62% on VDD and 0.85% on VSS at the top.
+up to M8. In the clean sign-off run of commit ``607105e`` the top drops
+0.87% on VDD and 0.85% on VSS, both at a tile's supply pin, and 0.62% on
+VDD at the worst SRAM.
 
 The tree is built as for 1.0, but two groups of registers came out well
 before the mean arrival at FF: the DDC output registers, whose output

@@ -250,7 +250,8 @@ stand-in tile abstract are estimates.
      - 0
      - not run
      - --
-     - *Release 2.0 layout* (drop 1.74% and 1.81%, 2,304 hold buffers)
+     - *Release 2.0 layout* (drop 1.74% and 1.81% at an SRAM, tiles without
+       power, 2,304 hold buffers)
    * - 2.0 top, grade grid and late leaves, work build
      - top 2.0
      - GDS, sign-off (all but ``levels``, ``record``)

@@ -44,8 +44,9 @@ SLVT share of placed cells   7.0%           6.6%
 Top: supply drop
 ----------------
 
-With 1.1's grid, sign-off's ``ir`` read 1.74% on VDD and 1.81% on VSS at
-the top, both at an SRAM (1.1: 1.52% and 1.58%). With the tile's 0.13%
+With 1.1's grid, a partial sign-off run of the first routed top (``ir``,
+``slack``, ``clocks`` and ``electrical``) read 1.74% on VDD and 1.81% on
+VSS, both at an SRAM (1.1: 1.52% and 1.58%). With the tile's 0.13%
 and 0.12% that would pass each level's limit but not the block's share of
 1.65% and 1.70%. Each SRAM counts in the analysis with its view's power on
 the workload plus the specification's 2 mW (sign-off adds the limit to the
@@ -81,9 +82,34 @@ are the supply pins, and adds:
 The first version had no M7 of its own over the macros. The core's M7
 pitch then left no VDD strap over the two unmirrored SRAMs, whose new M6
 straps did not reach VDD at all: 12.5% on VDD at those macros, while VSS
-fell to 0.74%. With the macros' own M7 pairs sign-off read 0.62% on VDD
-and 0.85% on VSS. The abstract is unchanged, since it blocks M1 to M8 over
-the whole die, and equals 1.1's line for line (``make grade-lef-compare``).
+fell to 0.74%. With the macros' own M7 pairs, a partial run of the same
+checks on the final layout read 0.62% on VDD (4.37 mV at
+``u_bank_b_snapshot``) and 0.85% on VSS.
+
+Both partial runs counted the eight tiles with no power. A top's run takes
+each tile's power from the tile's own sign-off run, which had not yet
+given its figure, so the analysis carried 45.6 mW instead of 136.9 mW. The
+full sign-off of the work build, and the clean run of commit ``607105e`` on
+the same DEF, count each tile with 11.42 mW. They read the same 4.37 mV at
+``u_bank_b_snapshot``, but the worst point moves to the tiles' supply pins:
+
+=================== ============================ ============================
+net                 partial run, no tile power   full run, tiles at 11.42 mW
+=================== ============================ ============================
+VDD                 0.62% (4.37 mV), SRAM        0.87% (6.05 mV), ``u_tile5``
+VSS                 0.85% (5.92 mV), SRAM clock  0.85% (5.98 mV), ``u_tile0``
+                    buffer
+=================== ============================ ============================
+
+The released figures are those of the full run. In the final layout the
+tiles' current leaves the drop at the SRAMs as it was, so the figures above
+for 1.1's grid and the layer study are read as the drop at the macros.
+
+The abstract blocks M1 to M6, M8 and M9 over the whole die, and M7 outside
+the eight bands over the tiles, which it leaves open (checked by
+``tests/lef_bands.py`` in ``make grade-handoff``). The new straps lie under
+these obstructions, so the abstract is unchanged and equals 1.1's line for
+line (``make grade-lef-compare``).
 
 Top: hold buffers
 -----------------
@@ -125,13 +151,16 @@ top                          first routed top    grade top
 ============================ =================== ===================
 setup at SS                  +51.9 ps            +78.9 ps
 hold at FF                   +2.7 ps             +3.1 ps
-drop, VDD and VSS            1.74%, 1.81%        0.62%, 0.85%
+drop, VDD and VSS            1.74%, 1.81%        0.87%, 0.85%
 hold buffers                 2,304               1,652
 clock skew                   34.4 ps             52.4 ps
 port register skew           21.6 ps             25.1 ps (limit 41.65)
 clock slew at TT             22.8 ps             28.4 ps
 SLVT share                   --                  3.2%
 ============================ =================== ===================
+
+The first top's drop is that of the partial run, at an SRAM, and the grade
+top's that of the full run, at a tile.
 
 Hold stays thin at the top, +3.1 ps at FF alone and +2.4 ps flat with the
 flow's parasitics, on scan hops between neighbouring flops. The flow
