@@ -3,9 +3,30 @@ set block [ord::get_db_block]
 set faults {}
 
 # every endpoint, port and register timed
+# Spare flops have their clock pins tied low and belong to no clock, so
+# their pins are taken out of the list, and counted. Any other unclocked
+# register still fails.
 with_output_to_variable setup { check_setup -verbose }
-if {[string trim $setup] ne ""} {
-  lappend faults "check_setup:\n$setup"
+set prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
+set warnings {}
+foreach line [split [string trim $setup \n] \n] {
+  if {[regexp {^\s+\S} $line] && [llength $warnings]} {
+    lset warnings end 1 [concat [lindex $warnings end 1] [list [string trim $line]]]
+  } elseif {[string trim $line] ne ""} {
+    lappend warnings [list $line {}]
+  }
+}
+set skipped 0
+foreach warning $warnings {
+  lassign $warning head names
+  set others [lmap name $names {expr {$prefix ne "" && [string match ${prefix}* $name] ? [continue] : $name}}]
+  incr skipped [expr {[llength $names] - [llength $others]}]
+  if {[llength $others] || ![llength $names]} {
+    lappend faults "check_setup:\n$head\n  [join $others "\n  "]"
+  }
+}
+if {$prefix ne ""} {
+  puts "check_setup: $skipped pins of spare cells ($prefix*) left out"
 }
 
 # every name in the constraints matched, found by reading them again with

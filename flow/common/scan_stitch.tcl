@@ -81,9 +81,16 @@ close $report
 global_connect
 
 # every scan flop is on a chain
+# Spare flops stay off the chains and are counted apart.
+set prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {$prefix ne "" && [string match ${prefix}* [$inst getName]]} {
+      incr spares
+      continue
+    }
     incr flops
   }
 }
@@ -91,3 +98,6 @@ if {$flops != $stitched} {
   error "scan: $stitched of $flops flops stitched"
 }
 puts "scan: $stitched flops in chains"
+if {$prefix ne ""} {
+  puts "scan: $spares spare flops ($prefix*) left off the chains"
+}

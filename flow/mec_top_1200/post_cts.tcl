@@ -52,8 +52,13 @@ set registers 0
 set mixed 0
 set roots [list [$block findNet clk]]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend roots [[$inst findITerm GCLK] getNet]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  # a spare gate's output is open, and it clocks nothing
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} {
+    lappend roots $gated
   }
 }
 set leaves {}
