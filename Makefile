@@ -14,8 +14,9 @@ LEVELS :=
 include $(wildcard flow/*/level.mk)
 include tests/checks.mk
 include formal/formal.mk
-# the sources of release 2.0, the 1.2 GHz grade of release 1.1
-include grade/1200.mk
+# the sources of release 2.0, the 1.2 GHz grade of release 1.1, and
+# release 2.1, the grade with spare cells
+include grade/1200.mk grade/spares.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -151,6 +152,8 @@ $(foreach level,$(LEVELS),$(foreach step,$(STEPS),$(eval $(call restart_rule,$(l
 # changes after release 1.0, made on its routed database
 include eco/eco1.mk
 include tests/flat.mk
+# release 2.1: the spare check, the base-layer compare and the spare list
+include tests/spares.mk tests/base_layers.mk tests/spare_list.mk
 
 FORCE:
 
@@ -162,7 +165,7 @@ CI_LEVELS ?= tile
 
 .PHONY: ci ci-model ci-function ci-top-early ci-eco1
 ci: ci-model ci-function ci-eco1 $(foreach level,$(CI_LEVELS),$(level)-place $(level)-check $(level)-equiv $(level)-early) ci-top-early \
-  ci-grade
+  ci-grade ci-spares
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -190,6 +193,20 @@ ci-grade: grade-src
 	  top1200_MACRO_LIBS=$(LIB_DIR)/fakeregfile_64x64.lib top1200_MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 	signoff run signoff/mec_top_1200.toml --early $(CI_TOP1200_NETLIST) --out build/signoff/ci_mec_top_1200.early
 
+# release 2.1: the lock at both levels, the tile's flow through placement
+# with its spare islands, held to its plan and to the spare check (seen to
+# fail on a layout without one island and on one with an open input), the
+# early check of the placed tile, and the top's on 2.0's synthesized
+# netlist, which 2.1 shares since its spares come after global placement
+.PHONY: ci-spares
+ci-spares: ci-grade
+	signoff run signoff/mec_top_spares.toml --only lock --out build/signoff/ci_mec_top_spares -j 4
+	signoff run signoff/mec_tile_spares.toml --only lock --out build/signoff/ci_mec_tile_spares -j 4
+	$(MAKE) --no-print-directory tilesp-place tilesp-check
+	$(MAKE) --no-print-directory check-tilesp-spares check-spares-faults CHECK_FROM=3_place
+	signoff run signoff/mec_tile_spares.toml --early $(tilesp_RESULTS)/3_place.def --out build/signoff/ci_mec_tile_spares.early
+	signoff run signoff/mec_top_spares.toml --early $(CI_TOP1200_NETLIST) --out build/signoff/ci_mec_top_spares.early
+
 # without the routed tile's views the top is synthesized with the tile as an
 # empty box, which is all that the early constraint check needs
 CI_TOP_NETLIST := build/ci_top/synth/mec_top.v
@@ -202,21 +219,27 @@ ci-top-early:
 # the whole sign-off: every level rebuilt to GDS, the tile first since the
 # top is timed and placed by its views, then the command and the project's
 # own checks at each level; then release 1.1's ECO on the routed top, with
-# 1.0's bench on its RTL and netlist. Release 2.0 shares no build with them
-# and runs beside them; its abstract is compared with 1.1's at the end.
+# 1.0's bench on its RTL and netlist. Releases 2.0 and 2.1 share no build
+# with them and run beside them. At the end the abstracts are compared, 2.0's
+# with 1.1's and 2.1's with 2.0's, and the spare check is run on bad layouts.
 .PHONY: signoff signoff-1.0-1.1
-# The two runs go to logs of their own, and each make runs its steps one
+# The three runs go to logs of their own, and each make runs its steps one
 # at a time.
 signoff:
 	mkdir -p build
 	$(MAKE) --no-print-directory signoff-1.0-1.1 > build/signoff_1.0_1.1.log 2>&1 & releases=$$!; \
+	  $(MAKE) --no-print-directory spares-signoff > build/signoff_2.1.log 2>&1 & spares=$$!; \
 	  $(MAKE) --no-print-directory grade-signoff > build/signoff_2.0.log 2>&1; grade=$$?; \
-	  wait $$releases; first=$$?; \
-	  tail -n 30 build/signoff_1.0_1.1.log build/signoff_2.0.log; \
-	  echo "releases 1.0 and 1.1: exit $$first, release 2.0: exit $$grade"; \
-	  test $$first -eq 0 && test $$grade -eq 0
-	$(MAKE) --no-print-directory grade-lef-compare
+	  wait $$releases; first=$$?; wait $$spares; last=$$?; \
+	  tail -n 30 build/signoff_1.0_1.1.log build/signoff_2.0.log build/signoff_2.1.log; \
+	  echo "releases 1.0 and 1.1: exit $$first, release 2.0: exit $$grade, release 2.1: exit $$last"; \
+	  test $$first -eq 0 && test $$grade -eq 0 && test $$last -eq 0
+	$(MAKE) --no-print-directory grade-lef-compare spares-lef-compare check-spares-faults
 	tests/taps_sweep.sh
+
+# flat timing and the hand-off of release 1.0 in their own folders
+RELEASE10_LEVEL_FOLDERS = FLAT_LEVEL=top FLAT_TILE=tile FLAT_SDC=$(top_SDC) FLAT_SPARE_PREFIX= FLAT_BUILD=build/flat \
+  HANDOFF=build/handoff HANDOFF_CHECK=build/handoff_check WORST_BUILD=build/worst WORST_VIEWS=$(TILE_VIEWS)
 
 signoff-1.0-1.1:
 	$(MAKE) --no-print-directory tile-final tile-views
@@ -225,7 +248,7 @@ signoff-1.0-1.1:
 	$(MAKE) --no-print-directory top-final top-hold-buffers
 	signoff run signoff/mec_top.toml -j $(FLOW_THREADS) --record
 	$(MAKE) --no-print-directory -k check-top
-	$(MAKE) --no-print-directory flat-timing handoff handoff-check
+	$(MAKE) --no-print-directory flat-timing handoff handoff-check $(RELEASE10_LEVEL_FOLDERS)
 	$(MAKE) --no-print-directory eco1-final
 	signoff run signoff/mec_top_eco1.toml -j $(FLOW_THREADS) --record
 	$(MAKE) --no-print-directory eco1-compat

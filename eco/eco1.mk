@@ -185,8 +185,8 @@ check-eco1-hold-buffers:
 eco1_SIGNOFF_NAME := mec_top_eco1
 eco1_RESULTS_DIR := $(ECO1_RESULTS)
 eco1_ROUTE_ODB := $(ECO1_BUILD)/eco_2_repair.odb
-ECO1_LEVEL_FOLDERS = FLAT_LEVEL=eco1 FLAT_BUILD=$(ECO1_BUILD)/flat HANDOFF=$(ECO1_BUILD)/handoff \
-  HANDOFF_CHECK=$(ECO1_BUILD)/handoff_check
+ECO1_LEVEL_FOLDERS = FLAT_LEVEL=eco1 FLAT_TILE=tile FLAT_SDC=$(top_SDC) FLAT_SPARE_PREFIX= FLAT_BUILD=$(ECO1_BUILD)/flat \
+  HANDOFF=$(ECO1_BUILD)/handoff HANDOFF_CHECK=$(ECO1_BUILD)/handoff_check WORST_BUILD=$(ECO1_BUILD)/worst WORST_VIEWS=$(TILE_VIEWS)
 
 .PHONY: eco1-flat-timing eco1-handoff eco1-handoff-check
 eco1-flat-timing:

@@ -136,7 +136,7 @@ class Checker:
             print(f"FAIL {text}")
 
 
-def trace_chains(design, scan_in, scan_out, count, check):
+def trace_chains(design, scan_in, scan_out, count, check, spare_prefix=""):
     sinks = defaultdict(list)
     for name, net in design["nets"].items():
         for inst, pin in net["pins"]:
@@ -146,6 +146,11 @@ def trace_chains(design, scan_in, scan_out, count, check):
                 sinks[name].append((inst, pin))
     net_of = {(inst, pin): name for name, net in design["nets"].items() for inst, pin in net["pins"]}
     scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
+    # spare flops sit on no chain by design, and only they are left out
+    spares = {name for name in scan_flops if spare_prefix and name.startswith(spare_prefix)}
+    scan_flops -= spares
+    if spare_prefix:
+        print(f"{len(spares)} spare flops ({spare_prefix}*) left out of the chain trace")
 
     def followers(net):
         found = []
@@ -260,7 +265,7 @@ def main():
     # scan chains, once stitched
     if any(pin == "SI" for net in placed["nets"].values() for _, pin in net["pins"]):
         scan_in, scan_out, count = plan["chains"]
-        trace_chains(placed, scan_in, scan_out, count, check)
+        trace_chains(placed, scan_in, scan_out, count, check, config.get("SPARE_PREFIX", ""))
 
     print(f"{check.passed} passed, {len(check.faults)} failed")
     return 1 if check.faults else 0

@@ -1,14 +1,18 @@
 # flat timing of the block, with every tile copy linked to the tile's own
 # routed netlist and parasitics, one session for each mode and corner
-FLAT_BUILD := build/flat
+# Flat timing and the hand-off take the latest release, 2.1, unless the
+# target of a release names its own levels and folders.
+FLAT_BUILD := build/mec_spares/flat
 FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
-FLAT_SDC = $(top_SDC)
+FLAT_SDC = $(topsp_SDC)
+# spare flops, which no clock reaches by design
+FLAT_SPARE_PREFIX := spare_
 
-# the top level that flat timing and the hand-off take: top, or a later
-# release's ECO with its own build, sign-off run and results
-FLAT_LEVEL ?= top
+# the top level that flat timing and the hand-off take, with its own build,
+# sign-off run and results
+FLAT_LEVEL ?= topsp
 # and the tile level whose routed netlist and parasitics every copy takes
-FLAT_TILE ?= tile
+FLAT_TILE ?= tilesp
 level_final = $(or $($(1)_BUILD),build/$($(1)_TOP))/final/$($(1)_TOP)
 level_results = $(or $($(1)_RESULTS_DIR),$(call flow_results,$(1)))
 
@@ -38,7 +42,7 @@ flat-timing-%: FORCE
 	@FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) FLAT_LIBS='$(call corner_libs,$(flat_corner))' \
 	  FLAT_TOP=$(top_TOP) FLAT_TOP_NETLIST=$(word 1,$(flat_netlists)) FLAT_TOP_SPEF=$(call level_spef,$(FLAT_LEVEL),$(flat_corner)) \
 	  FLAT_TILE=$(tile_TOP) FLAT_TILE_NETLIST=$(word 2,$(flat_netlists)) FLAT_TILE_SPEF=$(call level_spef,$(FLAT_TILE),$(flat_corner)) \
-	  FLAT_SDC=$(FLAT_SDC) FLAT_OUT=$(FLAT_BUILD)/$* \
+	  FLAT_SDC=$(FLAT_SDC) FLAT_SPARE_PREFIX=$(FLAT_SPARE_PREFIX) FLAT_OUT=$(FLAT_BUILD)/$* \
 	  $(layout_script) tests/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1; status=$$?; \
 	  grep -E '^(mean arrival|setup|hold|PASS|FAIL|Error)' $(FLAT_BUILD)/$*.log || tail -5 $(FLAT_BUILD)/$*.log; exit $$status
 
@@ -46,7 +50,7 @@ flat-timing-%: FORCE
 
 # hand-off views of the block for the chip: layout, abstract, netlist, and
 # timing models, parasitics and constraints
-HANDOFF := build/handoff
+HANDOFF := build/mec_spares/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_NAME := $(HANDOFF)/$(top_TOP)
 HANDOFF_MODES := func shift
@@ -142,7 +146,7 @@ $(HANDOFF_NAME)_%.sdc: $(handoff_odb) $(FLAT_SDC) flow/common/views.tcl \
 # abstract and timing model under a wrapper that takes every pin to a port,
 # with the mode's constraints for the block's ports. Its port figures are
 # held to flat timing of the block in the same mode and corner.
-HANDOFF_CHECK := build/handoff_check
+HANDOFF_CHECK := build/mec_spares/handoff_check
 HANDOFF_CHECK_MODE := func
 
 # in ps, well under the 8 ps hold uncertainty and under the smallest hold
@@ -181,7 +185,7 @@ $(HANDOFF_CHECK)/flat_%.txt: tests/handoff_check.tcl FORCE
 	FLAT_MODE=$(HANDOFF_CHECK_MODE) FLAT_CORNER=$(call handoff_corner,$*) FLAT_LIBS='$(call corner_libs,$(call handoff_corner,$*))' \
 	  FLAT_TOP=$(top_TOP) FLAT_TOP_NETLIST=$(word 1,$(flat_netlists)) FLAT_TOP_SPEF=$(call level_spef,$(FLAT_LEVEL),$(call handoff_corner,$*)) \
 	  FLAT_TILE=$(tile_TOP) FLAT_TILE_NETLIST=$(word 2,$(flat_netlists)) FLAT_TILE_SPEF=$(call level_spef,$(FLAT_TILE),$(call handoff_corner,$*)) \
-	  FLAT_SDC=$(FLAT_SDC) FLAT_OUT=$(HANDOFF_CHECK)/flat_$* CHECK_FIGURES=$@ \
+	  FLAT_SDC=$(FLAT_SDC) FLAT_SPARE_PREFIX=$(FLAT_SPARE_PREFIX) FLAT_OUT=$(HANDOFF_CHECK)/flat_$* CHECK_FIGURES=$@ \
 	  $(layout_script) tests/handoff_check.tcl > $(HANDOFF_CHECK)/flat_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_CHECK)/flat_$*.log; exit 1; }
 	grep -E '^(PASS|ports)' $(HANDOFF_CHECK)/flat_$*.log
@@ -198,8 +202,8 @@ WORST_SESSIONS := tile-setup tile-hold top-setup top-hold flat-setup flat-hold
 worst_corner = $(if $(filter hold,$(2)),FF,SS)
 worst_level = $(firstword $(subst -, ,$(1)))
 worst_check = $(lastword $(subst -, ,$(1)))
-WORST_BUILD ?= build/worst
-WORST_VIEWS ?= $(TILE_VIEWS)
+WORST_BUILD ?= build/mec_spares/worst
+WORST_VIEWS ?= $(SPARES_TILE_VIEWS)
 worst_view = $(WORST_VIEWS)/mec_tile_$(if $(filter FF,$(1)),fast,slow).lib
 
 .PHONY: worst-paths

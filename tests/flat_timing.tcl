@@ -95,9 +95,22 @@ if {[llength $unannotated]} {
 # clocks
 # A gated clock must pass the ICGs in shift mode too, where scan_en holds
 # their test enables high.
+# Spare flops, at the top and in every tile copy, have their clock pins
+# tied low and belong to no clock by design. Pins of instances whose own
+# name starts with FLAT_SPARE_PREFIX are counted and left out, and any
+# other register without a clock still fails.
 set text [report_text $::env(FLAT_OUT)/unclocked.rpt check_setup -verbose -no_clock]
-if {[string trim $text] ne ""} {
-  lappend faults "registers without a clock: [lindex [split [string trim $text] \n] 0]"
+set prefix [expr {[info exists ::env(FLAT_SPARE_PREFIX)] ? $::env(FLAT_SPARE_PREFIX) : ""}]
+set names [listed $text]
+set others [lmap name $names {
+  if {$prefix ne "" && [string match ${prefix}* [lindex [split $name /] end-1]]} continue
+  set name
+}]
+if {$prefix ne ""} {
+  puts "registers without a clock: [expr {[llength $names] - [llength $others]}] pins of spare flops ($prefix*) left out"
+}
+if {[llength $others] || ([string trim $text] ne "" && ![llength $names])} {
+  lappend faults "registers without a clock: [lindex [split [string trim $text] \n] 0], first [lindex $others 0]"
 }
 
 # unconstrained endpoints
