@@ -219,18 +219,20 @@ ci-top-early:
 # the whole sign-off: every level rebuilt to GDS, the tile first since the
 # top is timed and placed by its views, then the command and the project's
 # own checks at each level; then release 1.1's ECO on the routed top, with
-# 1.0's bench on its RTL and netlist. Releases 2.0 and 2.1 share no build
-# with them and run beside them. At the end the abstracts are compared, 2.0's
-# with 1.1's and 2.1's with 2.0's, and the spare check is run on bad layouts.
+# 1.0's bench on its RTL and netlist. Releases 2.0 and then 2.1 share no
+# build with them and run beside them. At the end the abstracts are compared,
+# 2.0's with 1.1's and 2.1's with 2.0's, and the spare check is run on bad
+# layouts.
 .PHONY: signoff signoff-1.0-1.1
-# The three runs go to logs of their own, and each make runs its steps one
-# at a time.
+# The runs go to logs of their own, and each make runs its steps one at a
+# time. 2.1 waits for 2.0, so that no more than two top-level sign-off runs
+# share the memory.
 signoff:
 	mkdir -p build
 	$(MAKE) --no-print-directory signoff-1.0-1.1 > build/signoff_1.0_1.1.log 2>&1 & releases=$$!; \
-	  $(MAKE) --no-print-directory spares-signoff > build/signoff_2.1.log 2>&1 & spares=$$!; \
 	  $(MAKE) --no-print-directory grade-signoff > build/signoff_2.0.log 2>&1; grade=$$?; \
-	  wait $$releases; first=$$?; wait $$spares; last=$$?; \
+	  $(MAKE) --no-print-directory spares-signoff > build/signoff_2.1.log 2>&1; last=$$?; \
+	  wait $$releases; first=$$?; \
 	  tail -n 30 build/signoff_1.0_1.1.log build/signoff_2.0.log build/signoff_2.1.log; \
 	  echo "releases 1.0 and 1.1: exit $$first, release 2.0: exit $$grade, release 2.1: exit $$last"; \
 	  test $$first -eq 0 && test $$grade -eq 0 && test $$last -eq 0
