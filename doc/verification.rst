@@ -573,7 +573,7 @@ Release 1.1's released bench stays as it was, without these cases.
 Figures of the sign-off runs of ``signoff/mec_tile_1200.toml`` and
 ``signoff/mec_top_1200.toml`` and of ``make check-tile1200 check-top1200``
 in the clean sign-off run of commit ``607105e`` (run record *Release 2.0*),
-which rebuilt the work build's layouts byte for byte:
+whose routed DEFs and netlists equal the work build's byte for byte:
 
 ======================================= ============== ==============
 figure                                  tile           top

@@ -108,7 +108,8 @@ reset run, the bench with late synchronizers at 0.833 ns, 1,652 hold
 buffers under 2,000), flat timing in both modes and corners (setup
 +22.7 ps, hold +3.1 ps), the chip load of the hand-off set (within
 2.47 ps) and the drop of both levels added (1.01% on VDD, 0.96% on VSS).
-The layouts and netlists equal the work build's byte for byte. The
+The routed DEFs and netlists equal the work build's byte for byte (the
+GDS files differ in the time stamp that the merge writes). The
 other part rebuilt 1.0 and made 1.1 on it, with SIGNOFF PASS for
 ``mec_tile`` (27 checks), ``mec_top`` (29) and ``mec_top_eco1`` (30), 1.0's
 bench on 1.1's RTL and netlists, every own check of both releases and the

@@ -116,8 +116,8 @@ Release 2.0
 
 The same report of the 1.2 GHz grade at 0.833 ns (``make
 grade-worst-paths``), with sign-off's parasitics of each level, on the
-work build, whose layouts and netlists the clean sign-off run of commit
-``607105e`` rebuilt byte for byte.
+work build, whose routed DEFs and netlists the clean sign-off run of
+commit ``607105e`` rebuilt byte for byte.
 
 Tile, setup at SS::
 
