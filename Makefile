@@ -115,11 +115,16 @@ $(1)-timing-%: $$($(1)_RESULTS)/%.odb
 # views for the level above, from the clock tree step until the level is routed
 $(1)_VIEW_STEP ?= 4_cts
 
+# A view is replaced only when its content changes, so that a new date
+# alone never makes the level above synthesize again.
 $(1)-views: $$($(1)_RESULTS)/$$($(1)_VIEW_STEP).odb
-	mkdir -p $$($(1)_BUILD)/views
-	$$(call timing_view,$(1),slow,$$(call slow_libs,$$($(1)_LAYOUT_VT)),VIEW_LEF=$$($(1)_BUILD)/views/$$($(1)_TOP).lef)
+	mkdir -p $$($(1)_BUILD)/views/written
+	$$(call timing_view,$(1),slow,$$(call slow_libs,$$($(1)_LAYOUT_VT)),VIEW_LEF=$$($(1)_BUILD)/views/written/$$($(1)_TOP).lef)
 	$$(call timing_view,$(1),fast,$$(call fast_libs,$$($(1)_LAYOUT_VT)))
 	$$(call timing_view,$(1),typical,$$(call typical_libs,$$($(1)_LAYOUT_VT)))
+	for view in $$($(1)_BUILD)/views/written/*; do \
+	  cmp -s $$$$view $$($(1)_BUILD)/views/$$$$(basename $$$$view) || cp $$$$view $$($(1)_BUILD)/views/ || exit 1; \
+	done
 
 $(1)-early: $(1)-place
 	signoff run signoff/$$(call level_name,$(1)).toml --early $$($(1)_RESULTS)/3_place.def
@@ -131,7 +136,7 @@ endef
 # a timing view of level $(1) at one corner
 define timing_view
 	VIEW_LIBS='$(3)' VIEW_ODB=$< VIEW_SDC=$($(1)_SDC) VIEW_RC=$(PLATFORM_DIR)/setRC.tcl TIMING_VIEW=1 \
-	  VIEW_NAME=$($(1)_TOP)_$(2) VIEW_LIB=$($(1)_BUILD)/views/$($(1)_TOP)_$(2).lib $(4) \
+	  VIEW_NAME=$($(1)_TOP)_$(2) VIEW_LIB=$($(1)_BUILD)/views/written/$($(1)_TOP)_$(2).lib $(4) \
 	  $(layout_script) flow/common/views.tcl
 endef
 
