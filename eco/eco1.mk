@@ -201,10 +201,13 @@ eco1-handoff-check:
 # 1.1's abstract against 1.0's, line by line but for the writer's comment:
 # equal pins, outline, obstructions and M7 bands need no new chip floorplan
 .PHONY: eco1-lef-compare
+# 1.0's hand-off set stands in the folder that its chain in make signoff names
+RELEASE10_ABSTRACT = build/handoff/mec_top.lef
+
 eco1-lef-compare:
-	$(call check_exists,$(HANDOFF_NAME).lef $(ECO1_BUILD)/handoff/mec_top.lef)
-	diff <(grep -v '^#' $(HANDOFF_NAME).lef) <(grep -v '^#' $(ECO1_BUILD)/handoff/mec_top.lef) \
-	  && echo "PASS 1.1's abstract equals 1.0's: $$(grep -c '^ *PIN ' $(HANDOFF_NAME).lef) pins, outline, obstructions, bands"
+	$(call check_exists,$(RELEASE10_ABSTRACT) $(ECO1_BUILD)/handoff/mec_top.lef)
+	diff <(grep -v '^#' $(RELEASE10_ABSTRACT)) <(grep -v '^#' $(ECO1_BUILD)/handoff/mec_top.lef) \
+	  && echo "PASS 1.1's abstract equals 1.0's: $$(grep -c '^ *PIN ' $(RELEASE10_ABSTRACT)) pins, outline, obstructions, bands"
 
 # the control block of the routed 1.1 top with the cells that the ECO added
 .PHONY: eco1-picture
