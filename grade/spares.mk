@@ -82,3 +82,39 @@ spares-signoff:
 	signoff run signoff/mec_top_spares.toml -j $(FLOW_THREADS) --record
 	$(MAKE) --no-print-directory -k check-topsp spares-route-check spares-vt-stages
 	$(MAKE) --no-print-directory spares-flat-timing spares-handoff spares-handoff-check spares-drop
+
+# setup slack at SS in functional mode by group of endpoints, at each level
+# A fix in metal costs one spare gate and two wires, 40 to 50 ps at SS, so
+# a group with less slack than the limit cannot take one.
+SLACK_LIMIT := 50
+SLACK_BUILD := $(SPARES_BUILD)/slack_groups
+slack_level = $(if $(filter tile,$(1)),$(FLAT_TILE),$(FLAT_LEVEL))
+slack_view = $(if $(filter top,$(1)),$(call worst_view,SS))
+
+# the tile's registers by pipeline stage, with the estimator's products and
+# block sums apart from the rest of it
+slack_tile_groups = $(foreach unit,$(filter-out estimator,$($(FLAT_TILE)_UNITS)),$(unit) cells $(unit)*) \
+  estimator_product cells estimator.*product_q* estimator_accumulator cells estimator.*total_q* \
+  estimator cells estimator* output_ports ports *
+slack_top_groups = $(foreach unit,u_feeder u_outstage u_acc u_update u_regs u_ahb,$(unit) cells $(unit)*) \
+  sram_inputs cells u_bank_*.u_macro tile_inputs cells u_tile* output_ports ports *
+
+.PHONY: spares-slack-groups
+spares-slack-groups:
+	@status=0; for level in tile top; do \
+	  $(MAKE) --no-print-directory spares-slack-groups-$$level || status=1; \
+	done; \
+	test $$status = 0 || exit 1; \
+	awk '/^groups under/ {count += $$NF} END {print "FIGURE groups_under_$(SLACK_LIMIT)ps", count}' \
+	  $(SLACK_BUILD)/tile.log $(SLACK_BUILD)/top.log
+
+spares-slack-groups-%: FORCE
+	$(call check_exists,$(call level_final,$(call slack_level,$*)).v $(call level_spef,$(call slack_level,$*),SS) $(call slack_view,$*))
+	mkdir -p $(SLACK_BUILD)
+	@SLACK_LIBS='$(call corner_libs,SS) $(call slack_view,$*)' SLACK_NETLIST=$(call level_final,$(call slack_level,$*)).v \
+	  SLACK_TOP=$($(call slack_level,$*)_TOP) SLACK_SDC=$($(call slack_level,$*)_SDC) \
+	  SLACK_SPEF=$(call level_spef,$(call slack_level,$*),SS) SLACK_MODE=func SLACK_CORNER=SS \
+	  SLACK_GROUPS='$(slack_$*_groups)' SLACK_LIMIT=$(SLACK_LIMIT) \
+	  $(layout_script) tests/slack_groups.tcl > $(SLACK_BUILD)/$*.log 2>&1; status=$$?; \
+	  { grep -q '^setup slack by group' $(SLACK_BUILD)/$*.log && sed -n '/^setup slack by group/,$$p' $(SLACK_BUILD)/$*.log; } \
+	  || grep -E '^(FAIL|Error)' $(SLACK_BUILD)/$*.log || tail -5 $(SLACK_BUILD)/$*.log; exit $$status
