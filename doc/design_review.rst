@@ -346,3 +346,75 @@ finding below came with its failing case and changed the plan.
        other figure that changes for the chip.
      - Flat timing of ``rst_n`` at SS; the integration notes, section
        *Release 2.0*
+
+Release 2.1: spare cells
+------------------------
+
+The plan of the spare cells was read against the requirements, the
+released floorplans and flow scripts, the project's own checks, the
+worst-path records and the sign-off command's notes before the spares were
+built. Each finding below came with its failing case and changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - Spare scan flops created before global placement have their clock
+       tied low, so the stitch step, which takes the flops clocked by
+       ``clk``, misses the tile's 24 and stops on its count of every scan
+       flop. Created later, the floorplan check's chain trace still finds
+       24 scan flops on no chain (72 at the top).
+     - The spares are created after global placement and stitching, under
+       the prefix ``spare_``. The stitch count and the chain trace leave
+       out exactly that prefix and print how many they left out. Spare
+       gates are dont_touch, spare flops are not, since a dont_touch flop
+       stops the tree builder.
+     - CI's flow of the 2.1 tile through placement and its floorplan
+       check (``make tilesp-check``); the spare check, seen to fail on a
+       layout without one island (``make check-spares-faults``)
+   * - S2
+     - high
+     - A flop whose clock pin is tied low is an unclocked register. The
+       flow's timing-setup check fails on the 24 spare clock pins, in CI
+       too, and flat timing and the hand-off check list 8 x 24 + 72 = 264
+       registers without a clock.
+     - The flow's timing-setup check and flat timing drop pins of
+       instances named with the spare prefix from the unclocked list and
+       print the count. Any other unclocked register still fails.
+     - CI's flow through global placement; ``make spares-flat-timing``
+       and ``make spares-handoff-check``
+   * - S3
+     - medium
+     - Islands within 35 um of the control logic held 154 logic cells and
+       28 flops, against 202 logic cells and 25 flops for 1.1's change made
+       again in metal. The plan did not say what fix the mix supports.
+     - The control block gets a 4 x 5 grid (20 islands). Release 2.1
+       supports a fix of about half of 1.1's change there, and of about 20
+       logic cells and 4 flops in each tile region, as its record states.
+     - The spare check's per-region inventory and ``make spare-reach``;
+       the run record *Release 2.1 spare cells*
+   * - S4
+     - medium
+     - A spare gate 20 um away costs about 34 ps of gate and 5 to 18 ps of
+       extra load at the old driver, 40 to 50 ps in all, not 5 to 10 ps. A
+       gating fix on the tile's estimator accumulator (+22.7 ps) would end
+       at about -20 ps.
+     - A metal fix is budgeted as one gate and two wires. Paths with less
+       than about 50 ps of setup slack, among them the estimator's product
+       and block accumulator, cannot take one.
+     - The run record *Release 2.1 spare cells* lists the path groups
+       under 50 ps
+   * - S5
+     - low
+     - The mix summed to 16 cells with its tie pair while the totals used
+       18, so the cell counts and shares were wrong.
+     - The mix is 18 cells, 16 logic cells and a tie pair. Shares of cells
+       and of area are given apart.
+     - The spare check's inventory

@@ -4,11 +4,12 @@ Integration notes
 ``mec_top`` is delivered as one hard macro in ASAP7. It holds the eight
 tiles, the four SRAMs and the top's own logic, and the chip sees it only
 through its pins, its M9 supply straps and the M7 bands that it leaves
-open. ``make handoff`` writes the hand-off set into ``build/handoff``, and
-``make handoff-check`` loads that set as a chip would and holds its port
-timing to flat timing of the block. ``make handoff-pins`` prints the
-outline, pins, straps and bands given below from the abstract and the
-router's DEF.
+open. ``make handoff`` writes the hand-off set of the latest release, 2.1,
+into ``build/mec_spares/handoff``, and ``make handoff-check`` loads that
+set as a chip would and holds its port timing to flat timing of the block.
+``make signoff`` writes release 1.0's set into ``build/handoff``.
+``make handoff-pins`` prints the outline, pins, straps and bands given
+below from the abstract and the router's DEF.
 
 The figures come from the clean sign-off run (run record *Clean sign-off
 run*), which rebuilt both levels from a clean checkout of commit
@@ -417,6 +418,66 @@ with its view's power on the workload and the specification's 2 mW added,
 (11.4 mW), so these figures are estimates on the SRAM's typical view. The
 power of 136.9 mW splits into 125.7 mW for the tiles and SRAMs and 11.2 mW
 in the top's own cells.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with islands of spare cells in the base layers
+of both levels, so that a later fix can change metal and vias alone.
+``make handoff`` writes its hand-off set into ``build/mec_spares/handoff``,
+with the same files as 2.0, and ``make handoff-check`` loads it as the
+chip would. Both abstracts, the tile's and the block's, equal 2.0's line
+for line but for the writer's comment (``make spares-lef-compare``), so
+the chip's floorplan, pin plan, supply straps and transmit buses do not
+change. The function, the ports and the registers are 2.0's, and the
+spares take no part in them. What differs for the chip:
+
+=============================== ======================== ========================
+item                            2.0                      2.1
+=============================== ======================== ========================
+``clk`` tree path, latest       329.0 ps SS, 206.3 ps FF 318.3 ps SS,
+register                                                 194.0 ps FF
+``clk`` tree path, earliest     220.3 ps SS, 139.4 ps FF 214.4 ps SS,
+register                                                 133.5 ps FF
+``hclk`` tree paths             57.4 to 61.8 ps SS,      50.5 to 55.6 ps SS,
+                                37.9 to 41.4 ps FF       32.6 to 36.2 ps FF
+budget reference, ``clk``       284.1 and 332.6 ps SS,   274.2 and 321.9 ps SS,
+(early and late)                174.7 and 202.5 ps FF    165.8 and 191.7 ps FF
+budget reference, ``hclk``      58.9 and 70.1 ps SS,     52.7 and 63.4 ps SS,
+(early and late)                37.0 and 43.8 ps FF      32.4 and 38.3 ps FF
+the chip's ``rst_n`` wire       at most 780 ps           at most 780 ps (the
+                                                         block takes 48.7 ps)
+chip load against flat timing   within 2.47 ps           within 1.42 ps
+power on the workload, TT       136.9 mW                 136.6 mW
+static drop, top and tile       0.87% and 0.15% (VDD),   0.86% and 0.14% (VDD),
+                                0.85% and 0.11% (VSS)    0.87% and 0.16% (VSS)
+drop of both levels added       1.01% (VDD), 0.96% (VSS) 1.01% (VDD), 1.03% (VSS)
+spare cells                     none                     216 in each tile, 648 in
+                                                         the top, 2,376 in all
+=============================== ======================== ========================
+
+The figures come from the clean sign-off run of commit ``2493e8e`` (run
+record *Release 2.1 spare cells*), the tree paths at a 20 ps edge from the
+timing models, the budget references from the hand-off constraints. The
+block stays within 1.1's share of the drop, so the chip keeps at least
+1.35% (VDD) and 1.30% (VSS). The tree paths differ from 2.0's because
+the placement, and with it the tree, changed around the islands, so the
+chip's tree must take the new figures.
+
+Spare cells
+-----------
+
+A fix after the masks can use the spares by changing metal and vias only.
+Every base layer (each GDS layer up to and including M1, and every
+component's master, place and orientation) then stays as in 2.1, which
+``make base-compare`` and ``make base-compare-top`` check against 2.1's
+layouts. A metal fix costs about one spare gate and two wires, 40 to 50 ps
+at SS, so it suits paths with more setup slack than that. In the tile the
+estimator's block accumulator (+42.5 ps), its product (+44.0 ps) and one
+lane sum of the correction (+47.6 ps) have less, and at the top no group
+has (``make spares-slack-groups``).
+
+.. include:: spare_cells.rst
 
 Ports and registers
 -------------------

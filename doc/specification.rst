@@ -392,3 +392,11 @@ minimum reset lengths (8 ``clk`` cycles and 8 ``hclk`` cycles, with at
 least 3 ``hclk`` cycles between fabric resets). ``hclk`` stays at 400 MHz,
 so a ``hclk`` period holds three or four ``clk`` rises, and the crossings
 are bounded to one ``clk`` period of 0.833 ns.
+
+Release 2.1 is release 2.0 with islands of spare cells in the base layers
+of both levels (``mec_tile_spares`` and ``mec_top_spares``), so that a
+later fix can be made by changing metal and vias alone. Its RTL, bench,
+constraints, outline, pin map and abstract are 2.0's, and everything in
+this specification holds for it unchanged. The spares take no part in the
+function: every input is tied low, every output is open, no clock reaches
+them and no scan chain passes through them.

@@ -131,3 +131,44 @@ the limits, and at most 35% of the cells on SLVT. The flow itself stops at
 global placement on an unconstrained endpoint, a constraint that matches
 nothing, a macro that is loose, off the grid, outside the core or on
 another, and a supply pin on no supply net or a grid in pieces.
+
+Spare cells (release 2.1)
+-------------------------
+
+Release 2.1 places twelve islands of spare cells over the tile's core, on
+a grid of two columns and six rows (cells of about 23.4 x 15.9 um), each
+at the free place nearest to its cell's centre. Each island holds 18 cells
+in three rows, about 3.4 x 0.81 um:
+
+============ ===================== =====
+row          cells                 width
+============ ===================== =====
+south        two ``SDFHx1`` scan   2.70
+             flops
+middle       ``ICGx1``, three      3.40
+             ``NAND2x1``, the
+             ``TIELOx1`` and
+             ``TIEHIx1``, three
+             ``NOR2x1``, one
+             ``INVx1``
+north        one ``INVx1``,        2.65
+             ``AOI22x1``,
+             ``OAI22x1``,
+             ``XOR2x1``, two
+             ``BUFx4``
+============ ===================== =====
+
+All are LVT. Every input of an island is on its ``TIELOx1`` (data, scan,
+enable and clock pins alike), and every output is open, so a spare has a
+known state and draws no clock power. The 216 spares are 1.3% of the
+tile's placed cells and take 0.6% of its core area (28.3 um2). A row site is
+at most 17.4 um (Manhattan) from the nearest island, within the plan's
+20 um.
+
+The step that places them (``flow/common/spares.tcl``) runs after global
+placement and scan stitching and before detailed placement, which moves
+the movable cells off the islands. The islands are fixed, and the gates
+and the tie nets are marked dont_touch, so repair, the tree and fill leave
+them alone. The flops are not marked, since the tree builder stops at a
+dont_touch flop; their clock pins are on the tie, which no tree reaches.
+

@@ -304,3 +304,35 @@ registers of one of these groups gets one more buffer of its own size
 (113 leaves), which took the top from 2,707 to 1,652 hold buffers. The
 ``HOLD`` flops of release 1.1 and their clock gate are in the netlist from
 synthesis on, so the tree is built with them.
+
+Release 2.1
+-----------
+
+Release 2.1 keeps release 2.0's floorplan, grid, tree scripts and abstract
+and adds 36 islands of spare cells, with the tile's island mix (section
+*Spare cells* of the tile floorplan), placed by the same step after global
+placement and stitching. Their regions are found by query from the placed
+tiles and SRAMs:
+
+============= =================================== ======= ===============
+region        extent                              islands worst distance
+============= =================================== ======= ===============
+control block core's west edge to ``u_tile0``,    20      18.0 um
+              full height, SRAMs and a 2 um halo
+              left out, 4 x 5 grid (cells of
+              18.1 x 22.1 um)
+south strip   under the tile row, 4.32 um tall    8       26.1 um
+north strip   over the tile row, 8.64 um tall     8       28.7 um
+============= =================================== ======= ===============
+
+The worst distance is the Manhattan distance from a row site of the
+region to its nearest island, within the plan's 35 um. In the strips one
+island stands under or over the middle of each tile, 52.27 um apart, and
+none stands over a tile or in a channel. Two control islands whose grid
+cells fall on an SRAM pair (column 1, rows 1 and 3) stand at the free
+place nearest to their cell's centre, east of the pair's halo. The 648
+spares are 2.6% of the top's placed cells.
+
+The late-leaf step of the tree leaves out clock gates whose output is
+open, which are the spare gates, since they clock nothing.
+

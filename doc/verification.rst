@@ -619,6 +619,47 @@ Not checked for 2.0: fabric resets are still asserted at random times,
 not kept clear of ``clk`` edges; the bench ran at ``TAPS`` = 4 only, and
 the TAPS sweep at the end of ``make signoff`` runs at 1.0 ns.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with spare cells, and shares its RTL, bench,
+descriptions and constraints (``build/mec_1200``), so the bench runs, the
+four-state reset run and the bench with late synchronizers are 2.0's and
+run once, in 2.0's part of ``make signoff``. Sign-off runs the bench, the
+gate-level runs, coverage and mutants again for ``mec_tile_spares`` and
+``mec_top_spares``, the gate-level runs on netlists that hold the spares.
+The spares' inputs are tied low and their outputs are open, so they take
+no part in any run. Equivalence holds with them in the netlist.
+
+The spare check (``tests/check_spares.py``, ``make check-tilesp-spares``
+and ``make check-topsp-spares``) reads a level's DEF and holds every
+island to the plan: the 18 cells of the mix with their masters, every
+input on the island's own tie net and nothing else on it, every output
+open, every spare fixed and inside its region, clear of macros and
+channels, and every row site of a region within reach of an island
+(20 um in the tile, 35 um at the top, Manhattan). ``make
+check-spares-faults`` writes two bad copies of the tile's DEF and passes
+only if the check fails on each with the expected line:
+
+========================================= =========================================
+bad copy                                  the check's answer
+========================================= =========================================
+island ``spare_core_c1_r3`` removed       ``island spare_core_c1_r3 is missing``,
+                                          and 2,082 row sites over 20 um (25.49 um)
+input ``spare_core_c0_r2_nand1/B`` taken  ``input spare_core_c0_r2_nand1/B is open``
+off its net
+========================================= =========================================
+
+The base-layer compare (``tests/base_layers.py``, ``make base-compare``
+and ``make base-compare-top``) holds every GDS layer up to and including
+M1, flattened, and the DEF's components of one layout to another's. Its
+layers follow the kit's layer map and the technology LEF's layer order.
+It was run on copies of the 2.1 tile made to differ: one M1 shape moved
+(fails on M1), one active shape removed (fails on the active layer), one
+component moved in the DEF (fails), one M2 shape moved (passes, since M2
+is not a base layer), and on the 2.1 tile and top against 2.0's (both
+fail).
+
 Not run
 -------
 

@@ -272,6 +272,47 @@ stand-in tile abstract are estimates.
      - 0
      - 2,719, 4,317
      - *Release 2.0*, *Release 2.0 layout*
+   * - 2.1 tile, spare islands, work build
+     - tile 2.1
+     - GDS, sign-off (all but ``record``)
+     - +42.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 2,743
+     - *Release 2.1 spare cells*
+   * - 2.1 top, first run, islands on wrong rows
+     - top 2.1
+     - clock tree (stopped in the late-leaf step)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Release 2.1 spare cells*
+   * - 2.1 top, islands by row segment, work build
+     - top 2.1
+     - GDS, sign-off stopped after ``slack`` and ``lvs``
+     - PASS (``slack``)
+     - 0
+     - PASS
+     - 0
+     - not run
+     - 4,362
+     - *Release 2.1 spare cells* (1,191 hold buffers)
+   * - clean sign-off, run 7, commit 2493e8e
+     - all seven levels
+     - SIGNOFF PASS at all seven levels; the last compare of 1.1's abstract
+       looked in 2.1's folder and failed (fixed in ``ac5177f``)
+     - +42.6, +84.2 (2.1)
+     - 0
+     - +8.6, +4.0 (2.1)
+     - 0
+     - 0
+     - 2,743, 4,362 (2.1)
+     - *Release 2.1 spare cells*, *Release 2.1*
 
 Records of work other than layout runs: *Surviving mutants: late
 synchronizers and proofs* (the bench run with late synchronizers and the

@@ -25,6 +25,19 @@ mec_tile_1200,setup_slack_ns,0.022714
 mec_tile_1200,synth_cells,15503
 mec_tile_1200,timed_endpoints,13148
 mec_tile_1200,wire_length_um,62555.3
+mec_tile_spares,bench_gsps,38.415
+mec_tile_spares,cell_area_um2,2742.63
+mec_tile_spares,core_area_um2,4464.54
+mec_tile_spares,die_area_um2,4776.55
+mec_tile_spares,excepted_endpoints,0
+mec_tile_spares,exceptions,1
+mec_tile_spares,hold_slack_ns,0.008619
+mec_tile_spares,period_ns,0.833
+mec_tile_spares,power_mw,11.4175
+mec_tile_spares,setup_slack_ns,0.042574
+mec_tile_spares,synth_cells,15503
+mec_tile_spares,timed_endpoints,13148
+mec_tile_spares,wire_length_um,62335.2
 mec_top,bench_gsps,32
 mec_top,cell_area_um2,4252.43
 mec_top,core_area_um2,53925.7
@@ -67,3 +80,17 @@ mec_top_eco1,setup_slack_ns,0.145685
 mec_top_eco1,synth_cells,17037
 mec_top_eco1,timed_endpoints,33308
 mec_top_eco1,wire_length_um,179666
+mec_top_spares,bench_gsps,38.415
+mec_top_spares,cell_area_um2,4361.84
+mec_top_spares,core_area_um2,53925.7
+mec_top_spares,die_area_um2,55221.7
+mec_top_spares,excepted_endpoints,272
+mec_top_spares,exceptions,7
+mec_top_spares,hold_slack_ns,0.00404
+mec_top_spares,max_delays_ns,10.833
+mec_top_spares,period_ns,0.833
+mec_top_spares,power_mw,136.647
+mec_top_spares,setup_slack_ns,0.084229
+mec_top_spares,synth_cells,17093
+mec_top_spares,timed_endpoints,33308
+mec_top_spares,wire_length_um,177184
