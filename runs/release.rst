@@ -156,3 +156,70 @@ survivors that sign-off's mutant bars allow (``u_ahb.cleared`` among them
 again), the SRAM's typical-only view behind every SRAM path, power and
 drop figure, and the hand-off files' ``generated-by`` lines. The README
 lists them under *Open items*.
+
+Release 2.1
+===========
+
+Release 2.1 (release 2.0 with spare cells, run record *Release 2.1 spare
+cells*) was built and signed off in the seventh clean sign-off run: ``make
+signoff`` in a fresh clone of commit ``2493e8e`` with an empty build
+folder, started at 20:28 UTC on 2026-12-25. ``make`` ran 1.0 and 1.1 in one
+log and 2.0 and then 2.1 in two more. The 2.0 part gave the figures of run
+6 again. The 2.1 part ran from 21:24 to 22:13: SIGNOFF PASS for
+``mec_tile_spares`` with 27 checks and for ``mec_top_spares`` with 29
+(``runs/signoff/mec_tile_spares.txt`` and ``mec_top_spares.txt``), and
+every own check of 2.1 passed: ``check-tilesp`` and ``check-topsp`` (SLVT
+share 7.1% and 3.2%, fanout 17 and 7, clock trees, 4 and 41 chains
+flushed, 1,191 hold buffers under 2,000, the spare check at both levels),
+the tile's placed floorplan checks, the top's rules on the router's DEF,
+the SLVT share after every stage (at most 8.5% and 3.5%), flat timing in
+both modes and corners (setup +42.5 ps, hold +4.1 ps), the chip load of
+the hand-off set (within 1.42 ps) and the drop of both levels added (1.01%
+on VDD, 1.03% on VSS). Its routed DEFs, netlists and views equal the work
+build's byte for byte. The 1.0 and 1.1 part gave SIGNOFF PASS for
+``mec_tile``, ``mec_top`` and ``mec_top_eco1`` and passed every own check,
+but its last step, the compare of 1.1's abstract with 1.0's, looked for
+1.0's abstract in 2.1's hand-off folder, since ``make handoff`` had moved
+to 2.1, and failed::
+
+    FAIL missing build/mec_spares/handoff/mec_top.lef, which the flow has not made yet
+    make[2]: *** [eco/eco1.mk:205: eco1-lef-compare] Error 1
+
+So ``make signoff`` ended with exit 2 after 105 minutes, and the steps
+after the three parts (the abstract compares of 2.0 and 2.1, the spare
+check's bad layouts and the TAPS sweep) did not run. On that build the
+four abstracts were compared by hand, line for line but for the writer's
+comment, and are equal: 1.0's, 1.1's, 2.0's and 2.1's top, and 2.0's and
+2.1's tile. Commit ``ac5177f`` names 1.0's folder in that compare.
+
+The release bars were then run on that clone and its build, beside the
+eighth run: ``signoff run signoff/mec_tile_spares.toml --release -j 4``
+passed in 13 minutes with 28 checks::
+
+  PASS  equiv        5 of 5 items passed, 52 s
+  PASS  bench        15 of 15 items passed, 500 s
+  PASS  slack        30 of 30 items passed, 621 s
+  PASS  drc          3 of 3 items passed, 699 s
+  PASS  mutants      2 of 2 items passed, 746 s
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS mec_tile_spares: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+``signoff run signoff/mec_top_spares.toml --release -j 4`` then passed in
+31 minutes with 30 checks::
+
+  PASS  slack        36 of 36 items passed, 266 s
+  PASS  equiv        6 of 6 items passed, 285 s
+  PASS  ir           2 of 2 items passed, 539 s
+  PASS  drc          3 of 3 items passed, 1754 s
+  PASS  mutants      2 of 2 items passed, 1855 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS mec_top_spares: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures: tile setup +42.6 ps at SS and hold +8.6 ps at FF; top setup
++84.2 ps and hold +4.0 ps; 38.415 GS/s; drop 0.16% (tile) and 0.87%
+(top); power 11.4 mW per tile and 136.6 mW for the block on the workload
+at TT. ``tb/pending`` holds no row.
+
+@CLEAN8@

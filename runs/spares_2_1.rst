@@ -46,8 +46,8 @@ Results
 
 The clean sign-off run of commit ``2493e8e`` (run 7) built 2.1 after 2.0
 and gave SIGNOFF PASS for ``mec_tile_spares`` (27 checks) and
-``mec_top_spares`` (29). Its layouts, netlists and views equal the work
-build's byte for byte, and the base-layer compare of each level against the
+``mec_top_spares`` (29). Its routed DEFs, netlists and views equal the
+work build's byte for byte, and the base-layer compare of each level against the
 work build passed. Both levels against 2.0 beside it:
 
 =============================== ================ ================ ================ ================
@@ -87,6 +87,11 @@ check-tilesp-spares check-topsp-spares``)::
 
 The spares of a level are 1.3% of the tile's placed cells (216 of 16,827)
 and 2.6% of the top's (648 of 24,992).
+
+``make spare-pictures`` draws the routed tile with its islands marked
+(``runs/mec_tile_spares_layout.png``) and the top's control block with its
+20 islands between and around the SRAM pairs
+(``runs/mec_top_spares_control.png``).
 
 Supported fix
 -------------
