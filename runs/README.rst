@@ -313,6 +313,16 @@ stand-in tile abstract are estimates.
      - 0
      - 2,743, 4,362 (2.1)
      - *Release 2.1 spare cells*, *Release 2.1*
+   * - clean sign-off, run 8, commit ac5177f
+     - all seven levels
+     - SIGNOFF PASS at all seven levels, ``make signoff`` exit 0
+     - as run 7
+     - 0
+     - as run 7
+     - 0
+     - 0
+     - as run 7
+     - *Release 2.1*
 
 Records of work other than layout runs: *Surviving mutants: late
 synchronizers and proofs* (the bench run with late synchronizers and the

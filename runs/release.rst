@@ -222,4 +222,10 @@ The figures: tile setup +42.6 ps at SS and hold +8.6 ps at FF; top setup
 (top); power 11.4 mW per tile and 136.6 mW for the block on the workload
 at TT. ``tb/pending`` holds no row.
 
-@CLEAN8@
+The eighth clean sign-off run, of commit ``ac5177f``, was started at 22:07
+in another fresh clone beside the release bars above, and ended at 23:57
+after 110 minutes with exit 0: SIGNOFF PASS at all seven levels, every own
+check of every release, the abstracts of 1.1 (against 1.0), 2.0 (against
+1.1) and 2.1 (against 2.0, tile and top) equal, the spare check rejecting
+both bad layouts, and the TAPS sweep (12 runs). Every routed DEF equals run
+7's, and its ``runs/signoff.csv`` equals the committed one.

@@ -13,7 +13,9 @@ The block is one hierarchical hard macro in ASAP7: eight copies of the
 hardened partition `mec_tile` in one row under `mec_top`. Release 2.0 is a
 second implementation of release 1.1's function with the compute clock at
 1.2 GHz (0.833 ns, 38.4 GS/s), for ADCs at 4.8 GS/s, with the same outline,
-pins and abstract.
+pins and abstract. Release 2.1 is release 2.0 with islands of spare cells
+in the base layers of both levels, so that a later fix can change metal and
+vias alone.
 
 ![Routed top](runs/mec_top_layout.png)
 
@@ -21,19 +23,22 @@ The routed top of the clean sign-off run (runs/, *Clean sign-off run*): the
 west control block with its four SRAMs, the eight tiles, the south and
 north strips, and no top M7 wiring in the bands kept over the tiles.
 
-**Status: releases 1.0, 1.1 and 2.0 signed off.** One `make signoff` from
-a clean checkout of commit `607105e` rebuilt release 1.0 (tile and top) to
-GDS, made release 1.1 as an ECO on 1.0's routed top, built release 2.0's
-tile and top beside them, and gave SIGNOFF PASS for `mec_tile`, `mec_top`,
-`mec_top_eco1`, `mec_tile_1200` and `mec_top_1200`, with the project's own
-checks, flat timing and the hand-off sets' chip load at every release.
-Both 2.0 configurations passed the release bars (`signoff run
-signoff/mec_tile_1200.toml --release`, and the same for `mec_top_1200`) on
-that run's build (run record *Release 2.0*). The commits after `607105e`
-add the grade's floorplan rules and its SLVT share after every stage to
-`make grade-signoff`, which were run by hand on that build and passed, and
-change documents and the tools notes. *Open items* lists what is still
-weak.
+**Status: releases 1.0, 1.1, 2.0 and 2.1 signed off.** One `make signoff`
+from a clean checkout of commit `ac5177f` (run 8) rebuilt release 1.0
+(tile and top) to GDS, made release 1.1 as an ECO on 1.0's routed top, and
+built releases 2.0 and 2.1 beside them. It ended with exit 0 after 110
+minutes and gave SIGNOFF PASS for `mec_tile`, `mec_top`, `mec_top_eco1`,
+`mec_tile_1200`, `mec_top_1200`, `mec_tile_spares` and `mec_top_spares`,
+with the project's own checks, flat timing, the hand-off sets' chip load
+and the drop of both levels at every release, the four abstracts equal
+(1.0, 1.1, 2.0 and 2.1), the spare check rejecting its two bad layouts and
+the TAPS sweep. Its routed DEFs equal those of run 7 (commit `2493e8e`), whose
+figures the tables below give and on whose build both 2.1 configurations
+passed the release bars (`signoff run signoff/mec_tile_spares.toml
+--release`, and the same for `mec_top_spares`; run record *Release 2.1*).
+Run 7 had stopped at its last compare on a folder name, which `ac5177f`
+mends. The commits after `ac5177f` change documents, records and a report
+target only. *Open items* lists what is still weak.
 
 ### Release 1.1 against 1.0
 
@@ -73,6 +78,27 @@ the ECO added red, the SRAMs and the first tile outlined.
 - Its bench is 1.1's with `grade/1200/bench.patch`, which derives the
   `hclk` phases and the late-synchronizer plan from the period and adds the
   `HOLD` writes at a period's first and last edge.
+
+### Release 2.1 against 2.0
+
+- The same RTL, bench, constraints, floorplans, pins, grid and abstract as
+  2.0, built again as `mec_tile_spares` and `mec_top_spares`
+  (`grade/spares.mk`, `flow/mec_tile_spares/`, `flow/mec_top_spares/`).
+  Both abstracts equal 2.0's (`make spares-lef-compare`).
+- One step after global placement and scan stitching places islands of 18
+  spare cells (two scan flops, a clock gate, 13 gates, a tie pair), fixed,
+  with every input tied low and every output open: 12 a tile on a 2 x 6
+  grid, and at the top 20 over the control block and one under and over
+  each tile (`flow/common/spares.tcl`). 2,376 spares in all.
+- The spare check holds every island to the plan (`make
+  check-tilesp-spares check-topsp-spares`), and the base-layer compare
+  holds every layer up to M1 and every component's place to 2.1's for the
+  next fix (`make base-compare`, `make base-compare-top`). The integration
+  notes list every spare for the chip.
+
+![Release 2.1 tile](runs/mec_tile_spares_layout.png)
+
+The routed 2.1 tile with its twelve islands in red.
 
 ## Targets and results
 
@@ -138,6 +164,36 @@ repeats the table above at 1.0 ns.
 | cells | ceilings 31,000 tile, 28,000 top | 17,037, 15,338 | 15,503 synthesized, 16,712 placed | 17,088 synthesized, 24,698 placed | sign-off `size` |
 | power on the workload, TT | -- | 114.8 mW | 11.4 mW | 136.9 mW | sign-off `power` |
 
+### Release 2.1 targets
+
+Every target of 2.0 holds for 2.1, with the spare check in addition.
+Figures are from the clean sign-off run of commit `2493e8e` (run 7); the
+2.0 columns are of the same run, which gave 2.0's earlier figures again.
+
+| target | limit | 2.0 tile, top | 2.1 tile | 2.1 top | run |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS, then `--release` | PASS, PASS | PASS (27), release PASS (28) | PASS (29), release PASS (30) | `runs/signoff/`, `runs/release.rst` |
+| clock `clk`, setup at SS | 0.833 ns, slack >= 0 | +22.7, +78.9 ps | +42.6 ps | +84.2 ps | sign-off `slack` |
+| hold at FF | slack >= 0 | +9.2, +3.1 ps | +8.6 ps | +4.0 ps | sign-off `slack` |
+| flat timing, both modes | slack >= 0 | setup +22.7, hold +3.1 ps | -- | setup +42.5, hold +4.1 ps | `make spares-flat-timing` |
+| hand-off set loaded as a macro | within 3 ps of flat timing | 2.47 ps | -- | 1.42 ps | `make spares-handoff-check` |
+| throughput | 38.4 GS/s, every run at 0.833 ns | 38.415 GS/s | 38.415 GS/s | 38.415 GS/s | bench `+test=workload` |
+| coverage, lines and branches | 90% | 100% and 100%, 99.5% and 99.0% | 100%, 100% | 99.5%, 99.0% | sign-off `coverage` |
+| mutants caught, all and control | 85%, 70% | 29 of 30 each | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
+| SLVT share, every stage | at most 35% | at most 8.6%, 3.5% | at most 8.5% (placed) | at most 3.5% (synthesized) | `make spares-vt-stages` |
+| scan chains flushed | every chain | 4, 41 | 4 | 41 | own check `scan_shift.py` |
+| flop fanout after routing | at most 20 | 17, 7 | 17 | 7 | own check `check_fanout.py` |
+| static IR drop, worst rail | 1.0% tile, 2.0% top | 0.15%, 0.87% | 0.16% | 0.87% | sign-off `ir` |
+| drop of both levels added | 1.65% VDD, 1.70% VSS | 1.01%, 0.96% | -- | 1.01%, 1.03% | `make spares-drop` |
+| hold buffers at the top | under 2,000 | 1,652 | -- | 1,191 | `make check-topsp` |
+| clock slew at register pins, TT | 60 ps | 27.6, 28.4 ps | 27.9 ps | 28.5 ps | sign-off `clocks` |
+| port register skew | 5% of the period (41.7 ps) | 7.1, 25.1 ps | 5.3 ps | 20.7 ps | sign-off `clocks` |
+| abstract | 2.0's | -- | equal to 2.0's | equal to 2.0's | `make spares-lef-compare` |
+| spare islands | the plan's mix, tied, open, fixed, in reach (20 um tile, 35 um top) | -- | 12 islands, worst 17.4 um | 36 islands, worst 28.7 um | `make check-tilesp-spares`, `check-topsp-spares` |
+| routing, DRC, LVS | no fault | 0 | 0 | 0 | sign-off `routing`, `drc`, `lvs` |
+| cells | ceilings 31,000 tile, 28,000 top | 16,712, 24,698 placed | 15,503 synthesized, 16,827 placed | 17,093 synthesized, 24,992 placed | sign-off `size` |
+| power on the workload, TT | -- | 11.4, 136.9 mW | 11.4 mW | 136.6 mW | sign-off `power` |
+
 Power, IR drop and every path through the SRAMs rest on the SRAM's
 typical-only view, and are estimates.
 
@@ -200,17 +256,31 @@ typical-only view, and are estimates.
   the SRAMs.
 - The grade's bench still asserts fabric resets at random times, not kept
   clear of `clk` edges.
+- 2.1's spares reach every row site, but the tile's row sites within 8 um
+  of its core's edge (25% of them) reach only 9 to 19 spare gates and 2 or
+  3 flops within 20 um, short of the plan's 20 gates and 4 flops, and 24
+  sites at its east edge have no spare clock gate in reach. Three groups
+  of the tile's paths have less than the 40 to 50 ps that a metal fix
+  costs: the estimator's accumulator (+42.5 ps) and product (+44.0 ps),
+  and one lane sum of the correction (+47.6 ps). No metal fix has been made
+  on 2.1 yet (run record *Release 2.1 spare cells*).
+- A top-level sign-off run started before its tile's own run counts the
+  tiles with no power, without a note; `make signoff` always runs the tile
+  first.
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs what it needs and runs
-`make ci` (about 17 minutes): the model's tests, sign-off's lock, design,
+`make ci` (about 19 minutes): the model's tests, sign-off's lock, design,
 bench, mutant and coverage checks, the same lock, design and bench checks
 of 1.1's patched copy, the tile through placement with its floorplan,
 scan, equivalence and early constraint checks, the top's early
 constraint check, and for release 2.0 the lock, design and bench checks
 of both levels at 0.833 ns and the early constraint check of each level on
-its synthesized netlist.
+its synthesized netlist; for release 2.1 the lock of both levels, the
+tile through placement with its floorplan and spare checks, the spare
+check seen to fail on a tile without one island and with one open input,
+and the early constraint check of the placed tile and of the top.
 
 `make signoff` rebuilds both levels of 1.0 to GDS from an empty `build/`
 and runs the whole sign-off of each (recording its figures in
@@ -222,10 +292,13 @@ hand-off views and chip load, and compares its abstract with 1.0's.
 Beside that, in a log of its own, it builds both levels of release 2.0
 (`make grade-signoff`), runs their whole sign-off, their own checks, the
 floorplan rules, flat timing, the hand-off views and their chip load and
-the drop of both levels added; it then compares 2.0's abstract with 1.1's
-and ends with the TAPS sweep. `make -j 4 formal` runs the proofs of
-three mutant survivors, the fabric guard at both clock ratios, in about 4
-minutes, and
+the drop of both levels added, and then release 2.1 the same way (`make
+spares-signoff`), with the spare check at both levels, in a third log. At
+the end it compares 2.0's abstract with 1.1's and 2.1's with 2.0's, runs
+the spare check on its two bad layouts and ends with the TAPS sweep. `make
+handoff` and `make flat-timing` take release 2.1. `make -j 4 formal` runs
+the proofs of three mutant survivors and the fabric guard at both clock
+ratios, in about 4 minutes, and
 `make worst-paths`, `make top-hold-paths` and `make top-hold-buffers` give
 the timing reports that the run records quote. `make help` lists the flow
 targets. Build results go to `build/`, which should be a link to a scratch
@@ -262,3 +335,7 @@ gives their versions and which step each one runs).
   bench patch, checks and hand-off; `flow/mec_tile_1200/`,
   `flow/mec_top_1200/` its flows; `runs/grade_1200.rst` its layout
   record.
+- `grade/spares.mk`: release 2.1's checks and hand-off;
+  `flow/mec_tile_spares/`, `flow/mec_top_spares/` its flows;
+  `runs/spares_2_1.rst` its layout record; `doc/spare_cells.rst` the spare
+  list (generated by `tests/spare_list.py`, `make spare-list`).
