@@ -155,7 +155,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach step,$(STEPS),$(eval $(call restart_rule,$(level),$(step)))))
 
 # changes after release 1.0, made on its routed database
-include eco/eco1.mk
+include eco/eco1.mk eco/eco2.mk
 include tests/flat.mk
 # release 2.1: the spare check, the base-layer compare and the spare list
 include tests/spares.mk tests/base_layers.mk tests/spare_list.mk
