@@ -170,7 +170,7 @@ CI_LEVELS ?= tile
 
 .PHONY: ci ci-model ci-function ci-top-early ci-eco1
 ci: ci-model ci-function ci-eco1 $(foreach level,$(CI_LEVELS),$(level)-place $(level)-check $(level)-equiv $(level)-early) ci-top-early \
-  ci-grade ci-spares
+  ci-grade ci-spares ci-eco2
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -225,9 +225,10 @@ ci-top-early:
 # top is timed and placed by its views, then the command and the project's
 # own checks at each level; then release 1.1's ECO on the routed top, with
 # 1.0's bench on its RTL and netlist. Releases 2.0 and then 2.1 share no
-# build with them and run beside them. At the end the abstracts are compared,
-# 2.0's with 1.1's and 2.1's with 2.0's, and the spare check is run on bad
-# layouts.
+# build with them and run beside them, and 2.2's ECO follows 2.1 on its
+# routed top. At the end the abstracts are compared, 2.0's with 1.1's and
+# 2.1's with 2.0's (2.2's with 2.1's in its own chain), and the spare check is
+# run on bad layouts.
 .PHONY: signoff signoff-1.0-1.1
 # The runs go to logs of their own, and each make runs its steps one at a
 # time. 2.1 waits for 2.0, so that no more than two top-level sign-off runs
@@ -236,11 +237,12 @@ signoff:
 	mkdir -p build
 	$(MAKE) --no-print-directory signoff-1.0-1.1 > build/signoff_1.0_1.1.log 2>&1 & releases=$$!; \
 	  $(MAKE) --no-print-directory grade-signoff > build/signoff_2.0.log 2>&1; grade=$$?; \
-	  $(MAKE) --no-print-directory spares-signoff > build/signoff_2.1.log 2>&1; last=$$?; \
+	  $(MAKE) --no-print-directory spares-signoff > build/signoff_2.1.log 2>&1; spares=$$?; \
+	  $(MAKE) --no-print-directory eco2-signoff > build/signoff_2.2.log 2>&1; last=$$?; \
 	  wait $$releases; first=$$?; \
-	  tail -n 30 build/signoff_1.0_1.1.log build/signoff_2.0.log build/signoff_2.1.log; \
-	  echo "releases 1.0 and 1.1: exit $$first, release 2.0: exit $$grade, release 2.1: exit $$last"; \
-	  test $$first -eq 0 && test $$grade -eq 0 && test $$last -eq 0
+	  tail -n 30 build/signoff_1.0_1.1.log build/signoff_2.0.log build/signoff_2.1.log build/signoff_2.2.log; \
+	  echo "releases 1.0 and 1.1: exit $$first, release 2.0: exit $$grade, release 2.1: exit $$spares, release 2.2: exit $$last"; \
+	  test $$first -eq 0 && test $$grade -eq 0 && test $$spares -eq 0 && test $$last -eq 0
 	$(MAKE) --no-print-directory grade-lef-compare spares-lef-compare check-spares-faults
 	tests/taps_sweep.sh
 

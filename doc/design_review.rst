@@ -418,3 +418,74 @@ built. Each finding below came with its failing case and changed the plan.
      - The mix is 18 cells, 16 logic cells and a tie pair. Shares of cells
        and of area are given apart.
      - The spare check's inventory
+
+Release 2.2: saturation flags
+-----------------------------
+
+The plan of the saturation flags, made in metal on 2.1's routed top, was
+read against the requirements and the plan's sections that it builds on
+before the ECO was built. Each finding below came with its failing case and
+changed the plan. The last column names the run or check that covers it;
+the run record *Release 2.2 metal-only ECO* gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - high
+     - A set term built from the sweep word and the stepper's saturation
+       alone is not tied to a write-back, so other traffic through the
+       stepper sets a bit, and a saturation still high after a sweep meets
+       every clear, which then never wins.
+     - The saturation is registered per stepper and qualified by the
+       update's write-back, and the set term is that register and the
+       update's registered per-tile write strobe. A held channel takes a
+       zero step.
+     - Bench run ``saturation``; sign-off ``equiv`` and ``rtl`` of the
+       routed netlist against the patched RTL
+   * - M2
+     - high
+     - Three to five spare gates of 40 to 50 ps each after the stepper's
+       adder would miss setup at 0.833 ns by about 70 ps.
+     - The saturation goes into a spare flop beside the stepper, and the
+       flags are set one cycle later. In 2.1's netlist the clamp is merged
+       into the adder, so no net carries the saturation: the limit is
+       rebuilt from the adder's carries in 25 and 16 spare gates, in the
+       islands next to each stepper.
+     - Sign-off ``slack`` of ``mec_top_eco2``; flat timing; the record's
+       slack at the patch points
+   * - M3
+     - medium
+     - Synthesizing the changed cones again takes the whole read mux, more
+       cells than stand in reach.
+     - The patch is made at the read register's inputs as a function of the
+       old nets: 2.1's read mux stays whole in the RTL and is found in the
+       routed top by functional comparison. Bind stops when a master is
+       needed more often than it stands in reach.
+     - ``make check-eco2-bind-stop`` (the patch as mapped by synthesis
+       alone stops on NOR2); sign-off ``frozen`` with zero cells added
+   * - M4
+     - medium
+     - Flags behind one gate on a leaf arrive late at FF and miss hold on a
+       bare scan hop; a gate whose test enable stays low stops the chain in
+       shift mode.
+     - The gate takes the input of a ``clk`` leaf buffer, its test enable
+       is on ``scan_en`` and the ten flops join a ``clk`` chain. One spare
+       gate for all eight flags still came 80 ps late at FF and broke the
+       clock slew limit, so the gate has a copy in each island that holds
+       a flag.
+     - Hold at FF and SS by sign-off; ``make check-eco2-scan`` through the
+       lengthened chain
+   * - M5
+     - low
+     - One clear bit for all channels erases a saturation that happens
+       between software's read of ``STATUS`` and its clear.
+     - The clear is per channel: ``CMD[8+c]`` clears ``SAT[c]``.
+     - Bench run ``saturation`` (a clear of one bit while another stays
+       set)

@@ -89,14 +89,17 @@ except that ``STATUS.BUSY`` reads 1 until the zero sweep ends (1).
 ====== ================= ==== ============ ======================================
 offset name              type reset        fields
 ====== ================= ==== ============ ======================================
-0x000  ``ID``            RO   0x4D45_0401  [31:16] 0x4D45, [15:8] TAPS, [7:0]
-                                           release: 0 in 1.0, 1 from 1.1
+0x000  ``ID``            RO   0x4D45_0402  [31:16] 0x4D45, [15:8] TAPS, [7:0]
+                                           release: 0 in 1.0, 1 from 1.1, 2
+                                           from 2.2
 0x004  ``CTRL``          RW   0            [0] ADAPT, [1] FREEZE
 0x008  ``CONFIG``        RW   0            [4:0] SHIFT, [15:8] BLOCKS
-0x00C  ``CMD``           WO   --           [0] LOAD, reads as zero
+0x00C  ``CMD``           WO   --           [0] LOAD, [15:8] CLEAR_SAT (from
+                                           2.2), reads as zero
 0x010  ``STATUS``        RO   0 (1)        [0] BUSY, [1] PERIOD (a period is
                                            in progress), [2] FROZEN (the last
-                                           update skipped the snapshot)
+                                           update skipped the snapshot),
+                                           [15:8] SAT (from 2.2)
 0x014  ``SNAP_COUNT``    RO   0            complete snapshots since reset
 0x018  ``HOLD``          RW   0            [7:0] one bit per channel: the
                                            update does not step a channel
@@ -134,6 +137,26 @@ sum with a calibration sample out of the coefficients. ``ID[7:0]`` reads 1
 from release 1.1, so that software can tell that ``HOLD`` exists. With
 ``HOLD`` at zero, release 1.1 behaves as 1.0 in every cycle, except for
 reads of ``ID`` and accesses to 0x018, which ended with ERROR in 1.0.
+
+``STATUS.SAT`` tells software that adaptation has driven a coefficient into
+its 12-bit limit, where the loop no longer converges for that channel and
+its step size or block count must be changed. ``SAT[c]`` is set when an
+update sweep writes back a coefficient word of channel c whose unsaturated
+sum (specification, *Coefficient update*) lies outside the 12-bit range, so
+that the word is written as 0x7FF or 0x800 by saturation. A word already at
+the limit and stepped further outward sets the bit again. A word stepped
+inward, or a sum that lands exactly on 0x7FF or 0x800, does not. A held
+channel takes a zero step and never sets its bit, and neither a load nor a
+``COEF`` write sets one. The bit stays set until a ``CMD`` write clears it:
+a taken ``CMD`` write clears ``SAT[c]`` for every bit 8+c that its data
+sets and leaves the others. Software reads ``STATUS``, adjusts the channels
+whose bits are set and writes their bits back to ``CMD``, so a channel that
+saturates between the read and the write keeps its bit. With bit 0 set
+while ``CTRL.ADAPT`` is set, a ``CMD`` write ends with ERROR and clears
+nothing. With bit 0 clear it is accepted at any time, after the wait for
+``STATUS.BUSY``. ``ID[7:0]`` reads 2 from release 2.2. Release 2.2 behaves
+as 2.1 in every cycle except for ``ID[7:0]``, ``STATUS[15:8]`` and the
+clearing of ``SAT`` by ``CMD[15:8]``.
 
 ``SNAP`` words hold the accumulators of the last period whose update wrote
 the snapshot. Slots 0 to TAPS-1 are the correlations of taps 1 to TAPS. At
@@ -183,6 +206,15 @@ period                         period, so that period's update leaves it
                                unchanged; the next period steps it if the
                                bit stays clear
 ``CMD.LOAD`` while busy        waits, then is accepted
+``CMD`` clear while busy       waits until the commit, then clears the bits
+                               that it names, those set by the sweep included
+``CMD`` with LOAD and          ERROR, no bit is cleared
+``CLEAR_SAT`` while ADAPT set
+set and clear of one ``SAT``   the set wins; since ``CMD`` waits while BUSY
+bit on the same cycle          and bits are set only by an update sweep, the
+                               two cannot meet through the bus
+``STATUS`` read during an      completes without waiting; ``SAT`` shows the
+update sweep                   bits of the words written back so far
 accumulation against snapshot  independent: different macros and ports
 read
 ============================== ==============================================
@@ -198,12 +230,13 @@ reset            minimum      effect of this reset alone
                               held mask of the period, the ``clk`` side of the
                               crossing) and starts the zero sweep, BUSY for
                               64 cycles from S; bus accesses end with ERROR
-                              meanwhile
+                              meanwhile; clears ``STATUS.SAT``
 ``ahb_hresetn``  8 ``hclk``   clears the AHB slave and the ``hclk`` side of
                  cycles       the crossing; an access in flight completes
                               intact on the ``clk`` side or not at all, and
                               its bus transfer is cut off by the reset; the
-                              compute domain runs on, ``HOLD`` included
+                              compute domain runs on, ``HOLD`` and
+                              ``STATUS.SAT`` included
 ================ ============ ================================================
 
 Between two fabric resets ``ahb_hresetn`` stays high for at least 3

@@ -370,6 +370,29 @@ coefficients and the configuration registers. Every gate's enable includes
 its domain's reset, so gated registers see the reset. The streaming datapath
 is not gated.
 
+Saturation flags
+----------------
+
+From release 2.2 the top keeps one saturation flag per channel, read as
+``STATUS.SAT`` (interface, *Registers*). Each group's stepper compares its
+unsaturated sum, the coefficient plus the rounded step, with the 12-bit
+range. The result is registered beside the stepper, qualified by the
+update's coefficient write-back, because the stepper's write-back paths keep
+no room for more gates in the cycle of the sum. On the next edge the flag of
+channel c is set when that register is set and the update's per-tile write
+strobe of channel c is set, which is the edge that writes the saturated word
+back into the master set. ``SAT[c]`` reads 1 from the cycle after that edge,
+the second cycle after the sum. A held channel takes a zero step, whose sum
+is the coefficient itself and never lies outside the range. A load and a
+``COEF`` write use no update strobe, so they never set a flag.
+
+A taken ``CMD`` write clears, at the edge at which the write is carried out,
+every flag whose bit 8+c it sets. When a set and a clear of one flag fall on
+one edge, the set wins. A compute reset clears every flag, and the fabric
+reset leaves them. The flags sit behind a clock gate that opens while a
+registered saturation is set, on a ``CMD`` write and during a compute reset.
+They are scan flops on a ``clk`` chain.
+
 RTL freeze
 ----------
 
@@ -400,3 +423,10 @@ constraints, outline, pin map and abstract are 2.0's, and everything in
 this specification holds for it unchanged. The spares take no part in the
 function: every input is tied low, every output is open, no clock reaches
 them and no scan chain passes through them.
+
+Release 2.2 adds the saturation flags to release 2.1 as a metal-only ECO on
+2.1's routed top: the change uses 2.1's spare cells and changes metal and
+vias alone, and the tile is 2.1's. Its RTL differs from 2.1 in the register
+file, the update unit and the top's wiring between them. 2.1's read mux is
+kept whole in the RTL and the flags and the new ``ID`` value join it at its
+output, so that the patch changes the read register's inputs alone.

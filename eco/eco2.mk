@@ -93,13 +93,19 @@ $(ECO2_PATCH)/mapped.v: $(ECO2_PATCH)/patch.v tools/patch_synth.tcl
 # each new cell bound to the nearest free spare of its master within reach,
 # clocks, scan enables and the chain hop for the new registers
 ECO2_REACH := 35
-# buffers in the chain hop from the leaf clock into the flags' gated clock,
-# which arrives about 80 ps later at FF (run record, first timing)
-ECO2_SCAN_PAD := 3
+# The clock gate has a copy in each island that holds a flag, driving that
+# island's flag alone, because one spare gate driving all eight flags was
+# 80 ps late at FF and broke the clock slew limit (run record, clock of the
+# flags). The copies take their clock from the input of the nearest leaf
+# buffer, so no pad is needed in the chain hop into the flags.
+ECO2_GATE_LEVELS := 1
+ECO2_GATE_COPIES := 1
+ECO2_SCAN_PAD := 0
 ECO2_CHAINS_IN := $(topsp_BUILD)/flow/reports/asap7/mec_top/base/scan_chains.txt
 $(ECO2_PATCH)/edits.txt: $(ECO2_PATCH)/cells.v $(ECO2_ROUTED) $(ECO2_ROUTED_DEF) flow/mec_top_eco2/bind.py
-	python3 flow/mec_top_eco2/bind.py --mapped $< --ports $(ECO2_PATCH)/ports.txt --routed $(ECO2_ROUTED) \
-	  --def $(ECO2_ROUTED_DEF) --chains $(ECO2_CHAINS_IN) --reach $(ECO2_REACH) --scan-pad $(ECO2_SCAN_PAD) \
+	python3 flow/mec_top_eco2/bind.py --mapped $< --ports $(ECO2_PATCH)/ports.txt --complements $(ECO2_PATCH)/complements.txt \
+	  --routed $(ECO2_ROUTED) \
+	  --def $(ECO2_ROUTED_DEF) --chains $(ECO2_CHAINS_IN) --reach $(ECO2_REACH) --scan-pad $(ECO2_SCAN_PAD) --gate-levels $(ECO2_GATE_LEVELS) $(if $(ECO2_GATE_COPIES),--gate-copies) \
 	  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(ECO2_LEFS)),--lef $(lef)) --folder $(dir $@)
 
 # the hand-mapped part of the patch beside the mapped cones of the rest,
@@ -159,3 +165,173 @@ eco2-final: eco2-rewire
 	  || cp $(ECO2_RESULTS)/6_final.gds $(ECO2_BUILD)/final/mec_top.gds
 	for kind in def v sdc spef; do cmp -s $(ECO2_RESULTS)/6_final.$$kind $(ECO2_BUILD)/final/mec_top.$$kind \
 	  || cp $(ECO2_RESULTS)/6_final.$$kind $(ECO2_BUILD)/final/mec_top.$$kind || exit 1; done
+
+# the project's own checks of the ECO's layout, as for the levels, with the
+# patched RTL in the four-state reset run and the bench with the
+# synchronizers' late-change model, and the spare check on the spares left
+eco2_BUILD := $(ECO2_BUILD)
+eco2_RESULTS := $(ECO2_RESULTS)
+eco2_LAYOUT_VT = $(topsp_LAYOUT_VT)
+eco2_CHAINS := $(ECO2_PATCH)/scan_chains.txt
+eco2_CHECK_FOLDER := mec_top_eco2
+check_eco2_blocks = $(check_topsp_blocks)
+check_eco2_models = $(check_top_models)
+check_eco2_more := four-state bench-late hold-buffers spares
+$(eval $(call check_rules,eco2))
+
+.PHONY: check-eco2-four-state check-eco2-bench-late check-eco2-hold-buffers check-eco2-spares
+check-eco2-four-state: eco2-src
+	python3 tests/four_state_reset.py --design $(ECO2_BUILD)/design.json --work $(CHECKS_BUILD)/eco2_four_state \
+	  --cells $(check_cell_models) --models $(check_top_models) --simulate '$(four_state_simulate)'
+
+check-eco2-bench-late: eco2-src
+	BENCH_PERIOD=$(GRADE_PERIOD) BENCH_DESIGN=$(ECO2_BUILD)/design.json BENCH_RUNS=$(ECO2_SRC)/tb/runs.txt \
+	  BENCH_BUILD=$(CHECKS_BUILD)/eco2_bench_late tests/run_bench.sh
+
+check-eco2-hold-buffers:
+	$(call check_exists,$(ECO2_RESULTS)/6_final.odb)
+	HOLD_ODB=$(ECO2_RESULTS)/6_final.odb HOLD_LIMIT=$(GRADE_HOLD_LIMIT) $(layout_script) tests/hold_buffers.tcl \
+	  | sed -n '/^hold buffers/,$$p' | tee $(ECO2_BUILD)/hold_buffers.txt
+	grep -q '^PASS' $(ECO2_BUILD)/hold_buffers.txt
+
+# the spares that the patch leaves, as 2.1's spare check judges them
+$(ECO2_PATCH)/used.txt: $(ECO2_PATCH)/edits.txt
+	awk '$$1 == "bind" { print $$3, $$2 }' $< | sort > $@
+
+check-eco2-spares: $(ECO2_PATCH)/used.txt
+	$(call check_exists,$(call check_def,eco2) $(topsp_MACRO_LEFS))
+	python3 tests/check_spares.py --def $(call check_def,eco2) --config flow/mec_top_spares/config.mk \
+	  --lef $(call spare_lefs,topsp) --reach 35 --used $<
+
+# flat timing, worst paths and the hand-off views of release 2.2, with 2.1's
+# tile; flat timing leaves out the spare flops that no clock reaches and
+# counts them, and times the ten that the patch uses
+eco2_SIGNOFF_NAME := mec_top_eco2
+eco2_RESULTS_DIR := $(ECO2_RESULTS)
+eco2_ROUTE_ODB := $(ECO2_BUILD)/eco_1_rewire.odb
+ECO2_LEVEL_FOLDERS = FLAT_LEVEL=eco2 FLAT_TILE=tilesp FLAT_SDC=$(eco2_SDC) FLAT_SPARE_PREFIX=spare_ FLAT_BUILD=$(ECO2_BUILD)/flat \
+  HANDOFF=$(ECO2_BUILD)/handoff HANDOFF_CHECK=$(ECO2_BUILD)/handoff_check \
+  WORST_BUILD=$(ECO2_BUILD)/worst WORST_VIEWS=$(SPARES_TILE_VIEWS)
+
+.PHONY: eco2-flat-timing eco2-worst-paths eco2-handoff eco2-handoff-check eco2-lef-compare
+eco2-flat-timing:
+	$(MAKE) --no-print-directory flat-timing $(ECO2_LEVEL_FOLDERS)
+
+eco2-worst-paths:
+	$(MAKE) --no-print-directory worst-paths $(ECO2_LEVEL_FOLDERS)
+
+eco2-handoff:
+	$(MAKE) --no-print-directory handoff $(ECO2_LEVEL_FOLDERS)
+
+eco2-handoff-check:
+	$(MAKE) --no-print-directory handoff-check $(ECO2_LEVEL_FOLDERS)
+
+# 2.2's abstract against 2.1's, line by line but for the writer's comment
+eco2-lef-compare:
+	$(call check_exists,$(SPARES_BUILD)/handoff/mec_top.lef $(ECO2_BUILD)/handoff/mec_top.lef)
+	diff <(grep -v '^#' $(SPARES_BUILD)/handoff/mec_top.lef) <(grep -v '^#' $(ECO2_BUILD)/handoff/mec_top.lef) \
+	  && echo "PASS 2.2's abstract equals 2.1's: $$(grep -c '^ *PIN ' $(ECO2_BUILD)/handoff/mec_top.lef) pins, outline, obstructions, bands"
+
+# the base layers of 2.2 against 2.1's, and the layers whose wiring differs
+.PHONY: eco2-base-compare eco2-upper-layers
+eco2-base-compare:
+	$(call check_exists,$(ECO2_BUILD)/final/mec_top.gds $(ECO2_BUILD)/final/mec_top.def)
+	$(MAKE) --no-print-directory base-compare-top OTHER_GDS=$(ECO2_BUILD)/final/mec_top.gds OTHER_DEF=$(ECO2_BUILD)/final/mec_top.def
+
+eco2-upper-layers:
+	$(call check_exists,$(topsp_BUILD)/final/mec_top.def $(ECO2_BUILD)/final/mec_top.def)
+	python3 tests/upper_layers.py --base-def $(topsp_BUILD)/final/mec_top.def --other-def $(ECO2_BUILD)/final/mec_top.def
+
+# the drop of both levels added, within release 1.1's share, and the M7
+# bands on the patched top's DEF
+.PHONY: eco2-drop eco2-route-check
+eco2-drop:
+	python3 tests/drop_sum.py --report build/signoff/mec_top_eco2/report.json --report build/signoff/mec_tile_spares/report.json \
+	  $(foreach limit,$(GRADE_DROP_LIMITS),--limit $(limit))
+
+$(ECO2_BUILD)/eco_1_rewire.def: $(ECO2_BUILD)/eco_1_rewire.odb flow/common/export.tcl
+	EXPORT_ODB=$< EXPORT_DEF=$@ EXPORT_NETLIST=$(@:.def=.v) $(layout_script) flow/common/export.tcl > $(ECO2_BUILD)/export.log 2>&1 \
+	  || { tail -20 $(ECO2_BUILD)/export.log; exit 1; }
+
+eco2-route-check: $(ECO2_BUILD)/eco_1_rewire.def
+	python3 tests/check_top_floorplan.py --def $< --config flow/mec_top_spares/config.mk \
+	  $(foreach lef,$(call layout_lefs,$(topsp_LAYOUT_VT)) $(topsp_MACRO_LEFS),--lef $(lef))
+
+# The bind step stops when a master is needed more often than free spares of
+# it stand in reach: the patch mapped by synthesis alone, without the
+# hand-mapped part, needs more NOR2 and INV than stand in reach, and must stop
+# with that line.
+.PHONY: check-eco2-bind-stop
+check-eco2-bind-stop: $(ECO2_PATCH)/mapped.v $(ECO2_PATCH)/edits.txt
+	mkdir -p $(CHECKS_BUILD)/eco2_bind_stop
+	python3 flow/mec_top_eco2/bind.py --mapped $< --ports $(ECO2_PATCH)/ports.txt --complements $(ECO2_PATCH)/complements.txt \
+	  --routed $(ECO2_ROUTED) --def $(ECO2_ROUTED_DEF) --chains $(ECO2_CHAINS_IN) --reach $(ECO2_REACH) \
+	  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(ECO2_LEFS)),--lef $(lef)) --folder $(CHECKS_BUILD)/eco2_bind_stop \
+	  > $(CHECKS_BUILD)/eco2_bind_stop/log.txt 2>&1; status=$$?; cat $(CHECKS_BUILD)/eco2_bind_stop/log.txt; \
+	  if [ $$status -eq 1 ] && grep -q '^bind: .* needed [0-9]* times, [0-9]* free in reach' $(CHECKS_BUILD)/eco2_bind_stop/log.txt; then \
+	    echo "PASS bind stops on a patch that needs more of a master than stands in reach"; \
+	  else echo "FAIL bind did not stop on the over-large patch"; exit 1; fi
+
+# the control block with the spares that the patch uses
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_PATCH)/used.txt
+	$(call check_exists,$(ECO2_BUILD)/final/mec_top.def $(topsp_MACRO_LEFS))
+	$(PYTHON_EXE) tests/spare_picture.py --def $(ECO2_BUILD)/final/mec_top.def --config flow/mec_top_spares/config.mk \
+	  --lef $(call layout_lefs,$(topsp_LAYOUT_VT)) $(topsp_MACRO_LEFS) --area 0 0 80 112.86 --height 500 \
+	  --used $< --output runs/mec_top_eco2_control.png
+
+# the spare list of the integration notes, with the spares that 2.2 uses
+.PHONY: eco2-spare-list
+eco2-spare-list: $(ECO2_PATCH)/used.txt
+	$(call check_exists,$(SPARE_TILE_DEF) $(ECO2_BUILD)/final/mec_top.def)
+	python3 tests/spare_list.py --tile-def $(SPARE_TILE_DEF) --tile-config flow/$(tilesp_NAME)/config.mk \
+	  --top-def $(ECO2_BUILD)/final/mec_top.def --top-config flow/$(topsp_NAME)/config.mk \
+	  --lef $(SPARE_CELL_LEFS) --used $< --release 2.2 --output doc/spare_cells.rst
+
+# 2.1's bench on 2.2's RTL and netlist, with only ID and STATUS[15:8]
+# expected otherwise (the sign-off configuration's variant
+# description=design_compat)
+ECO2_COMPAT := $(ECO2_BUILD)/compat
+ECO2_COMPAT_PATCHES := $(sort $(wildcard eco/eco2/compat/*.patch))
+
+.PHONY: eco2-compat
+eco2-compat: $(ECO2_COMPAT)/sources.sha256
+
+$(ECO2_COMPAT)/sources.sha256: $(ECO2_SRC)/sources.sha256 FORCE
+	mkdir -p $(ECO2_COMPAT)
+	{ cat $(GRADE_SRC)/sources.sha256 $(ECO2_SRC)/rtl.sha256; find $(ECO2_COMPAT_PATCHES) -type f | sort | xargs sha256sum; } > $@.new
+	cmp -s $@.new $@ || { \
+	  rm -rf $(ECO2_COMPAT)/tb && cp -r $(GRADE_SRC)/tb $(ECO2_COMPAT)/ && \
+	  for patch in $(ECO2_COMPAT_PATCHES); do patch -d $(ECO2_COMPAT) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done && \
+	  python3 eco/design_copy.py $(ECO2_SRC)/design.json --rtl $(ECO2_SRC) --bench $(ECO2_COMPAT) --data $(GRADE_SRC) \
+	    --model $(GRADE_SRC) --period clk=$(GRADE_PERIOD) --plusargs +period_ns=$(GRADE_PERIOD) \
+	    --flow flow/mec_top_spares/config.mk --sdc $(eco2_SDC) > $(ECO2_BUILD)/design_compat.json && \
+	  mv $@.new $@; }
+	rm -f $@.new
+
+# release 2.2 alone, on 2.1's routed top: the ECO to GDS, its sign-off, 2.1's
+# bench on its RTL and netlist, the own checks, flat timing with 2.1's tile,
+# the hand-off views and their chip load, the drop of both levels added, the
+# base layers against 2.1's, the bind step's stop on an over-large patch and
+# the abstract against 2.1's
+.PHONY: eco2-signoff
+eco2-signoff:
+	$(MAKE) --no-print-directory eco2-final
+	signoff run signoff/mec_top_eco2.toml -j $(FLOW_THREADS) --record
+	$(MAKE) --no-print-directory eco2-compat
+	signoff run signoff/mec_top_eco2.toml -D description=design_compat --only bench,gatesim -j $(FLOW_THREADS) \
+	  --out build/signoff/mec_top_eco2_compat
+	$(MAKE) --no-print-directory -k check-eco2 check-eco2-bind-stop eco2-route-check eco2-base-compare eco2-upper-layers
+	$(MAKE) --no-print-directory eco2-flat-timing eco2-handoff eco2-handoff-check eco2-drop eco2-lef-compare
+
+# CI: the patched copy's description, bench and the lock, and the early
+# constraint check on the patched RTL's netlist, synthesized with the tile as
+# an empty box
+CI_ECO2_NETLIST := build/ci_top_eco2/synth/mec_top.v
+
+.PHONY: ci-eco2
+ci-eco2: eco2-src
+	signoff run signoff/mec_top_eco2.toml --only lock,design,bench --out build/signoff/ci_mec_top_eco2 -j 4
+	$(MAKE) --no-print-directory eco2-synth eco2_NETLIST=$(CI_ECO2_NETLIST) \
+	  eco2_MACRO_LIBS=$(LIB_DIR)/fakeregfile_64x64.lib eco2_MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+	signoff run signoff/mec_top_eco2.toml --early $(CI_ECO2_NETLIST) --out build/signoff/ci_mec_top_eco2.early

@@ -289,6 +289,8 @@ def main():
     parser.add_argument("--config", required=True, help="the level's config.mk")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--reach", type=float, required=True, help="um from every row site to an island")
+    parser.add_argument("--used", help="spare cells that a metal fix has put to use, one a line, the spare first; their "
+                        "connections are not judged")
     args = parser.parse_args()
 
     try:
@@ -364,6 +366,11 @@ def main():
         check.check(not absent, f"island {island} lacks {' '.join(absent)}")
 
     # connections
+    used = {line.split()[0] for line in open(args.used) if line.strip()} if args.used else set()
+    for name in sorted(used):
+        check.check(name in components, f"spare cell {name} in use is not in the layout")
+    if used:
+        print(f"spare cells in use {len(used)}, their connections not judged")
     where = {}
     for net, pins in nets.items():
         for pin in pins:
@@ -376,6 +383,8 @@ def main():
         if "tielo" in kinds:
             wanted.add((kinds["tielo"], "L"))
         for kind, name in kinds.items():
+            if name in used:
+                continue
             for pin, lef_pin in macros[components[name]["master"]]["pins"].items():
                 if lef_pin["use"] in ("POWER", "GROUND"):
                     continue

@@ -16,6 +16,7 @@ ROUTING = {
     "M7": 0xC8A0A0,
 }
 ISLAND_COLOUR = 0xFF0040
+USED_COLOUR = 0x0030FF
 BLOCK_FILL = 0xD8D8D8
 BLOCK_FRAME = 0x202020
 
@@ -58,13 +59,15 @@ def main():
     parser.add_argument("--area", nargs=4, type=float, help="x0 y0 x1 y1 in um, the whole die if not given")
     parser.add_argument("--height", type=int, default=500, help="picture height in pixels")
     parser.add_argument("--frame", type=float, default=1.0, help="space between an island and its box in um")
+    parser.add_argument("--used", help="spare cells that a metal fix uses, one a line, filled in another colour")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     try:
         design = spare_list.Design(args.design)
         prefix, grid = spare_list.read_config(args.config)
-        islands, _ = spare_list.spare_cells(design, prefix, grid, spare_list.read_inputs(args.lef))
+        used = {line.split()[0] for line in open(args.used) if line.strip()} if args.used else set()
+        islands, _ = spare_list.spare_cells(design, prefix, grid, spare_list.read_inputs(args.lef), used)
         sizes, block_masters = read_macros(args.lef)
     except (OSError, ValueError) as error:
         print(f"FAIL spare picture: {error}")
@@ -80,9 +83,19 @@ def main():
     layout = view.cellview(0).layout()
     top = layout.top_cell()
 
-    # island boxes and block outlines on layers of their own
+    # island boxes, used spares and block outlines on layers of their own
     marks = layout.layer(db.LayerInfo(1000, 0, "SPARES"))
     blocks = layout.layer(db.LayerInfo(1001, 0, "BLOCKS"))
+    used_marks = layout.layer(db.LayerInfo(1002, 0, "USED"))
+    for name in sorted(used):
+        component = design.components.get(name)
+        if component is None or component["x"] is None:
+            print(f"FAIL spare picture: used spare {name} is not placed in {args.design}")
+            return 1
+        x0 = component["x"] / design.units
+        y0 = component["y"] / design.units
+        size = sizes[component["master"]]
+        top.shapes(used_marks).insert(db.DBox(x0, y0, x0 + size[0], y0 + size[1]))
     for cells in islands.values():
         x0 = min(cell["x"] for cell in cells) / design.units
         y0 = min(cell["y"] for cell in cells) / design.units
@@ -105,14 +118,17 @@ def main():
         if layout.find_layer(name) is not None:
             add_layer(view, layout, name, colour, 0)
     add_layer(view, layout, blocks, BLOCK_FILL, 0, 2, BLOCK_FRAME)
-    add_layer(view, layout, marks, ISLAND_COLOUR, 0, 3)
+    # with spares in use, the islands are drawn as frames around them
+    add_layer(view, layout, marks, ISLAND_COLOUR, 1 if used else 0, 3)
+    add_layer(view, layout, used_marks, USED_COLOUR, 0, 1)
 
     view.max_hier()
     die = db.DBox(*(value / design.units for value in design.die))
     area = db.DBox(*args.area) & die if args.area else die
     width = round(args.height * area.width() / area.height())
     view.save_image_with_options(args.output, width, args.height, 0, 2, 0, area, False)
-    print(f"spare picture: {len(islands)} islands of {design.name} marked in {args.output}, {width} x {args.height} px")
+    print(f"spare picture: {len(islands)} islands of {design.name} marked, {len(used)} spares in use filled, "
+          f"in {args.output}, {width} x {args.height} px")
     return 0
 
 

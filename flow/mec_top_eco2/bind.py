@@ -135,6 +135,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--mapped", required=True)
     parser.add_argument("--ports", required=True)
+    parser.add_argument("--complements", required=True, help="routed nets that hold the complements of the patch's inputs")
     parser.add_argument("--routed", required=True, help="netlist of the routed design")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed design")
     parser.add_argument("--chains", required=True, help="scan chains of the routed design")
@@ -143,6 +144,10 @@ def main():
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--prefix", default="eco2_")
+    parser.add_argument("--gate-levels", type=int, default=1,
+                        help="clock tree stages above the leaf from which the clock gate takes its clock")
+    parser.add_argument("--gate-copies", action="store_true",
+                        help="a copy of the clock gate in each island that holds gated registers, driving them alone")
     parser.add_argument("--scan-pad", type=int, default=0,
                         help="spare buffers in the chain hop from a leaf-clocked register into the gated ones")
     parser.add_argument("--folder", required=True)
@@ -171,6 +176,9 @@ def main():
             new_pins[words[1]] = ("input", words[3], words[4])
         elif words[0] == "register":
             registers[words[1]] = dict(pin.split("=", 1) for pin in words[3:]) | {"master": words[2]}
+    for line in open(arguments.complements):
+        _, port, net = line.split()
+        port_net[port] = net
 
     # free spares by kind, with the island's tie cells
     spares = defaultdict(list)
@@ -207,6 +215,8 @@ def main():
             return port_net[signal]
         if signal in new_pins and new_pins[signal][0] == "output":
             return new_net(f"{new_pins[signal][1]}_{new_pins[signal][2]}")
+        if patch_ports.get(signal) == "input":
+            sys.exit(f"bind: the patch's input {signal} stands for no net of the routed design")
         return new_net(signal)
 
     def place_of_net(net, skip=None):
@@ -334,11 +344,15 @@ def main():
     cone_of = {}
     for signal in sorted((signal for signal, kind in patch_ports.items() if kind == "output"),
                          key=lambda signal: (output_rank(signal), signal)):
+        owner = new_pins.get(signal)
+        gated_owner = owner and registers.get(owner[1], {}).get("CLK", "").endswith("|GCLK") and not arguments.gate_copies
+        if gated_owner and owner[1] not in order:
+            order.append(owner[1])
+            cone_of[owner[1]] = owner[1]
         for member in cone_cells(signal, []):
             if member not in order and not cells[member][0].startswith("TIE"):
                 order.append(member)
                 cone_of[member] = signal
-        owner = new_pins.get(signal)
         if owner and owner[1] not in order:
             order.append(owner[1])
             cone_of[owner[1]] = signal
@@ -382,19 +396,29 @@ def main():
                         points.extend(place_of_net(port_net[source]))
         return centroid(points)
 
+    unit_island = {}
+    spares_of_island = defaultdict(list)
+    for master_spares in spares.values():
+        for spare in master_spares:
+            spares_of_island[island_of(spare)].append(spare)
+
+    def master_of(member):
+        return spare_master(cells[member][0] if member in cells else registers[member]["master"])
+
     for member in order:
         master = cells[member][0] if member in cells else registers[member]["master"]
         master = spare_master(master)
-        # a register stands beside the cell that drives its data
+        # a register stands beside the cell that drives its data, or beside
+        # its clock gate
         if member in registers:
             drivers = [bound[driver_of[assigns.get(signal, signal)]] for signal, (direction, owner, pin) in new_pins.items()
                        if owner == member and direction == "input" and pin == "D"
                        and driver_of.get(assigns.get(signal, signal)) in bound]
             clock_source = registers[member].get("CLK", "").split("|")
             gate_spare = bound.get(clock_source[1]) if len(clock_source) == 3 and clock_source[0] == "register" else None
-            if drivers and gate_spare:
-                # halfway to the clock gate, whose output is weak
-                targets[member] = centroid([places[drivers[0]], places[gate_spare]])
+            if gate_spare and not arguments.gate_copies:
+                # beside the clock gate, whose weak output must not reach far
+                targets[member] = places[gate_spare]
             elif drivers:
                 targets[member] = places[drivers[0]]
             elif cone_inputs_place(member) is not None:
@@ -402,6 +426,34 @@ def main():
         free = [spare for spare in spares.get(master, []) if spare not in taken and in_reach(spare, member)]
         if not free:
             sys.exit(f"bind: no free {master} in reach of {member}")
+
+        # The gates of a small cone go into one island whose free spares can
+        # take them all, the island nearest to the cone's place.
+        signal = cone_of[member]
+        if member in cells and signal not in unit_island:
+            unit = [other for other in order if other in cells and cone_of[other] == signal and other not in bound]
+            wanted = defaultdict(int)
+            for other in unit:
+                wanted[master_of(other)] += 1
+            unit_island[signal] = None
+            if 2 <= len(unit) <= 8:
+                counts = defaultdict(lambda: defaultdict(int))
+                for spare_master_name, master_spares in spares.items():
+                    for spare in master_spares:
+                        if spare not in taken and spare in region:
+                            counts[island_of(spare)][spare_master_name] += 1
+                fitting = [island for island, have in counts.items()
+                           if all(have[name] >= count for name, count in wanted.items())]
+                place = centroid([targets[other] for other in unit])
+                owner = new_pins.get(signal)
+                if owner and owner[1] in bound:
+                    # beside the register that the cone feeds
+                    place = places[bound[owner[1]]]
+                if fitting:
+                    island_places = {island: centroid([places[spare] for spare in spares_of_island[island]]) for island in fitting}
+                    unit_island[signal] = min(fitting, key=lambda island: (distance(island_places[island], place), island))
+        if member in cells and unit_island.get(signal):
+            free = [spare for spare in free if island_of(spare) == unit_island[signal]] or free
         home = cone_islands[cone_of[member]]
         spare = min(free, key=lambda spare: (distance(places[spare], targets[member])
                                              + (0.0 if island_of(spare) in home or not home else island_penalty), spare))
@@ -539,25 +591,71 @@ def main():
         edits.append(f"disconnect {spare} CLK")
         edits.append(f"connect {spare} CLK {net}")
         report.append(f"clock {spare} ({register}) from leaf {net}, as {source}")
+    override = {}
     if gate:
-        spare = bound[gate]
-        # the gate stands in for one buffer stage: its clock is the input of
-        # the leaf buffer nearest to it
-        source = nearest_flop(places[spare])
-        leaf = routed.pins(source)["CLK"]
-        buffer = routed.drivers[leaf][0]
-        trunk = routed.pins(buffer)["A"]
-        edits.append(f"disconnect {spare} CLK")
-        edits.append(f"connect {spare} CLK {trunk}")
-        report.append(f"clock gate {spare} ({gate}) from {trunk}, the input of leaf buffer {buffer}")
-        enable = routed.pins(source)["SE"]
-        edits.append(f"disconnect {spare} SE")
-        edits.append(f"connect {spare} SE {enable}")
-        gated_clock = new_net(f"{gate}_GCLK")
-        edits.append(f"connect {spare} GCLK {gated_clock}")
+        # The gate's copies, one in each island that holds gated registers and
+        # each driving that island's registers alone, since a spare clock gate
+        # is a small cell; the bound gate serves the island nearest to it.
+        groups = defaultdict(list)
         for register in gated:
-            edits.append(f"disconnect {bound[register]} CLK")
-            edits.append(f"connect {bound[register]} CLK {gated_clock}")
+            groups[island_of(bound[register])].append(register) if arguments.gate_copies else groups["all"].append(register)
+        gates = {}
+        spare = bound[gate]
+        first = min(groups, key=lambda island: (distance(places[spare], centroid([places[bound[r]] for r in groups[island]])), island))
+        gates[first] = spare
+        for island in sorted(groups):
+            if island in gates:
+                continue
+            middle = centroid([places[bound[register]] for register in groups[island]])
+            free = [cell for cell in spares.get(registers[gate]["master"], []) if cell not in taken and cell in region]
+            if not free:
+                sys.exit("bind: no free clock gate in reach for a copy")
+            copy = min(free, key=lambda cell: (distance(places[cell], middle), cell))
+            taken[copy] = f"{gate}_copy_{len(gates)}"
+            edits.append(f"bind {gate}_copy_{len(gates)} {copy} {registers[gate]['master']}")
+            gates[island] = copy
+        # the enable reaches the copies through a spare buffer, since the
+        # gate that forms it is a small cell
+        enable_signal = next(signal for signal, (direction, owner, pin) in new_pins.items() if owner == gate and pin == "ENA")
+        enable_net = signal_net(enable_signal)
+        if len(gates) > 1:
+            driver = driver_of.get(assigns.get(enable_signal, enable_signal))
+            middle = places[bound[driver]] if driver in bound else centroid([places[cell] for cell in gates.values()])
+            free = [buffer for buffer in spares.get("BUFx4_ASAP7_75t_L", []) if buffer not in taken and buffer in region]
+            if not free:
+                sys.exit("bind: no free BUFx4 in reach for the clock gates' enable")
+            buffer = min(free, key=lambda buffer: (distance(places[buffer], middle), buffer))
+            taken[buffer] = "enable_buffer"
+            edits.append(f"bind enable_buffer {buffer} BUFx4_ASAP7_75t_L")
+            edits.append(f"disconnect {buffer} A")
+            edits.append(f"connect {buffer} A {enable_net}")
+            enable_net = new_net(f"{gate}_ENA_buffered")
+            edits.append(f"connect {buffer} Y {enable_net}")
+            override[(gate, "ENA")] = enable_net
+            report.append(f"clock gate enable buffer on {buffer} for {len(gates)} gates")
+
+        for island, cell in sorted(gates.items()):
+            source = nearest_flop(places[cell])
+            trunk = routed.pins(source)["CLK"]
+            chain = []
+            for _ in range(arguments.gate_levels):
+                buffer = routed.drivers[trunk][0]
+                trunk = routed.pins(buffer)["A"]
+                chain.append(buffer)
+            edits.append(f"disconnect {cell} CLK")
+            edits.append(f"connect {cell} CLK {trunk}")
+            edits.append(f"disconnect {cell} SE")
+            edits.append(f"connect {cell} SE {routed.pins(source)['SE']}")
+            if cell != spare:
+                edits.append(f"disconnect {cell} ENA")
+                edits.append(f"connect {cell} ENA {enable_net}")
+            gated_clock = new_net(f"{gate}_GCLK_{island}")
+            edits.append(f"connect {cell} GCLK {gated_clock}")
+            for register in groups[island]:
+                edits.append(f"disconnect {bound[register]} CLK")
+                edits.append(f"connect {bound[register]} CLK {gated_clock}")
+            report.append(f"clock gate {cell} ({gate}) from {trunk}, the input of {' and '.join(chain)} above the leaf of "
+                          f"{source}, for {len(groups[island])} registers")
 
     # new registers' outputs, scan enables and data inputs
     for signal, (direction, register, pin) in sorted(new_pins.items()):
@@ -570,7 +668,7 @@ def main():
             if source.startswith("1'b"):
                 edits.append(f"connect {spare} {pin} {tie_net(spare, source[-1])}")
             else:
-                edits.append(f"connect {spare} {pin} {signal_net(source)}")
+                edits.append(f"connect {spare} {pin} {override.get((register, pin)) or signal_net(source)}")
     for register in flops:
         spare = bound[register]
         source = nearest_flop(places[spare])

@@ -12,6 +12,8 @@ module mec_eco2_patch_cells (
   input  n_r_00448,
   input  n_r_00449,
   input  n_r_07500,
+  input  n_r_09947,
+  input  n_r_09951,
   input  n_r_12078,
   input  n_r_09373,
   input  n_r_09405,
@@ -37,8 +39,6 @@ module mec_eco2_patch_cells (
   input  r_09753,
   input  r_09755,
   input  r_09914,
-  input  r_09947,
-  input  r_09951,
   input  r_09958,
   input  r_09965,
   input  r_09968,
@@ -89,19 +89,12 @@ module mec_eco2_patch_cells (
   wire drop_5;
   wire drop_6;
   wire drop_7;
-  wire step_0_pad_0;
-  wire step_0_pad_1;
-  wire step_0_late;
-  wire step_1_pad_0;
-  wire step_1_pad_1;
-  wire step_1_late;
+  wire step_0_fanout;
+  wire step_1_fanout;
   wire enable_hold;
   wire enable_step;
   wire id_1_low;
-  wire read_8_flag;
-  wire read_8_low;
-  wire read_9_flag;
-  wire read_9_low;
+  wire status_other;
   wire read_10_flag;
   wire read_10_low;
   wire read_11_flag;
@@ -115,29 +108,27 @@ module mec_eco2_patch_cells (
   wire read_15_flag;
   wire read_15_low;
 
-  // read register: flags at bits 15:8
-  NOR2x1_ASAP7_75t_L read_8_flag (.A(q_u_update_saturated_0__QN), .B(n_r_09732), .Y(read_8_flag));
-  NOR2x1_ASAP7_75t_L read_8_low (.A(read_8_flag), .B(r_09947), .Y(read_8_low));
-  INVx1_ASAP7_75t_L read_8 (.A(read_8_low), .Y(d_u_regs_read_hold_8__D));
-  NOR2x1_ASAP7_75t_L read_9_flag (.A(q_u_update_saturated_1__QN), .B(n_r_09732), .Y(read_9_flag));
-  NOR2x1_ASAP7_75t_L read_9_low (.A(read_9_flag), .B(r_09951), .Y(read_9_low));
-  INVx1_ASAP7_75t_L read_9 (.A(read_9_low), .Y(d_u_regs_read_hold_9__D));
-  NOR2x1_ASAP7_75t_L read_10_flag (.A(q_u_update_saturated_2__QN), .B(n_r_09732), .Y(read_10_flag));
+  // read register: flags at bits 15:8, the status decode buffered for its
+  // loads across the control block
+  BUFx4_ASAP7_75t_L status_buffer (.A(n_r_09732), .Y(status_other));
+  OAI22x1_ASAP7_75t_L read_8 (.A1(q_u_update_saturated_0__QN), .A2(status_other), .B1(n_r_09947), .B2(n_r_09947), .Y(d_u_regs_read_hold_8__D));
+  OAI22x1_ASAP7_75t_L read_9 (.A1(q_u_update_saturated_1__QN), .A2(status_other), .B1(n_r_09951), .B2(n_r_09951), .Y(d_u_regs_read_hold_9__D));
+  NOR2x1_ASAP7_75t_L read_10_flag (.A(q_u_update_saturated_2__QN), .B(status_other), .Y(read_10_flag));
   NOR2x1_ASAP7_75t_L read_10_low (.A(read_10_flag), .B(r_09958), .Y(read_10_low));
   INVx1_ASAP7_75t_L read_10 (.A(read_10_low), .Y(d_u_regs_read_hold_10__D));
-  NOR2x1_ASAP7_75t_L read_11_flag (.A(q_u_update_saturated_3__QN), .B(n_r_09732), .Y(read_11_flag));
+  NOR2x1_ASAP7_75t_L read_11_flag (.A(q_u_update_saturated_3__QN), .B(status_other), .Y(read_11_flag));
   NOR2x1_ASAP7_75t_L read_11_low (.A(read_11_flag), .B(r_09965), .Y(read_11_low));
   INVx1_ASAP7_75t_L read_11 (.A(read_11_low), .Y(d_u_regs_read_hold_11__D));
-  NOR2x1_ASAP7_75t_L read_12_flag (.A(q_u_update_saturated_4__QN), .B(n_r_09732), .Y(read_12_flag));
+  NOR2x1_ASAP7_75t_L read_12_flag (.A(q_u_update_saturated_4__QN), .B(status_other), .Y(read_12_flag));
   NOR2x1_ASAP7_75t_L read_12_low (.A(read_12_flag), .B(r_09968), .Y(read_12_low));
   INVx1_ASAP7_75t_L read_12 (.A(read_12_low), .Y(d_u_regs_read_hold_12__D));
-  NOR2x1_ASAP7_75t_L read_13_flag (.A(q_u_update_saturated_5__QN), .B(n_r_09732), .Y(read_13_flag));
+  NOR2x1_ASAP7_75t_L read_13_flag (.A(q_u_update_saturated_5__QN), .B(status_other), .Y(read_13_flag));
   NOR2x1_ASAP7_75t_L read_13_low (.A(read_13_flag), .B(r_09971), .Y(read_13_low));
   INVx1_ASAP7_75t_L read_13 (.A(read_13_low), .Y(d_u_regs_read_hold_13__D));
-  NOR2x1_ASAP7_75t_L read_14_flag (.A(q_u_update_saturated_6__QN), .B(n_r_09732), .Y(read_14_flag));
+  NOR2x1_ASAP7_75t_L read_14_flag (.A(q_u_update_saturated_6__QN), .B(status_other), .Y(read_14_flag));
   NOR2x1_ASAP7_75t_L read_14_low (.A(read_14_flag), .B(r_09976), .Y(read_14_low));
   INVx1_ASAP7_75t_L read_14 (.A(read_14_low), .Y(d_u_regs_read_hold_14__D));
-  NOR2x1_ASAP7_75t_L read_15_flag (.A(q_u_update_saturated_7__QN), .B(n_r_09732), .Y(read_15_flag));
+  NOR2x1_ASAP7_75t_L read_15_flag (.A(q_u_update_saturated_7__QN), .B(status_other), .Y(read_15_flag));
   NOR2x1_ASAP7_75t_L read_15_low (.A(read_15_flag), .B(r_09982), .Y(read_15_low));
   INVx1_ASAP7_75t_L read_15 (.A(read_15_low), .Y(d_u_regs_read_hold_15__D));
 
@@ -154,39 +145,34 @@ module mec_eco2_patch_cells (
   BUFx4_ASAP7_75t_L clear_buffer (.A(clear_write), .Y(clear_fanout));
 
   // flags: set, hold, clear and reset
+  // the registered saturations reach the flags across the block through a
+  // buffer each, since the spare flops that hold them are small cells
+  BUFx4_ASAP7_75t_L step_0_buffer (.A(q_u_update_step_saturated_0__QN), .Y(step_0_fanout));
+  BUFx4_ASAP7_75t_L step_1_buffer (.A(q_u_update_step_saturated_1__QN), .Y(step_1_fanout));
   NAND2x1_ASAP7_75t_L clear_0 (.A(clear_fanout), .B(n_r_00442), .Y(clear_0));
   NAND2x1_ASAP7_75t_L drop_0 (.A(clear_0), .B(r_12078), .Y(drop_0));
-  OAI22x1_ASAP7_75t_L flag_0 (.A1(q_u_update_saturated_0__QN), .A2(drop_0), .B1(step_0_late), .B2(n_r_09373), .Y(d_u_update_saturated_0__D));
+  OAI22x1_ASAP7_75t_L flag_0 (.A1(q_u_update_saturated_0__QN), .A2(drop_0), .B1(step_0_fanout), .B2(n_r_09373), .Y(d_u_update_saturated_0__D));
   NAND2x1_ASAP7_75t_L clear_1 (.A(clear_fanout), .B(n_r_00443), .Y(clear_1));
   NAND2x1_ASAP7_75t_L drop_1 (.A(clear_1), .B(r_12078), .Y(drop_1));
-  OAI22x1_ASAP7_75t_L flag_1 (.A1(q_u_update_saturated_1__QN), .A2(drop_1), .B1(step_0_late), .B2(n_r_09405), .Y(d_u_update_saturated_1__D));
+  OAI22x1_ASAP7_75t_L flag_1 (.A1(q_u_update_saturated_1__QN), .A2(drop_1), .B1(step_0_fanout), .B2(n_r_09405), .Y(d_u_update_saturated_1__D));
   NAND2x1_ASAP7_75t_L clear_2 (.A(clear_fanout), .B(n_r_00444), .Y(clear_2));
   NAND2x1_ASAP7_75t_L drop_2 (.A(clear_2), .B(r_12078), .Y(drop_2));
-  OAI22x1_ASAP7_75t_L flag_2 (.A1(q_u_update_saturated_2__QN), .A2(drop_2), .B1(step_0_late), .B2(n_r_09422), .Y(d_u_update_saturated_2__D));
+  OAI22x1_ASAP7_75t_L flag_2 (.A1(q_u_update_saturated_2__QN), .A2(drop_2), .B1(step_0_fanout), .B2(n_r_09422), .Y(d_u_update_saturated_2__D));
   NAND2x1_ASAP7_75t_L clear_3 (.A(clear_fanout), .B(n_r_00445), .Y(clear_3));
   NAND2x1_ASAP7_75t_L drop_3 (.A(clear_3), .B(r_12078), .Y(drop_3));
-  OAI22x1_ASAP7_75t_L flag_3 (.A1(q_u_update_saturated_3__QN), .A2(drop_3), .B1(step_0_late), .B2(n_r_09439), .Y(d_u_update_saturated_3__D));
+  OAI22x1_ASAP7_75t_L flag_3 (.A1(q_u_update_saturated_3__QN), .A2(drop_3), .B1(step_0_fanout), .B2(n_r_09439), .Y(d_u_update_saturated_3__D));
   NAND2x1_ASAP7_75t_L clear_4 (.A(clear_fanout), .B(n_r_00446), .Y(clear_4));
   NAND2x1_ASAP7_75t_L drop_4 (.A(clear_4), .B(r_12078), .Y(drop_4));
-  OAI22x1_ASAP7_75t_L flag_4 (.A1(q_u_update_saturated_4__QN), .A2(drop_4), .B1(step_1_late), .B2(n_r_09456), .Y(d_u_update_saturated_4__D));
+  OAI22x1_ASAP7_75t_L flag_4 (.A1(q_u_update_saturated_4__QN), .A2(drop_4), .B1(step_1_fanout), .B2(n_r_09456), .Y(d_u_update_saturated_4__D));
   NAND2x1_ASAP7_75t_L clear_5 (.A(clear_fanout), .B(n_r_00447), .Y(clear_5));
   NAND2x1_ASAP7_75t_L drop_5 (.A(clear_5), .B(r_12078), .Y(drop_5));
-  OAI22x1_ASAP7_75t_L flag_5 (.A1(q_u_update_saturated_5__QN), .A2(drop_5), .B1(step_1_late), .B2(n_r_09473), .Y(d_u_update_saturated_5__D));
+  OAI22x1_ASAP7_75t_L flag_5 (.A1(q_u_update_saturated_5__QN), .A2(drop_5), .B1(step_1_fanout), .B2(n_r_09473), .Y(d_u_update_saturated_5__D));
   NAND2x1_ASAP7_75t_L clear_6 (.A(clear_fanout), .B(n_r_00448), .Y(clear_6));
   NAND2x1_ASAP7_75t_L drop_6 (.A(clear_6), .B(r_12078), .Y(drop_6));
-  OAI22x1_ASAP7_75t_L flag_6 (.A1(q_u_update_saturated_6__QN), .A2(drop_6), .B1(step_1_late), .B2(n_r_09490), .Y(d_u_update_saturated_6__D));
+  OAI22x1_ASAP7_75t_L flag_6 (.A1(q_u_update_saturated_6__QN), .A2(drop_6), .B1(step_1_fanout), .B2(n_r_09490), .Y(d_u_update_saturated_6__D));
   NAND2x1_ASAP7_75t_L clear_7 (.A(clear_fanout), .B(n_r_00449), .Y(clear_7));
   NAND2x1_ASAP7_75t_L drop_7 (.A(clear_7), .B(r_12078), .Y(drop_7));
-  OAI22x1_ASAP7_75t_L flag_7 (.A1(q_u_update_saturated_7__QN), .A2(drop_7), .B1(step_1_late), .B2(n_r_09507), .Y(d_u_update_saturated_7__D));
-
-  // The registered saturations reach the flags through three buffers, because
-  // the flags' gated clock arrives up to 80 ps after the leaf clock at FF.
-  BUFx4_ASAP7_75t_L step_0_pad_0 (.A(q_u_update_step_saturated_0__QN), .Y(step_0_pad_0));
-  BUFx4_ASAP7_75t_L step_0_pad_1 (.A(step_0_pad_0), .Y(step_0_pad_1));
-  BUFx4_ASAP7_75t_L step_0_pad_2 (.A(step_0_pad_1), .Y(step_0_late));
-  BUFx4_ASAP7_75t_L step_1_pad_0 (.A(q_u_update_step_saturated_1__QN), .Y(step_1_pad_0));
-  BUFx4_ASAP7_75t_L step_1_pad_1 (.A(step_1_pad_0), .Y(step_1_pad_1));
-  BUFx4_ASAP7_75t_L step_1_pad_2 (.A(step_1_pad_1), .Y(step_1_late));
+  OAI22x1_ASAP7_75t_L flag_7 (.A1(q_u_update_saturated_7__QN), .A2(drop_7), .B1(step_1_fanout), .B2(n_r_09507), .Y(d_u_update_saturated_7__D));
 
   // clock gate enable
   NAND2x1_ASAP7_75t_L enable_step (.A(q_u_update_step_saturated_0__QN), .B(q_u_update_step_saturated_1__QN), .Y(enable_step));

@@ -64,6 +64,12 @@ while {[gets $points line] >= 0} {
 }
 close $points
 
+# slew and capacitance over the libraries' limits
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set text [string trim [sta::redirect_string_end]]
+puts $report "slew and capacitance over the limits: [expr {$text eq "" ? "none" : "\n$text"}]"
+
 # ends that miss, and the worst path of each kind
 foreach {kind corner} {max slow min fast min slow} {
   sta::redirect_string_begin
