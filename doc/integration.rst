@@ -4,8 +4,9 @@ Integration notes
 ``mec_top`` is delivered as one hard macro in ASAP7. It holds the eight
 tiles, the four SRAMs and the top's own logic, and the chip sees it only
 through its pins, its M9 supply straps and the M7 bands that it leaves
-open. ``make handoff`` writes the hand-off set of the latest release, 2.1,
-into ``build/mec_spares/handoff``, and ``make handoff-check`` loads that
+open. ``make handoff`` writes the hand-off set of release 2.1 into
+``build/mec_spares/handoff`` and ``make eco2-handoff`` that of release 2.2
+into ``build/mec_top_eco2/handoff``, and ``make handoff-check`` loads that
 set as a chip would and holds its port timing to flat timing of the block.
 ``make signoff`` writes release 1.0's set into ``build/handoff``.
 ``make handoff-pins`` prints the outline, pins, straps and bands given
@@ -463,6 +464,42 @@ block stays within 1.1's share of the drop, so the chip keeps at least
 1.35% (VDD) and 1.30% (VSS). The tree paths differ from 2.0's because
 the placement, and with it the tree, changed around the islands, so the
 chip's tree must take the new figures.
+
+Release 2.2
+-----------
+
+Release 2.2 adds the per-channel saturation flags to release 2.1 as a
+metal-only change on 2.1's routed top, with 2.1's tile unchanged.
+``make eco2-handoff`` writes its hand-off set into
+``build/mec_top_eco2/handoff``, with the same files as 2.1, and
+``make eco2-handoff-check`` loads it as the chip would. Its abstract equals
+2.1's line for line but for the writer's comment (``make eco2-lef-compare``),
+so the chip's floorplan, pin plan, supply straps and transmit buses do not
+change.
+
+=============================== ======================== ========================
+item                            2.1                      2.2
+=============================== ======================== ========================
+masks that change               --                       M2 to M7 and the vias
+                                                         VIA12 to VIA67; every
+                                                         base layer, M1 included,
+                                                         stays as in 2.1
+registers                       2.0's                    ``STATUS[15:8]`` SAT,
+                                                         ``CMD[15:8]`` CLEAR_SAT,
+                                                         ``ID[7:0]`` = 2
+``clk`` and ``hclk`` tree paths see the table above      2.1's within 0.2 ps
+hand-off port budgets           see the table above      2.1's within 0.6 ps
+chip load against flat timing   within 1.42 ps           within 1.46 ps
+spare cells in use              none                     118 of the top's 648
+=============================== ======================== ========================
+
+Software reads ``STATUS``, adjusts the step size or the block count of each
+channel whose ``SAT`` bit is set, and writes those bits back to ``CMD`` with
+``LOAD`` clear, which clears them and nothing else (interface, *Registers*).
+A channel that saturates again after the read keeps its bit. The tree paths
+and budgets come from the work build's hand-off set of 2.2 against 2.1's;
+the sign-off figures of 2.2 are in the run record *Release 2.2 metal-only
+ECO*.
 
 Spare cells
 -----------

@@ -181,7 +181,7 @@ $(eval $(call check_rules,eco2))
 
 .PHONY: check-eco2-four-state check-eco2-bench-late check-eco2-hold-buffers check-eco2-spares
 check-eco2-four-state: eco2-src
-	python3 tests/four_state_reset.py --design $(ECO2_BUILD)/design.json --work $(CHECKS_BUILD)/eco2_four_state \
+	python3 tests/four_state_reset.py --design $(ECO2_SRC)/design.json --work $(CHECKS_BUILD)/eco2_four_state \
 	  --cells $(check_cell_models) --models $(check_top_models) --simulate '$(four_state_simulate)'
 
 check-eco2-bench-late: eco2-src

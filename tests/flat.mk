@@ -1,8 +1,8 @@
 # flat timing of the block, with every tile copy linked to the tile's own
 # routed netlist and parasitics, one session for each mode and corner
-# Flat timing and the hand-off take the latest release, 2.1, unless the
+# Flat timing and the hand-off take the latest release, 2.2, unless the
 # target of a release names its own levels and folders.
-FLAT_BUILD := build/mec_spares/flat
+FLAT_BUILD := build/mec_top_eco2/flat
 FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
 FLAT_SDC = $(topsp_SDC)
 # spare flops, which no clock reaches by design
@@ -10,7 +10,7 @@ FLAT_SPARE_PREFIX := spare_
 
 # the top level that flat timing and the hand-off take, with its own build,
 # sign-off run and results
-FLAT_LEVEL ?= topsp
+FLAT_LEVEL ?= eco2
 # and the tile level whose routed netlist and parasitics every copy takes
 FLAT_TILE ?= tilesp
 level_final = $(or $($(1)_BUILD),build/$($(1)_TOP))/final/$($(1)_TOP)
@@ -50,7 +50,7 @@ flat-timing-%: FORCE
 
 # hand-off views of the block for the chip: layout, abstract, netlist, and
 # timing models, parasitics and constraints
-HANDOFF := build/mec_spares/handoff
+HANDOFF := build/mec_top_eco2/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_NAME := $(HANDOFF)/$(top_TOP)
 HANDOFF_MODES := func shift
@@ -146,7 +146,7 @@ $(HANDOFF_NAME)_%.sdc: $(handoff_odb) $(FLAT_SDC) flow/common/views.tcl \
 # abstract and timing model under a wrapper that takes every pin to a port,
 # with the mode's constraints for the block's ports. Its port figures are
 # held to flat timing of the block in the same mode and corner.
-HANDOFF_CHECK := build/mec_spares/handoff_check
+HANDOFF_CHECK := build/mec_top_eco2/handoff_check
 HANDOFF_CHECK_MODE := func
 
 # in ps, well under the 8 ps hold uncertainty and under the smallest hold
@@ -202,7 +202,7 @@ WORST_SESSIONS := tile-setup tile-hold top-setup top-hold flat-setup flat-hold
 worst_corner = $(if $(filter hold,$(2)),FF,SS)
 worst_level = $(firstword $(subst -, ,$(1)))
 worst_check = $(lastword $(subst -, ,$(1)))
-WORST_BUILD ?= build/mec_spares/worst
+WORST_BUILD ?= build/mec_top_eco2/worst
 WORST_VIEWS ?= $(SPARES_TILE_VIEWS)
 worst_view = $(WORST_VIEWS)/mec_tile_$(if $(filter FF,$(1)),fast,slow).lib
 

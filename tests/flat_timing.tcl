@@ -108,6 +108,13 @@ set others [lmap name $names {
 }]
 if {$prefix ne ""} {
   puts "registers without a clock: [expr {[llength $names] - [llength $others]}] pins of spare flops ($prefix*) left out"
+  set clocked 0
+  foreach cell [all_registers -cells -clock [all_clocks]] {
+    if {[string match ${prefix}* [lindex [split [get_full_name $cell] /] end]]} {
+      incr clocked
+    }
+  }
+  puts "spare flops with a clock, in use: $clocked"
 }
 if {[llength $others] || ([string trim $text] ne "" && ![llength $names])} {
   lappend faults "registers without a clock: [lindex [split [string trim $text] \n] 0], first [lindex $others 0]"
