@@ -15,7 +15,8 @@ second implementation of release 1.1's function with the compute clock at
 1.2 GHz (0.833 ns, 38.4 GS/s), for ADCs at 4.8 GS/s, with the same outline,
 pins and abstract. Release 2.1 is release 2.0 with islands of spare cells
 in the base layers of both levels, so that a later fix can change metal and
-vias alone.
+vias alone. Release 2.2 adds a saturation flag per channel to 2.1 as such a
+fix: a metal-only ECO on 2.1's routed top with 2.1's spares.
 
 ![Routed top](runs/mec_top_layout.png)
 
@@ -99,6 +100,31 @@ the ECO added red, the SRAMs and the first tile outlined.
 ![Release 2.1 tile](runs/mec_tile_spares_layout.png)
 
 The routed 2.1 tile with its twelve islands in red.
+
+### Release 2.2 against 2.1
+
+- `STATUS[15:8]` holds a sticky saturation flag per channel, set when an
+  update sweep writes back a coefficient that saturated outward and cleared
+  per channel by `CMD[15:8]`; `ID[7:0]` reads 2 (`doc/interface.rst`,
+  `doc/specification.rst`). Otherwise 2.2 behaves as 2.1 in every cycle.
+- The change is an ECO on 2.1's routed top that changes metal and vias
+  only (`eco/eco2.mk`, `eco/eco2/`, `flow/mec_top_eco2/`): the changed
+  cones are found by functional comparison, mapped onto the spare masters
+  (part by hand, proved equal), bound to 118 of the top's 648 spares, and
+  routed incrementally from M2 to M7 outside the bands. No cell is added,
+  removed, moved or resized (sign-off `frozen`), every base layer equals
+  2.1's (`make eco2-base-compare`), and the abstract equals 2.1's (`make
+  eco2-lef-compare`). 2.1's RTL, bench patch and scripts rebuild 2.1
+  unchanged; the tile is 2.1's.
+- 2.1's netlist has no net that carries the stepper's saturation, so the
+  limit is rebuilt from the adder's carries in 41 spare gates, and the
+  flags' clock gate has a copy in each of their eight islands (run record
+  *Release 2.2 metal-only ECO*).
+
+![Control block of 2.2](runs/mec_top_eco2_control.png)
+
+The control block of the routed 2.2 top: the islands framed in red, the
+118 spares that the ECO uses filled in blue.
 
 ## Targets and results
 
