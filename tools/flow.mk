@@ -41,6 +41,16 @@ define synthesize
 	grep -E 'FLOW-04[0-9]' $(dir $@)synth.log || true
 endef
 
+# release 2.2's metal-only patch $(1) mapped onto the cells $(2) alone, into
+# netlist $(3) with the cell report $(4)
+define map_patch
+	PATCH_LIBS='$(call slow_libs,LVT)' PATCH_CELLS='$(2)' PATCH_RTL=$(1) PATCH_OUT=$(3) PATCH_CELLS_REPORT=$(4) \
+	  $(GATESYN) tools/patch_synth.tcl > $(dir $(3))mapped.log 2>&1 || { tail -20 $(dir $(3))mapped.log; exit 1; }
+endef
+
+# the router in place of OpenROAD, for a call of the open flow's Makefile
+flow_tool = OPENROAD_EXE=$(LAYPNR)
+
 # the open flow on the router, from the synthesized netlist; the netlist is
 # copied in by make so the flow's own synthesis steps never run
 flow_results = $(abspath build/$(call level_name,$(1))/flow/results/asap7/$($(1)_TOP)/base)
