@@ -84,9 +84,7 @@ $(ECO2_BUILD)/baseline.txt: $(ECO2_START) $(ECO2_PATCH)/points.txt flow/mec_top_
 # the patch mapped onto the masters of the spare islands
 ECO2_SPARE_LOGIC := NAND2x1 NOR2x1 INVx1 AOI22x1 XOR2x1 BUFx4
 $(ECO2_PATCH)/mapped.v: $(ECO2_PATCH)/patch.v tools/patch_synth.tcl
-	PATCH_LIBS='$(call slow_libs,LVT)' PATCH_CELLS='$(addsuffix _ASAP7_75t_L,$(ECO2_SPARE_LOGIC) TIEHIx1 TIELOx1)' \
-	  PATCH_RTL=$< PATCH_OUT=$@.new PATCH_CELLS_REPORT=$(ECO2_PATCH)/mapped_cells.txt \
-	  $(GATESYN) tools/patch_synth.tcl > $(ECO2_PATCH)/mapped.log 2>&1 || { tail -20 $(ECO2_PATCH)/mapped.log; exit 1; }
+	$(call map_patch,$<,$(addsuffix _ASAP7_75t_L,$(ECO2_SPARE_LOGIC) TIEHIx1 TIELOx1),$@.new,$(ECO2_PATCH)/mapped_cells.txt)
 	mv $@.new $@
 	cat $(ECO2_PATCH)/mapped_cells.txt
 
@@ -157,7 +155,7 @@ $(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_BUILD)/eco_1_rewire.odb
 eco2-final: eco2-rewire
 	$(MAKE) --no-print-directory $(ECO2_RESULTS)/6_1_fill.odb
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/mec_top_spares/config.mk) \
-	  WORK_HOME=$(abspath $(ECO2_BUILD)/flow) FLOW_VARIANT=eco2 FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) \
+	  WORK_HOME=$(abspath $(ECO2_BUILD)/flow) FLOW_VARIANT=eco2 FLOW_HOME=$(FLOW_HOME) $(flow_tool) \
 	  NUM_CORES=$(FLOW_THREADS) OR_SEED=$(FLOW_SEED) do-6_report do-gds
 	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
 	mkdir -p $(ECO2_BUILD)/final
