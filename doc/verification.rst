@@ -660,6 +660,63 @@ component moved in the DEF (fails), one M2 shape moved (passes, since M2
 is not a base layer), and on the 2.1 tile and top against 2.0's (both
 fail).
 
+Release 2.2
+-----------
+
+Release 2.2's sources are 2.1's copy with ``eco/eco2/*.patch`` applied
+(``build/mec_top_eco2/src``). The model keeps the eight saturation flags:
+``update_saturates`` marks a coefficient whose sum with the rounded step
+leaves the 12-bit range, a sweep sets the flag of each such word at its
+block cycle (word w at block cycle 100 + w in both groups, read from
+101 + w), held channels, loads and ``COEF`` writes set none, a taken
+``CMD`` write clears its bits 8 + c, and ``ID[7:0]`` reads 2. Four model
+tests cover the flags (exact rails, word timing, hold, load and ``COEF``,
+clears); 54 model tests pass in the copy. The ``saturate`` case is two
+blocks longer and reads ``STATUS`` during and after its sweep, with two
+clears, the second with a load. ``adapt`` and ``snapshot`` saturate on
+their own, so their ``STATUS`` reads expect 0xDB and 0xA0 in bits 15:8.
+A ``STATUS`` read in flight across a flag's edge may see that flag either
+way; every other bit must match exactly.
+
+The new run ``saturation`` drives four sweeps of eight-block periods at
+shift 11 and writes chosen words so that each channel gets one of eight
+actions a sweep: across each rail, exactly onto each, held at a rail,
+outward from a rail where it already is, inward from each, and left alone,
+with both groups in every sweep and word 63 saturating last. The run fails
+if its plan cannot be met or the model predicts other flags than the plan.
+It clears during a sweep (the write waits for the commit), one bit while
+others stay, with a refused ``CMD`` carrying ``LOAD`` and clear bits while
+ADAPT is set (ERROR, nothing cleared) and with bit 0 clear (taken); reads
+the other registers while flags are set; writes ``COEF`` to the rails and
+loads without setting a flag; and ends with each reset alone and both
+together in traffic, each followed by a ``STATUS`` read in the first cycle
+after (``ahb_hresetn`` keeps the flags, ``rst_n`` clears them). Sign-off
+allows 12 bench runs, so ``saturation`` takes the place of 2.1's second
+``resets`` seed in 2.2's bench; 2.1's bench on 2.2's RTL and netlist
+(``make eco2-compat``, the variant ``design_compat``) keeps all twelve of
+2.1's runs, with ``ID[7:0]`` = 2 and ``STATUS[15:8]`` left out of its
+compares.
+
+All 12 runs of 2.2's bench pass bit-exact at 0.833 ns (38.415 GS/s), the
+saturation run also with seeds 2 to 5, and 2.1's 12 runs pass on 2.2's
+RTL. Broken copies of the RTL fail the saturation run: a set term that
+ignores the write strobe (first line ``STATUS read during sweep 0 ended
+OKAY with 0x00000f03, expected busy and 0x00000303``), a flag set on an
+exact landing, a held channel at a rail that sets, ``rst_n`` that does not
+clear, a refused ``CMD`` that clears, a ``CMD`` that clears every bit, and
+flags that show in other registers. 2.1's bench without its patch fails on
+2.2's RTL at the first ``ID`` read. A flag one cycle late passes: the bus
+crossing hides single cycles, and a scratch probe, not part of the bench,
+found 24 of 24 flags set at the model's edge. A set and a clear of one
+flag on the same edge cannot be made at the ports (``CMD`` waits while
+BUSY, and flags are set only in a sweep); the RTL gives the set priority,
+and no test shows it. No compute reset falls during a sweep that sets
+flags.
+
+The four-state reset run of 2.2's copy passes three seeds (``make
+check-eco2-four-state``). The scan shift run passes all 41 chains, the one
+through the ten new flops included (``make check-eco2-scan``).
+
 Not run
 -------
 

@@ -323,6 +323,38 @@ stand-in tile abstract are estimates.
      - 0
      - as run 7
      - *Release 2.1*
+   * - 2.2 ECO, nearest spares, work build
+     - top 2.2
+     - rewired and routed, own timing
+     - -181.9
+     - --
+     - -14.7
+     - 0
+     - 0
+     - 4,362
+     - *Release 2.2 metal-only ECO*
+   * - 2.2 ECO, by cone, short paths padded, work build
+     - top 2.2
+     - rewired and routed; sign-off found undriven pins, then the flags'
+       clock slew (149 ps at TT)
+     - +15.0
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 4,362
+     - *Release 2.2 metal-only ECO*
+   * - 2.2 ECO, a gate copy in each flag's island, work build
+     - top 2.2
+     - GDS; sign-off groups frozen, equiv, rtl, slack, electrical,
+       clocks, routing, lvs pass
+     - +44.4 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 0
+     - 0
+     - 4,362
+     - *Release 2.2 metal-only ECO*
 
 Records of work other than layout runs: *Surviving mutants: late
 synchronizers and proofs* (the bench run with late synchronizers and the

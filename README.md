@@ -220,6 +220,34 @@ Figures are from the clean sign-off run of commit `2493e8e` (run 7); the
 | cells | ceilings 31,000 tile, 28,000 top | 16,712, 24,698 placed | 15,503 synthesized, 16,827 placed | 17,093 synthesized, 24,992 placed | sign-off `size` |
 | power on the workload, TT | -- | 11.4, 136.9 mW | 11.4 mW | 136.6 mW | sign-off `power` |
 
+### Release 2.2 targets
+
+Every target of 2.1 holds for 2.2 at the top and flat with 2.1's tile,
+with the ECO's own in addition. Figures are from the work build of the
+commits of this release (sign-off groups run apart); the clean run is
+given under *Status*.
+
+| target | limit | 2.1 top | 2.2 top | run |
+|---|---|---|---|---|
+| clock `clk`, setup at SS | 0.833 ns, slack >= 0 | +84.2 ps | +44.4 ps | sign-off `slack` |
+| hold at FF, both modes | slack >= 0 | +4.0 ps | +1.8 ps | sign-off `slack` |
+| flat timing with 2.1's tile, both modes | slack >= 0 | setup +42.5, hold +4.1 ps | setup +32.0, hold +1.8 ps | `make eco2-flat-timing` |
+| hand-off set loaded as a macro | within 3 ps of flat timing | 1.42 ps | 1.46 ps | `make eco2-handoff-check` |
+| bench, bit-exact | every output bit, 12 runs | 12 runs | 12 runs, 2.1's 12 runs on 2.2's RTL | sign-off `bench`, `make eco2-compat` |
+| throughput | 38.4 GS/s | 38.415 GS/s | 38.415 GS/s | bench `+test=workload` |
+| cells added, removed, moved, resized | 0 each | -- | 0, 0, 0, 0 | sign-off `frozen`, `goals` |
+| nets rerouted | at most 250 (run record) | -- | 216 | sign-off `goals` |
+| base layers against 2.1 | every layer up to M1, every component | -- | equal | `make eco2-base-compare` |
+| abstract | 2.1's | equal to 2.0's | equal to 2.1's | `make eco2-lef-compare` |
+| spares left | 2.1's spare check | 36 islands | pass, 118 in use not judged | `make check-eco2-spares` |
+| SLVT share | at most 35% | 3.5% (synthesized) | 3.22% (routed) | own check `check_vt_share.py` |
+| scan chains flushed | every chain | 41 | 41, one of them 10 flops longer | own check `scan_shift.py` |
+| flop fanout after routing | at most 20 | 7 | 7 | own check `check_fanout.py` |
+| hold buffers at the top | under 2,000 | 1,191 | 1,191 | `make check-eco2` |
+| clock slew at register pins, TT | 60 ps | 28.5 ps | 38.7 ps | sign-off `clocks` |
+| port register skew | 41.7 ps | 20.7 ps | 20.2 ps | sign-off `clocks` |
+| routing, LVS | no fault | 0 | 0 | sign-off `routing`, `lvs` |
+
 Power, IR drop and every path through the SRAMs rest on the SRAM's
 typical-only view, and are estimates.
 
@@ -293,6 +321,20 @@ typical-only view, and are estimates.
 - A top-level sign-off run started before its tile's own run counts the
   tiles with no power, without a note; `make signoff` always runs the tile
   first.
+- 2.2's hold at FF is +1.8 ps, on a scan hop in `u_acc` that the patch does
+  not touch: the eight copies of the flags' clock gate load the tree's
+  trunk nets and move that hop's leaves apart.
+- 2.2 uses 118 spares against the plan's 40 to 70 gates, 10 flops and one
+  gate, because 2.1's netlist has no net with the stepper's saturation (the
+  limit is rebuilt from the adder's carries in 41 gates) and one spare gate
+  could not clock all eight flags within the slew limit.
+- 2.2's bench cannot show a flag set one cycle late (the bus crossing hides
+  single cycles) nor a set and a clear on one edge (not reachable at the
+  ports); 2.2's bench drops 2.1's second `resets` seed to stay within 12
+  runs, which 2.1's bench on 2.2's RTL still runs.
+- The proof of the mapped patch against its function runs in Yosys's SAT
+  solver; the equivalence checker was not tried on it. Sign-off's `equiv`
+  and `rtl` checks prove the whole routed netlist.
 
 ## Building and testing
 
@@ -306,7 +348,9 @@ of both levels at 0.833 ns and the early constraint check of each level on
 its synthesized netlist; for release 2.1 the lock of both levels, the
 tile through placement with its floorplan and spare checks, the spare
 check seen to fail on a tile without one island and with one open input,
-and the early constraint check of the placed tile and of the top.
+and the early constraint check of the placed tile and of the top; for
+release 2.2 the lock, design and bench checks of its patched copy and the
+early constraint check on its synthesized netlist.
 
 `make signoff` rebuilds both levels of 1.0 to GDS from an empty `build/`
 and runs the whole sign-off of each (recording its figures in
@@ -320,9 +364,14 @@ Beside that, in a log of its own, it builds both levels of release 2.0
 floorplan rules, flat timing, the hand-off views and their chip load and
 the drop of both levels added, and then release 2.1 the same way (`make
 spares-signoff`), with the spare check at both levels, in a third log. At
-the end it compares 2.0's abstract with 1.1's and 2.1's with 2.0's, runs
-the spare check on its two bad layouts and ends with the TAPS sweep. `make
-handoff` and `make flat-timing` take release 2.1. `make -j 4 formal` runs
+then, after 2.1 in the same log, release 2.2 (`make eco2-signoff`): the
+ECO on 2.1's routed top to GDS, its whole sign-off, 2.1's bench on its RTL
+and netlist, its own checks with the bind step's stop, the bands, the
+base-layer compare against 2.1, flat timing, the hand-off and its chip load,
+the drop and the abstract against 2.1's. At the end it compares 2.0's
+abstract with 1.1's and 2.1's with 2.0's, runs the spare check on its two
+bad layouts and ends with the TAPS sweep. `make handoff` and `make
+flat-timing` take release 2.2. `make -j 4 formal` runs
 the proofs of three mutant survivors and the fabric guard at both clock
 ratios, in about 4 minutes, and
 `make worst-paths`, `make top-hold-paths` and `make top-hold-buffers` give
@@ -364,4 +413,8 @@ gives their versions and which step each one runs).
 - `grade/spares.mk`: release 2.1's checks and hand-off;
   `flow/mec_tile_spares/`, `flow/mec_top_spares/` its flows;
   `runs/spares_2_1.rst` its layout record; `doc/spare_cells.rst` the spare
-  list (generated by `tests/spare_list.py`, `make spare-list`).
+  list (generated by `tests/spare_list.py`, `make eco2-spare-list` with
+  the spares that 2.2 uses).
+- `eco/eco2.mk`, `eco/eco2/`, `flow/mec_top_eco2/`: release 2.2's ECO
+  (patches, cones, hand-mapped part, bind, rewire, timing);
+  `runs/eco2_2_2.rst` its record.
