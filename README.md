@@ -235,6 +235,8 @@ given under *Status*.
 | hand-off set loaded as a macro | within 3 ps of flat timing | 1.42 ps | 1.46 ps | `make eco2-handoff-check` |
 | bench, bit-exact | every output bit, 12 runs | 12 runs | 12 runs, 2.1's 12 runs on 2.2's RTL | sign-off `bench`, `make eco2-compat` |
 | throughput | 38.4 GS/s | 38.415 GS/s | 38.415 GS/s | bench `+test=workload` |
+| coverage, lines and branches | 90% | 99.5%, 99.0% | 99.5%, 99.1% | sign-off `coverage` |
+| mutants caught, all and control | 85%, 70% | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 (the same survivors) | sign-off `mutants` |
 | cells added, removed, moved, resized | 0 each | -- | 0, 0, 0, 0 | sign-off `frozen`, `goals` |
 | nets rerouted | at most 250 (run record) | -- | 216 | sign-off `goals` |
 | base layers against 2.1 | every layer up to M1, every component | -- | equal | `make eco2-base-compare` |
