@@ -288,7 +288,7 @@ eco2-spare-list: $(ECO2_PATCH)/used.txt
 
 # 2.1's bench on 2.2's RTL and netlist, with only ID and STATUS[15:8]
 # expected otherwise (the sign-off configuration's variant
-# description=design_compat)
+# description=design_compat); 2.1's description gives its twelve runs
 ECO2_COMPAT := $(ECO2_BUILD)/compat
 ECO2_COMPAT_PATCHES := $(sort $(wildcard eco/eco2/compat/*.patch))
 
@@ -301,7 +301,7 @@ $(ECO2_COMPAT)/sources.sha256: $(ECO2_SRC)/sources.sha256 FORCE
 	cmp -s $@.new $@ || { \
 	  rm -rf $(ECO2_COMPAT)/tb && cp -r $(GRADE_SRC)/tb $(ECO2_COMPAT)/ && \
 	  for patch in $(ECO2_COMPAT_PATCHES); do patch -d $(ECO2_COMPAT) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done && \
-	  python3 eco/design_copy.py $(ECO2_SRC)/design.json --rtl $(ECO2_SRC) --bench $(ECO2_COMPAT) --data $(GRADE_SRC) \
+	  python3 eco/design_copy.py $(GRADE_SRC)/design.json --rtl $(ECO2_SRC) --bench $(ECO2_COMPAT) --data $(GRADE_SRC) \
 	    --model $(GRADE_SRC) --period clk=$(GRADE_PERIOD) --plusargs +period_ns=$(GRADE_PERIOD) \
 	    --flow flow/mec_top_spares/config.mk --sdc $(eco2_SDC) > $(ECO2_BUILD)/design_compat.json && \
 	  mv $@.new $@; }
