@@ -297,7 +297,7 @@ eco2-compat: $(ECO2_COMPAT)/sources.sha256
 
 $(ECO2_COMPAT)/sources.sha256: $(ECO2_SRC)/sources.sha256 FORCE
 	mkdir -p $(ECO2_COMPAT)
-	{ cat $(GRADE_SRC)/sources.sha256 $(ECO2_SRC)/rtl.sha256; find $(ECO2_COMPAT_PATCHES) -type f | sort | xargs sha256sum; } > $@.new
+	{ cat $(GRADE_SRC)/sources.sha256 $(ECO2_SRC)/rtl.sha256; find $(ECO2_COMPAT_PATCHES) eco/eco2.mk -type f | sort | xargs sha256sum; } > $@.new
 	cmp -s $@.new $@ || { \
 	  rm -rf $(ECO2_COMPAT)/tb && cp -r $(GRADE_SRC)/tb $(ECO2_COMPAT)/ && \
 	  for patch in $(ECO2_COMPAT_PATCHES); do patch -d $(ECO2_COMPAT) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done && \
