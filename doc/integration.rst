@@ -489,7 +489,10 @@ registers                       2.0's                    ``STATUS[15:8]`` SAT,
                                                          ``ID[7:0]`` = 2
 ``clk`` and ``hclk`` tree paths see the table above      2.1's within 0.2 ps
 hand-off port budgets           see the table above      2.1's within 0.6 ps
-chip load against flat timing   within 1.42 ps           within 1.46 ps
+chip load against flat timing   within 1.42 ps           within 1.42 ps
+power on the workload, TT       136.6 mW                 136.7 mW
+static drop, top                0.86% (VDD), 0.87% (VSS) 0.86% (VDD), 0.87% (VSS)
+drop of both levels added       1.01% (VDD), 1.03% (VSS) 1.01% (VDD), 1.03% (VSS)
 spare cells in use              none                     118 of the top's 648
 =============================== ======================== ========================
 
@@ -497,9 +500,8 @@ Software reads ``STATUS``, adjusts the step size or the block count of each
 channel whose ``SAT`` bit is set, and writes those bits back to ``CMD`` with
 ``LOAD`` clear, which clears them and nothing else (interface, *Registers*).
 A channel that saturates again after the read keeps its bit. The tree paths
-and budgets come from the work build's hand-off set of 2.2 against 2.1's;
-the sign-off figures of 2.2 are in the run record *Release 2.2 metal-only
-ECO*.
+and budgets come from the work build's hand-off set of 2.2 against 2.1's,
+the other figures from clean sign-off run 9 (run record *Release 2.2*).
 
 Spare cells
 -----------

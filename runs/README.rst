@@ -355,6 +355,18 @@ stand-in tile abstract are estimates.
      - 0
      - 4,362
      - *Release 2.2 metal-only ECO*
+   * - clean sign-off, run 9, commit c3e9c53
+     - all eight levels
+     - SIGNOFF PASS at all eight levels; stopped on 2.1's bench on 2.2's
+       RTL (fixed in ``5f21f5d``), whose remaining steps then passed on
+       the same build at ``116bdb3``
+     - +42.6, +84.2 (2.1), +44.4 (2.2)
+     - 0
+     - +8.6, +4.0 (2.1), +1.8 (2.2)
+     - 0
+     - 0
+     - 2,743, 4,362 (2.1, 2.2)
+     - *Release 2.2 metal-only ECO*, *Release 2.2*
 
 Records of work other than layout runs: *Surviving mutants: late
 synchronizers and proofs* (the bench run with late synchronizers and the

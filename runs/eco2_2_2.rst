@@ -85,12 +85,12 @@ SDFHx1      10   eight flags, two registered saturations
 ICGx1       8    the flags' clock gate and its seven copies
 =========== ==== ================================================
 
-They stand in 14 of the 20 control islands, none in the top row (``make eco2-spare-list``
-regenerates the integration notes' list with the spare that each holds;
-``runs/mec_top_eco2_control.png`` marks them). No island outside the
-control block is used. Every old cell keeps its loads: the patch reads the
-old read-mux nets rather than replacing them, so the ECO leaves no dead
-cell.
+They stand in 14 of the 20 control islands, none in the top row
+(``make eco2-spare-list`` regenerates the integration notes' list with the
+spare that each holds; ``runs/mec_top_eco2_control.png`` marks them). No
+island outside the control block is used. Every old cell keeps its loads:
+the patch reads the old read-mux nets rather than replacing them, so the
+ECO leaves no dead cell.
 
 Timing attempts
 ---------------
@@ -150,8 +150,8 @@ points. Hold at the points stays at +29 ps or more at FF.
 Layers and frozen checks
 ------------------------
 
-The patch changes 208 nets: 207 that the edits touch and one clock net that
-the router moved. The goal ``nets_rerouted`` is set at 250, the 207 touched
+The patch changes 208 nets by the DEF's wiring: 207 that the edits touch
+and one clock net that the router moved (sign-off counts 216). The goal ``nets_rerouted`` is set at 250, the 207 touched
 nets with a fifth more for the router's neighbours, before the first
 sign-off run. Sign-off's ``frozen`` check (ports, pins, pin order, outline,
 placement, base layers) passes with zero cells added, removed, moved or
@@ -169,24 +169,32 @@ segments added on M7, all outside the bands (``make eco2-route-check``:
 Checks of 2.2
 -------------
 
+Clean sign-off run 9 (run record *Release 2.2*) gave SIGNOFF PASS for
+``mec_top_eco2`` with 30 checks (``runs/signoff/mec_top_eco2.txt``), on a
+routed DEF equal to the work build's:
+
 ========================================= ===========================================
 check                                     result
 ========================================= ===========================================
-sign-off groups frozen, equiv, rtl,       pass (``build/signoff/eco2_elec2``,
-slack, electrical, clocks, routing        ``eco2_layout``)
-sign-off lvs, corners, sdc, constrained,  pass
-exceptions
-sign-off power and ir                     not run yet: they need the bench's workload
-flat timing with 2.1's tile               setup +32.0 ps SS, hold +1.8 ps FF, both
+sign-off, 30 checks                       PASS; setup +44.4 ps at SS, hold +1.8 ps
+                                          at FF; clock slew 38.7 ps at TT; 216 nets
+                                          rerouted (goal 250); zero cells added,
+                                          removed, moved or resized
+sign-off ``ir`` and ``power``             0.86% VDD, 0.87% VSS; 136.7 mW on the
+                                          workload at TT
+2.1's bench on 2.2's RTL and netlist      bench 16 of 16, gatesim 24 of 24
+flat timing with 2.1's tile               setup +42.5 ps SS, hold +1.7 ps FF, both
                                           modes; 254 spare flop pins left out, 10
                                           spare flops in use timed
-hand-off check                            chip load within 1.46 ps of flat timing
+hand-off check                            chip load within 1.42 ps of flat timing
+drop of both levels added                 1.01% VDD, 1.03% VSS (limits 1.65, 1.70)
 abstract against 2.1's                    equal, 1,023 pins, outline, obstructions,
                                           bands
+base layers against 2.1's                 equal
 spare check on the spares left            pass, 118 in use not judged
 scan shift                                41 chains, the lengthened one with 10 more
-hold buffers                              1,191, as 2.1
-SLVT share                                3.22%
+four-state reset, late synchronizers      pass (3 seeds), pass (12 runs)
+hold buffers, SLVT, flop fanout           1,191; 3.22%; 7
 ========================================= ===========================================
 
 Not run or weak

@@ -229,3 +229,43 @@ check of every release, the abstracts of 1.1 (against 1.0), 2.0 (against
 1.1) and 2.1 (against 2.0, tile and top) equal, the spare check rejecting
 both bad layouts, and the TAPS sweep (12 runs). Every routed DEF equals run
 7's, and its ``runs/signoff.csv`` equals the committed one.
+
+Release 2.2
+-----------
+
+The ninth clean sign-off run, of commit ``c3e9c53``, started at 02:36 in a
+fresh clone and its ``make signoff`` ended at 05:05 after 149 minutes. It
+gave SIGNOFF PASS for all eight levels, with every own check of releases
+1.0 to 2.1, and for ``mec_top_eco2``::
+
+  PASS  frozen       6 of 6 items passed, 49 s
+  PASS  equiv        6 of 6 items passed, 201 s
+  PASS  ir           2 of 2 items passed, 611 s
+  PASS  drc          3 of 3 items passed, 1917 s
+  PASS  mutants      2 of 2 items passed, 2099 s
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF PASS mec_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its next step, 2.1's bench on 2.2's RTL and netlist, failed at once::
+
+  fail run/test=saturation,seed=1,period_ns=0.833: BENCH FAIL, after: error: 0.000 ns: unknown test saturation
+
+The variant's design description had been written from 2.2's, whose list
+of runs holds the saturation run that 2.1's bench does not know. So
+``make signoff`` ended with exit 2, and the steps after it did not run.
+Commit ``5f21f5d`` writes the variant from 2.1's description, and
+``116bdb3`` makes the copy again when its make include changes. On the
+same build, at ``116bdb3``, the steps that had not run then ran in 22
+minutes and all passed: 2.1's 12 runs on 2.2's RTL and netlist (bench 16
+of 16, gatesim 24 of 24), 2.2's own checks (``make check-eco2``: SLVT
+3.22%, fanout 7, clock tree, 41 chains, four-state reset, the bench with
+late synchronizers, 1,191 hold buffers, the spare check with 118 spares in
+use), the bind step's stop, the bands, the base-layer compare against 2.1
+(equal) and the layers that differ (M2 to M7, VIA12 to VIA67, M1 shapes of
+no area), flat timing with 2.1's tile (setup +42.5 ps at SS, hold +1.7 ps
+at FF), the hand-off set (chip load within 1.42 ps), the drop of both
+levels (1.01% VDD, 1.03% VSS), 2.2's abstract against 2.1's (equal), 2.0's
+against 1.1's and 2.1's against 2.0's (equal, tile and top), the spare
+check's two bad layouts (rejected) and the TAPS sweep (12 runs). Run 9's
+routed DEFs equal the work build's, and its ``runs/signoff.csv`` rows for
+1.0 to 2.1 equal the committed ones.

@@ -80,6 +80,20 @@ mec_top_eco1,setup_slack_ns,0.145685
 mec_top_eco1,synth_cells,17037
 mec_top_eco1,timed_endpoints,33308
 mec_top_eco1,wire_length_um,179666
+mec_top_eco2,bench_gsps,38.415
+mec_top_eco2,cell_area_um2,4361.84
+mec_top_eco2,core_area_um2,53925.7
+mec_top_eco2,die_area_um2,55221.7
+mec_top_eco2,excepted_endpoints,272
+mec_top_eco2,exceptions,7
+mec_top_eco2,hold_slack_ns,0.001769
+mec_top_eco2,max_delays_ns,10.833
+mec_top_eco2,period_ns,0.833
+mec_top_eco2,power_mw,136.685
+mec_top_eco2,setup_slack_ns,0.044413
+mec_top_eco2,synth_cells,17139
+mec_top_eco2,timed_endpoints,33364
+mec_top_eco2,wire_length_um,181089
 mec_top_spares,bench_gsps,38.415
 mec_top_spares,cell_area_um2,4361.84
 mec_top_spares,core_area_um2,53925.7

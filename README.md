@@ -24,22 +24,22 @@ The routed top of the clean sign-off run (runs/, *Clean sign-off run*): the
 west control block with its four SRAMs, the eight tiles, the south and
 north strips, and no top M7 wiring in the bands kept over the tiles.
 
-**Status: releases 1.0, 1.1, 2.0 and 2.1 signed off.** One `make signoff`
-from a clean checkout of commit `ac5177f` (run 8) rebuilt release 1.0
-(tile and top) to GDS, made release 1.1 as an ECO on 1.0's routed top, and
-built releases 2.0 and 2.1 beside them. It ended with exit 0 after 110
-minutes and gave SIGNOFF PASS for `mec_tile`, `mec_top`, `mec_top_eco1`,
-`mec_tile_1200`, `mec_top_1200`, `mec_tile_spares` and `mec_top_spares`,
-with the project's own checks, flat timing, the hand-off sets' chip load
-and the drop of both levels at every release, the four abstracts equal
-(1.0, 1.1, 2.0 and 2.1), the spare check rejecting its two bad layouts and
-the TAPS sweep. Its routed DEFs equal those of run 7 (commit `2493e8e`), whose
-figures the tables below give and on whose build both 2.1 configurations
-passed the release bars (`signoff run signoff/mec_tile_spares.toml
---release`, and the same for `mec_top_spares`; run record *Release 2.1*).
-Run 7 had stopped at its last compare on a folder name, which `ac5177f`
-mends. The commits after `ac5177f` change documents, records and a report
-target only. *Open items* lists what is still weak.
+**Status: releases 1.0, 1.1, 2.0, 2.1 and 2.2 signed off.** One `make
+signoff` from a clean checkout of commit `c3e9c53` (run 9) rebuilt release
+1.0 (tile and top) to GDS, made release 1.1 as an ECO on 1.0's routed top,
+built releases 2.0 and 2.1 beside them and made release 2.2 as a metal-only
+ECO on 2.1's routed top. It gave SIGNOFF PASS for `mec_tile`, `mec_top`,
+`mec_top_eco1`, `mec_tile_1200`, `mec_top_1200`, `mec_tile_spares`,
+`mec_top_spares` and `mec_top_eco2` after 149 minutes, and then stopped on
+2.1's bench on 2.2's RTL, whose design description took 2.2's list of runs.
+Commit `5f21f5d` takes 2.1's list, and the steps that had not run (2.1's
+bench on 2.2's RTL and netlist, 2.2's own checks, flat timing, hand-off,
+drop and abstract compare, the other releases' abstract compares, the spare
+check's bad layouts and the TAPS sweep) then ran on the same build at
+`116bdb3` and all passed in 22 minutes. `mec_top_eco2` passed the release
+bars on that build (run record *Release 2.2*). The routed DEFs of run 9
+equal the work build's, and its figures for 1.0 to 2.1 equal run 7's.
+*Open items* lists what is still weak.
 
 ### Release 1.1 against 1.0
 
@@ -223,16 +223,18 @@ Figures are from the clean sign-off run of commit `2493e8e` (run 7); the
 ### Release 2.2 targets
 
 Every target of 2.1 holds for 2.2 at the top and flat with 2.1's tile,
-with the ECO's own in addition. Figures are from the work build of the
-commits of this release (sign-off groups run apart); the clean run is
-given under *Status*.
+with the ECO's own in addition. Figures are from clean sign-off run 9
+(commit `c3e9c53`, with the steps after 2.2's sign-off run again at
+`116bdb3` on the same build); coverage and mutants are of the work build,
+whose routed DEF equals run 9's.
 
 | target | limit | 2.1 top | 2.2 top | run |
 |---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS, then `--release` | PASS (29), release PASS (30) | PASS (30) | `runs/signoff/mec_top_eco2.txt` |
 | clock `clk`, setup at SS | 0.833 ns, slack >= 0 | +84.2 ps | +44.4 ps | sign-off `slack` |
 | hold at FF, both modes | slack >= 0 | +4.0 ps | +1.8 ps | sign-off `slack` |
-| flat timing with 2.1's tile, both modes | slack >= 0 | setup +42.5, hold +4.1 ps | setup +32.0, hold +1.8 ps | `make eco2-flat-timing` |
-| hand-off set loaded as a macro | within 3 ps of flat timing | 1.42 ps | 1.46 ps | `make eco2-handoff-check` |
+| flat timing with 2.1's tile, both modes | slack >= 0 | setup +42.5, hold +4.1 ps | setup +42.5, hold +1.7 ps | `make eco2-flat-timing` |
+| hand-off set loaded as a macro | within 3 ps of flat timing | 1.42 ps | 1.42 ps | `make eco2-handoff-check` |
 | bench, bit-exact | every output bit, 12 runs | 12 runs | 12 runs, 2.1's 12 runs on 2.2's RTL | sign-off `bench`, `make eco2-compat` |
 | throughput | 38.4 GS/s | 38.415 GS/s | 38.415 GS/s | bench `+test=workload` |
 | coverage, lines and branches | 90% | 99.5%, 99.0% | 99.5%, 99.1% | sign-off `coverage` |
@@ -248,7 +250,10 @@ given under *Status*.
 | hold buffers at the top | under 2,000 | 1,191 | 1,191 | `make check-eco2` |
 | clock slew at register pins, TT | 60 ps | 28.5 ps | 38.7 ps | sign-off `clocks` |
 | port register skew | 41.7 ps | 20.7 ps | 20.2 ps | sign-off `clocks` |
-| routing, LVS | no fault | 0 | 0 | sign-off `routing`, `lvs` |
+| static IR drop, worst rail | 2.0% top | 0.87% | 0.86% VDD, 0.87% VSS | sign-off `ir` |
+| drop of both levels added | 1.65% VDD, 1.70% VSS | 1.01%, 1.03% | 1.01%, 1.03% | `make eco2-drop` |
+| routing, DRC, LVS | no fault | 0 | 0 | sign-off `routing`, `drc`, `lvs` |
+| power on the workload, TT | -- | 136.6 mW | 136.7 mW | sign-off `power` |
 
 Power, IR drop and every path through the SRAMs rest on the SRAM's
 typical-only view, and are estimates.
@@ -341,7 +346,7 @@ typical-only view, and are estimates.
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs what it needs and runs
-`make ci` (about 19 minutes): the model's tests, sign-off's lock, design,
+`make ci` (about 22 minutes): the model's tests, sign-off's lock, design,
 bench, mutant and coverage checks, the same lock, design and bench checks
 of 1.1's patched copy, the tile through placement with its floorplan,
 scan, equivalence and early constraint checks, the top's early
