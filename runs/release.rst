@@ -269,3 +269,18 @@ against 1.1's and 2.1's against 2.0's (equal, tile and top), the spare
 check's two bad layouts (rejected) and the TAPS sweep (12 runs). Run 9's
 routed DEFs equal the work build's, and its ``runs/signoff.csv`` rows for
 1.0 to 2.1 equal the committed ones.
+
+The release bars were then run on that clone and its build, beside the
+remaining steps: ``signoff run signoff/mec_top_eco2.toml --release -j 4``
+passed in 38 minutes with 31 checks, its figures within 2% of the ones that
+run 9 recorded::
+
+  PASS  frozen       6 of 6 items passed, 57 s
+  PASS  bench        16 of 16 items passed, 900 s
+  PASS  drc          3 of 3 items passed, 2056 s
+  PASS  mutants      2 of 2 items passed, 2226 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS mec_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+No pending list exists: ``tb/pending`` and ``signoff/pending`` are absent.

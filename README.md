@@ -230,7 +230,7 @@ whose routed DEF equals run 9's.
 
 | target | limit | 2.1 top | 2.2 top | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS, then `--release` | PASS (29), release PASS (30) | PASS (30) | `runs/signoff/mec_top_eco2.txt` |
+| sign-off verdict | SIGNOFF PASS, then `--release` | PASS (29), release PASS (30) | PASS (30), release PASS (31) | `runs/signoff/mec_top_eco2.txt`, `runs/release.rst` |
 | clock `clk`, setup at SS | 0.833 ns, slack >= 0 | +84.2 ps | +44.4 ps | sign-off `slack` |
 | hold at FF, both modes | slack >= 0 | +4.0 ps | +1.8 ps | sign-off `slack` |
 | flat timing with 2.1's tile, both modes | slack >= 0 | setup +42.5, hold +4.1 ps | setup +42.5, hold +1.7 ps | `make eco2-flat-timing` |
@@ -323,8 +323,9 @@ typical-only view, and are estimates.
   sites at its east edge have no spare clock gate in reach. Three groups
   of the tile's paths have less than the 40 to 50 ps that a metal fix
   costs: the estimator's accumulator (+42.5 ps) and product (+44.0 ps),
-  and one lane sum of the correction (+47.6 ps). No metal fix has been made
-  on 2.1 yet (run record *Release 2.1 spare cells*).
+  and one lane sum of the correction (+47.6 ps) (run record *Release 2.1
+  spare cells*). Release 2.2 is the first metal fix, at the top; none has
+  been made in the tile.
 - A top-level sign-off run started before its tile's own run counts the
   tiles with no power, without a note; `make signoff` always runs the tile
   first.
