@@ -92,6 +92,23 @@ define equivalence
 	tail -3 $(3)/eqcheck.log
 endef
 
+# release 2.2's patch cells and proof view $(2) against the patch's function
+# $(1), in folder $(3), where the checker must end with exit $(4): 0 for
+# equal, 1 for a difference found
+define patch_equivalence
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	cp $(1) $(3)/in/patch.v
+	cp $(firstword $(2)) $(3)/in/cells.v
+	python3 tools/eqcheck/inverted_inputs.py $(lastword $(2)) $(3)/in/cells_proof.v
+	sed -e "s|@LIBS@|$(subst $(space),$(comma)$(space),$(foreach lib,$(call slow_libs,LVT),'$(lib)'))|" \
+	  -e "s|@THREADS@|$(FLOW_THREADS)|" tools/eqcheck/patch_job.yaml > $(3)/job.yaml
+	cd $(3) && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -1 eqcheck.log; \
+	  [ $$status -eq $(4) ] || { tail -20 eqcheck.log; echo "equivalence: exit $$status, expected $(4)"; exit 1; }; }
+endef
+
+patch_equivalence_files := tools/eqcheck/patch_job.yaml tools/eqcheck/inverted_inputs.py
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
