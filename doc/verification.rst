@@ -713,6 +713,51 @@ BUSY, and flags are set only in a sweep); the RTL gives the set priority,
 and no test shows it. No compute reset falls during a sweep that sets
 flags.
 
+The proof ``saturation_flags`` (``make formal-eco2``, which makes the
+patched copy first) shows the flag's cycle, which the bench cannot. It runs
+on the update unit of 2.2's copy, the smallest unit that holds the
+registered saturation, the per-tile write strobes and the flags, with every
+input free but for two rules of the register file: a ``COEF`` write follows
+a cycle without BUSY, and the clear mask is zero outside a ``CMD`` write.
+The first compute reset lasts 8 cycles, and later ones may fall in any
+cycle. A checker bound into the unit forms the unsaturated sum of the word
+in the stepper's second stage again. Once the first reset has ended, it
+asserts that an update sweep's coefficient word of channel c whose sum lies
+outside the 12-bit range is followed by the write strobe of channel c in
+the next cycle and by ``SAT[c]`` in the cycle after that, the second cycle
+after the sum, and that ``SAT[c]`` rises in no other cycle. The task
+``late`` runs a copy of the unit, made by ``sed`` in the build folder,
+whose set term and gate enable take one more register, so that every flag
+comes one cycle late. The task expects its failure, and the target fails
+if it passes. Times are sby's process times. The whole target took 207 s.
+
+========================== ===================== ========= ========= =======
+proof                      variant               engine    result    time
+========================== ===================== ========= ========= =======
+``saturation_flags``       2.2's update unit     abc pdr   PASS      4 s
+``saturation_flags``       flag one cycle late   abc bmc3  FAIL,     217 s
+                                                           step 1243
+========================== ===================== ========= ========= =======
+
+The first update comes two blocks after the reset, so the late flag first
+shows at step 1243, with two steps to a cycle. abc finds it in 88 s. z3 had
+not replayed that trace after 25 minutes, so the late task replays it with
+yices, which takes half a minute, and writing the trace takes the rest. In
+the trace the flag of channel 0 is still clear in the second cycle after
+its sum, while the copy's extra register holds its set.
+
+Three more runs were made once outside make. A set term without the write
+strobe fails the assertion that no flag rises without its word (step
+1243). The unit without the ``COEF`` rule fails the same assertion: a
+``COEF`` write to channel 1 stands in the unit's write register in the
+cycle of a saturating sum of channel 0, raises the strobe of channel 1
+beside the update's, and sets its flag. The register file never starts a
+``COEF`` write while BUSY, so the top cannot make that case, and the proof
+takes the rule as an assumption. The late task on the unmutated unit
+passes to depth 1300 (166 s), which fails the target as intended. The
+proof ends at the flags' register, and the read path to ``STATUS[15:8]``
+rests on the bench.
+
 The four-state reset run of 2.2's copy passes three seeds (``make
 check-eco2-four-state``). The scan shift run passes all 41 chains, the one
 through the ten new flops included (``make check-eco2-scan``).

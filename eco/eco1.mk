@@ -98,7 +98,7 @@ eco1-repair: eco1-patch
 eco1-final: eco1-repair
 	$(MAKE) --no-print-directory $(ECO1_RESULTS)/6_1_fill.odb
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/mec_top/config.mk) \
-	  WORK_HOME=$(abspath $(ECO1_BUILD)/flow) FLOW_VARIANT=eco1 FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) \
+	  WORK_HOME=$(abspath $(ECO1_BUILD)/flow) FLOW_VARIANT=eco1 FLOW_HOME=$(FLOW_HOME) $(flow_tool) \
 	  NUM_CORES=$(FLOW_THREADS) OR_SEED=$(FLOW_SEED) do-6_report do-gds
 	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
 	mkdir -p $(ECO1_BUILD)/final

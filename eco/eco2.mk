@@ -107,13 +107,15 @@ $(ECO2_PATCH)/edits.txt: $(ECO2_PATCH)/cells.v $(ECO2_ROUTED) $(ECO2_ROUTED_DEF)
 	  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(ECO2_LEFS)),--lef $(lef)) --folder $(dir $@)
 
 # the hand-mapped part of the patch beside the mapped cones of the rest,
-# proved equal to the patch's function
-$(ECO2_PATCH)/cells.v: $(ECO2_PATCH)/mapped.v flow/mec_top_eco2/patch_cells.v flow/mec_top_eco2/merge.py flow/mec_top_eco2/patch_equal.tcl
+# proved equal to the patch's function; the same proof must find the
+# difference when channels 0 and 1 take each other's clear
+$(ECO2_PATCH)/cells.v: $(ECO2_PATCH)/mapped.v flow/mec_top_eco2/patch_cells.v flow/mec_top_eco2/merge.py $(patch_equivalence_files)
 	python3 flow/mec_top_eco2/merge.py --mapped $< --hand flow/mec_top_eco2/patch_cells.v \
 	  --complements $(ECO2_PATCH)/complements.txt --output $@.new --proof $(ECO2_PATCH)/cells_proof.v
-	PATCH_GOLD=$(ECO2_PATCH)/patch.v PATCH_GATE='$@.new $(ECO2_PATCH)/cells_proof.v' PATCH_LIBS='$(call slow_libs,LVT)' \
-	  yosys -c flow/mec_top_eco2/patch_equal.tcl > $(ECO2_PATCH)/cells_equal.log 2>&1 \
-	  || { tail -20 $(ECO2_PATCH)/cells_equal.log; exit 1; }
+	$(call patch_equivalence,$(ECO2_PATCH)/patch.v,$@.new $(ECO2_PATCH)/cells_proof.v,$(realpath $(ECO2_PATCH))/equal,0)
+	sed -e '/hand_drop_0 /s/h_clear_0/h_clear_1/' -e '/hand_drop_1 /s/h_clear_1/h_clear_0/' $@.new > $(ECO2_PATCH)/cells_swapped.v
+	test "$$(diff $@.new $(ECO2_PATCH)/cells_swapped.v | grep -c '^>')" = 2
+	$(call patch_equivalence,$(ECO2_PATCH)/patch.v,$(ECO2_PATCH)/cells_swapped.v $(ECO2_PATCH)/cells_proof.v,$(realpath $(ECO2_PATCH))/swapped,1)
 	mv $@.new $@
 
 # the edits on 2.1's routed database, and the touched nets routed again from
