@@ -13,10 +13,9 @@ include flow/common/cells.mk
 LEVELS :=
 include $(wildcard flow/*/level.mk)
 include tests/checks.mk
-include formal/formal.mk
 # the sources of release 2.0, the 1.2 GHz grade of release 1.1, and
 # release 2.1, the grade with spare cells
-include grade/1200.mk grade/spares.mk
+include grade/1200.mk grade/spares.mk lp/lp.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -156,6 +155,8 @@ $(foreach level,$(LEVELS),$(foreach step,$(STEPS),$(eval $(call restart_rule,$(l
 
 # changes after release 1.0, made on its routed database
 include eco/eco1.mk eco/eco2.mk
+# proofs, some of them on release 2.2's patched copy
+include formal/formal.mk
 include tests/flat.mk
 # release 2.1: the spare check, the base-layer compare and the spare list
 include tests/spares.mk tests/base_layers.mk tests/spare_list.mk
@@ -170,7 +171,7 @@ CI_LEVELS ?= tile
 
 .PHONY: ci ci-model ci-function ci-top-early ci-eco1
 ci: ci-model ci-function ci-eco1 $(foreach level,$(CI_LEVELS),$(level)-place $(level)-check $(level)-equiv $(level)-early) ci-top-early \
-  ci-grade ci-spares ci-eco2
+  ci-grade ci-spares ci-eco2 ci-lp
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -238,11 +239,12 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.0-1.1 > build/signoff_1.0_1.1.log 2>&1 & releases=$$!; \
 	  $(MAKE) --no-print-directory grade-signoff > build/signoff_2.0.log 2>&1; grade=$$?; \
 	  $(MAKE) --no-print-directory spares-signoff > build/signoff_2.1.log 2>&1; spares=$$?; \
-	  $(MAKE) --no-print-directory eco2-signoff > build/signoff_2.2.log 2>&1; last=$$?; \
+	  $(MAKE) --no-print-directory eco2-signoff > build/signoff_2.2.log 2>&1; metal=$$?; \
+	  $(MAKE) --no-print-directory lp-signoff > build/signoff_2.3.log 2>&1; last=$$?; \
 	  wait $$releases; first=$$?; \
-	  tail -n 30 build/signoff_1.0_1.1.log build/signoff_2.0.log build/signoff_2.1.log build/signoff_2.2.log; \
-	  echo "releases 1.0 and 1.1: exit $$first, release 2.0: exit $$grade, release 2.1: exit $$spares, release 2.2: exit $$last"; \
-	  test $$first -eq 0 && test $$grade -eq 0 && test $$spares -eq 0 && test $$last -eq 0
+	  tail -n 30 build/signoff_1.0_1.1.log build/signoff_2.0.log build/signoff_2.1.log build/signoff_2.2.log build/signoff_2.3.log; \
+	  echo "releases 1.0 and 1.1: exit $$first, release 2.0: exit $$grade, release 2.1: exit $$spares, release 2.2: exit $$metal, release 2.3: exit $$last"; \
+	  test $$first -eq 0 && test $$grade -eq 0 && test $$spares -eq 0 && test $$metal -eq 0 && test $$last -eq 0
 	$(MAKE) --no-print-directory grade-lef-compare spares-lef-compare check-spares-faults
 	tests/taps_sweep.sh
 

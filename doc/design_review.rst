@@ -489,3 +489,71 @@ the run record *Release 2.2 metal-only ECO* gives the figures.
      - The clear is per channel: ``CMD[8+c]`` clears ``SAT[c]``.
      - Bench run ``saturation`` (a clear of one bit while another stays
        set)
+
+Release 2.3: power recovery
+---------------------------
+
+The plan of the power recovery was read against the requirements, the
+released specification, the run records, the sign-off summaries and the
+SRAM's timing view before the first implementation run. Each finding below
+came with its failing case and changed the plan. The run record *Release
+2.3 power recovery* gives the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - A memory clock gate enabled from the accumulator's schedule alone
+       stays closed for software's snapshot reads, which wait out ``BUSY``
+       and meet no sweep; enabled a cycle ahead of the registered enables it
+       closes on the access edge and loses the last access of a run.
+     - The gate's enable is the OR of the macro's own read and write
+       enables, which are registered terms (the snapshot read from
+       ``u_regs`` included) and are sampled by the macro on the same edge.
+     - Bench runs ``snapshot`` and every other run bit-exact on 2.3's RTL
+       and netlist; ``make lp-proofs`` (the gated wrapper against 2.2's)
+   * - P2
+     - high
+     - A gate inside the memory wrapper drives two 25 fF clock pins with an
+       edge over 300 ps at TT and loses the macro's 110 ps clock lead, for
+       which 1.0 took 560 hold buffers.
+     - The gate stands at the head of the macro's early branch: the tree
+       step connects it to the tap and puts the BUFx12f between the gate
+       and the pins. The tap is taken 150 ps ahead of the leaf instead of
+       110 ps, for the gate's own delay.
+     - Sign-off ``clocks`` and ``slack`` at FF of ``mec_top_lp``; the
+       top's hold-buffer count by input kind
+   * - P3
+     - medium
+     - A floor of 50 ps for every group lets the cell step take groups with
+       80 ps down to 50 ps, where a spare gate with 35 um of wire no longer
+       fits.
+     - Each level's floor is derived from a spare NAND2x1 with the level's
+       reach of wire at SS: 50 ps at the tile (37 ps, raised to the least
+       allowed) and 55 ps at the top (54 ps). Repair aims at the floor and
+       the recovery keeps it.
+     - ``make lp-slack-groups`` against 2.2's groups
+   * - P4
+     - medium
+     - The proofs of added gates and enables were planned in the open
+       prover, while equivalence belongs to the equivalence checker.
+     - Each changed unit is proved sequentially equal to 2.2's in the
+       equivalence checker, with its job files among the tool files.
+     - ``make lp-proofs``; the tool notes
+   * - P5
+     - medium
+     - A clock gate judged by its own power against its registers' leaves
+       out the hold and leaf buffers that its late branch takes (2.0's
+       snapshot registers took 823).
+     - A gate is judged on a placed and routed trial with its branch's hold
+       at FF and the hold buffers counted; the 793 ADC-input buffers stay
+       in the baseline.
+     - The record's measure table; sign-off ``slack`` at FF; the top's
+       hold-buffer count

@@ -25,6 +25,19 @@ mec_tile_1200,setup_slack_ns,0.022714
 mec_tile_1200,synth_cells,15503
 mec_tile_1200,timed_endpoints,13148
 mec_tile_1200,wire_length_um,62555.3
+mec_tile_lp,bench_gsps,38.415
+mec_tile_lp,cell_area_um2,2694.22
+mec_tile_lp,core_area_um2,4464.54
+mec_tile_lp,die_area_um2,4776.55
+mec_tile_lp,excepted_endpoints,0
+mec_tile_lp,exceptions,1
+mec_tile_lp,hold_slack_ns,0.008098
+mec_tile_lp,period_ns,0.833
+mec_tile_lp,power_mw,10.7992
+mec_tile_lp,setup_slack_ns,0.06788
+mec_tile_lp,synth_cells,14947
+mec_tile_lp,timed_endpoints,12866
+mec_tile_lp,wire_length_um,65418.8
 mec_tile_spares,bench_gsps,38.415
 mec_tile_spares,cell_area_um2,2742.63
 mec_tile_spares,core_area_um2,4464.54

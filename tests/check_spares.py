@@ -18,6 +18,8 @@ MIX = {
 MASTER_SUFFIX = "_ASAP7_75t_L"
 TIES = ("tiehi", "tielo")
 FLOPS = ("flop0", "flop1")
+GATES = tuple(kind for kind in MIX if kind not in TIES + FLOPS + ("clock_gate",))
+GROUPS = {"logic gates": GATES, "flops": FLOPS, "clock gates": ("clock_gate",)}
 TILE_MASTER = "mec_tile"
 SWAPPED = ("E", "W", "FE", "FW")
 
@@ -283,6 +285,23 @@ def nearest_island(xs, ys, islands):
     return distance, which
 
 
+def spares_in_reach(xs, ys, islands, free, reach):
+    boxes = numpy.array(islands, float)
+    counts = numpy.empty((len(xs), free.shape[1]), int)
+    chunk = 20000
+    for start in range(0, len(xs), chunk):
+        x = xs[start:start + chunk, None]
+        y = ys[start:start + chunk, None]
+        dx = numpy.maximum(numpy.maximum(boxes[None, :, 0] - x, x - boxes[None, :, 2]), 0)
+        dy = numpy.maximum(numpy.maximum(boxes[None, :, 1] - y, y - boxes[None, :, 3]), 0)
+        counts[start:start + chunk] = ((dx + dy) <= reach).astype(int) @ free
+    return counts
+
+
+def amount(count, group):
+    return f"{count} {group[:-1] if count == 1 else group}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="design", required=True, help="placed or final DEF of one level")
@@ -291,7 +310,14 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="um from every row site to an island")
     parser.add_argument("--used", help="spare cells that a metal fix has put to use, one a line, the spare first; their "
                         "connections are not judged")
+    parser.add_argument("--gates", type=int, help="spare logic gates, ties left out, that every row site must reach")
+    parser.add_argument("--flops", type=int, help="spare flops that every row site must reach")
+    parser.add_argument("--clock-gates", type=int, help="spare clock gates that every row site must reach")
     args = parser.parse_args()
+    needed = {group: minimum for group, minimum in zip(GROUPS, (args.gates, args.flops, args.clock_gates))
+              if minimum is not None}
+    if any(minimum < 1 for minimum in needed.values()):
+        parser.error("--gates, --flops and --clock-gates take a count of 1 or more")
 
     try:
         settings = read_config(args.config)
@@ -426,15 +452,26 @@ def main():
             island_boxes[island] = (min(previous[0], box[0]), min(previous[1], box[1]),
                                     max(previous[2], box[2]), max(previous[3], box[3]))
 
+    # spares free for a fix, island by island
+    # A spare in use or not placed is left out of the counts.
+    spare_islands = sorted(island_boxes)
+    free = numpy.zeros((len(spare_islands), len(needed)), int)
+    for row, island in enumerate(spare_islands):
+        for column, group in enumerate(needed):
+            names = [found[island].get(kind) for kind in GROUPS[group]]
+            free[row, column] = sum(1 for name in names if name and name not in used and components[name]["at"])
+
     # reach from every free row site of a region to its nearest island
     excluded = [box for box, _ in blocks.values()] + design["blockages"]
     reach = round(args.reach * units)
     table = []
+    worst_sites = []
     for region, columns, lines in grid:
         names = [island for island in islands if islands[island] == region and island in island_boxes]
         counts = Counter(kind for island in names for kind in found[island])
         xs, ys = site_centres(design, sites, boxes[region], excluded, units)
         worst = None
+        fewest = None
         if check.check(len(xs) > 0, f"region {region} has no free row sites") and \
                 check.check(names, f"region {region} has no placed island"):
             distance, which = nearest_island(xs, ys, [island_boxes[island] for island in names])
@@ -444,20 +481,47 @@ def main():
             check.check(over == 0, f"region {region}: {over} of {len(xs)} row sites are over {args.reach:g} um "
                         f"from the nearest island, the worst {worst / units:.2f} um at ({xs[index] / units:.3f}, "
                         f"{ys[index] / units:.3f}) from {names[which[index]]}")
+
+            # spares of every island within reach, against the minimums
+            # The worst site has the lowest share of any one minimum, and of
+            # those the lowest share summed over all of them.
+            if needed:
+                found_here = spares_in_reach(xs, ys, [island_boxes[island] for island in spare_islands], free, reach)
+                share = found_here / numpy.array(list(needed.values()), float)
+                worst_site = int(numpy.lexsort((share.sum(axis=1), share.min(axis=1)))[0])
+                short = int((share < 1).any(axis=1).sum())
+                fewest = found_here.min(axis=0)
+                found_text = ", ".join(amount(int(count), group) for count, group in zip(found_here[worst_site], needed))
+                at = f"({xs[worst_site] / units:.3f}, {ys[worst_site] / units:.3f})"
+                check.check(short == 0, f"region {region}: {short} of {len(xs)} row sites have under "
+                            f"{' or '.join(amount(minimum, group) for group, minimum in needed.items())} "
+                            f"within {args.reach:g} um, the worst at {at} with {found_text}")
+                worst_sites.append(f"worst row site of region {region} at {at}: {found_text} within {args.reach:g} um")
         table.append([region, f"{columns} x {lines}", len(names), columns * lines, sum(counts.values()),
                       sum(count for kind, count in counts.items() if kind not in TIES),
                       sum(counts[kind] for kind in FLOPS), counts["clock_gate"], len(xs),
                       "-" if worst is None else f"{worst / units:.2f}"])
+        if needed:
+            table[-1] += ["-"] * len(needed) if fewest is None else [int(count) for count in fewest]
 
     # inventory table
     total = ["all", "", *(sum(row[index] for row in table) for index in range(2, 9)), ""]
     header = ["region", "grid", "islands", "of", "cells", "logic", "flops", "clock gates", "row sites", "worst um"]
+    for index, group in enumerate(needed):
+        header.append(f"fewest {group}")
+        column = [row[10 + index] for row in table if row[10 + index] != "-"]
+        total.append(min(column) if column else "-")
     rows = [header, *table, total]
     widths = [max(len(str(row[index])) for row in rows) for index in range(len(header))]
     for row in rows:
         print("  ".join(str(value).ljust(width) if index == 0 else str(value).rjust(width)
                         for index, (value, width) in enumerate(zip(row, widths))))
     print(f"reach limit {args.reach:g} um, {len(MIX)} cells an island under prefix {prefix}")
+    if needed:
+        print(f"every row site needs {', '.join(amount(minimum, group) for group, minimum in needed.items())} "
+              f"free within {args.reach:g} um, counted over all islands")
+        for line in worst_sites:
+            print(line)
     print(f"{check.passed} passed, {len(check.faults)} failed")
     return 1 if check.faults else 0
 

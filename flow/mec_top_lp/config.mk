@@ -1,0 +1,13 @@
+# release 2.3: 2.1's top flow built again for power, with 2.3's tile and
+# each SRAM's clock behind its gate
+include $(dir $(lastword $(MAKEFILE_LIST)))../mec_top_spares/config.mk
+
+TILE_VIEWS := $(PROJECT)/build/mec_tile_lp/views
+export ADDITIONAL_GDS = $(PROJECT)/build/mec_tile_lp/final/mec_tile.gds
+
+# clock tree
+export PRE_CTS_TCL = $(PROJECT)/flow/mec_top_lp/cts.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/mec_top_lp/post_cts.tcl
+# The SRAM clock gate and the buffer behind it take about 40 ps of 2.1's
+# 110 ps lead at SS, so the gate's tap is taken that much higher up.
+export SRAM_CLOCK_LEAD = 150
