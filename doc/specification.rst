@@ -430,3 +430,25 @@ vias alone, and the tile is 2.1's. Its RTL differs from 2.1 in the register
 file, the update unit and the top's wiring between them. 2.1's read mux is
 kept whole in the RTL and the flags and the new ``ID`` value join it at its
 output, so that the patch changes the read register's inputs alone.
+
+Release 2.3 is release 2.2's function built again at both levels for less
+power on the workload: every output bit in every cycle equals 2.2's, and
+``ID[7:0]`` stays 2. Its RTL is 2.2's with three power patches
+(``lp/*.patch``), none of which changes a port, a register read or a
+latency:
+
+- Each SRAM wrapper gates the macro's clock with a ``mec_clock_gate``
+  whose enable is the OR of the macro's own read and write enables (both
+  held low while ``scan_en`` is set) and whose test enable is
+  ``scan_en``. The macro model acts only on an edge with an enable set, so
+  the edges that the gate removes changed nothing. In the layout the gate
+  heads the macro's early clock branch (see *Clocks and resets*), ahead of the
+  buffer that drives ``rclk`` and ``wclk``.
+- The estimator holds one residual register for each two correlation
+  slots of a phase, where 2.2 held one for each slot; the copies were
+  equal registers.
+- The estimator's block strobe copies (``block7_q``) and the sums' load
+  copies (``load_q``) share one clock gate. Its enable is set in every
+  cycle in which one of them can change: while the strobe stands in
+  ``block6_q`` or ``block7_q``, while the load copies are set (a register
+  ``strobe_q`` follows them), and while either reset is asserted.

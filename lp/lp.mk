@@ -167,3 +167,12 @@ power-split:
 	  > $(SPLIT_OUT)/split.log 2>&1 || { tail -5 $(SPLIT_OUT)/split.log; exit 1; }
 	python3 tests/power_split.py --instances $(SPLIT_RUN)/power/instances.tsv --clock $(SPLIT_OUT)/clock_pins.tsv \
 	  --netlist $(SPLIT_RUN)/layout/final.v --label $(notdir $(SPLIT_RUN)) | tee $(SPLIT_OUT)/split.txt
+
+# pictures of release 2.3: the routed tile with its islands, and the top
+.PHONY: lp-pictures
+lp-pictures:
+	$(call check_exists,$(tilelp_BUILD)/final/mec_tile.def $(toplp_BUILD)/final/mec_top.def $(toplp_MACRO_LEFS))
+	$(PYTHON_EXE) tests/spare_picture.py --def $(tilelp_BUILD)/final/mec_tile.def --config flow/mec_tile_lp/config.mk \
+	  --lef $(call layout_lefs,$(tilelp_LAYOUT_VT)) --height 500 --output runs/mec_tile_lp_layout.png
+	PICTURE_DEF=$(toplp_BUILD)/final/mec_top.def PICTURE=runs/mec_top_lp_layout.png PICTURE_RESOLUTION=0.49 \
+	  PICTURE_LEFS='$(call layout_lefs,$(toplp_LAYOUT_VT)) $(toplp_MACRO_LEFS)' $(open_script) flow/common/picture.tcl

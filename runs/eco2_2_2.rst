@@ -27,9 +27,11 @@ content:
    islands' masters alone. ``patch_cells.v`` holds a hand-mapped part for
    the read register, the flags, the clear strobe and the gate enable; the
    mapped cones of the two steppers' limits complete it. ``merge.py`` joins
-   them and a SAT proof (``patch_equal.tcl``) holds the result equal to the
-   patch's function. The proof fails on a hand-mapped part with one input
-   swapped.
+   them and a proof holds the result equal to the patch's function. The
+   proof ran in an open SAT solver for the release, and fails on a
+   hand-mapped part with one input swapped; it now runs in the equivalence
+   checker (``tools/``), which must also find the difference when channels
+   0 and 1 take each other's clear.
 3. Bind (``bind.py``): each new cell takes the nearest free spare of its
    master within reach of the patch (35 um of a routed cell that the patch
    joins), the gates of a small cone all in one island where they fit, and

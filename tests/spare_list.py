@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 import textwrap
@@ -87,12 +88,21 @@ def read_inputs(paths):
     return inputs
 
 
-def read_config(path):
+def read_settings(path):
     settings = {}
     for line in open(path):
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)", line)
+        if included:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
         match = re.match(r"\s*export\s+(SPARE_\w+)\s*=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_config(path):
+    settings = read_settings(path)
     for name in ("SPARE_PREFIX", "SPARE_GRID"):
         if name not in settings:
             raise ValueError(f"{path}: no {name}")

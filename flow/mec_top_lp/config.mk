@@ -11,3 +11,11 @@ export POST_CTS_TCL = $(PROJECT)/flow/mec_top_lp/post_cts.tcl
 # The SRAM clock gate and the buffer behind it take about 40 ps of 2.1's
 # 110 ps lead at SS, so the gate's tap is taken that much higher up.
 export SRAM_CLOCK_LEAD = 150
+
+# setup floor
+# A metal fix at the top costs about 54 ps at SS (a spare NAND2x1 with
+# 35 um of wire, runs/power_2_3.rst), so repair aims at a floor of 55 ps.
+export SETUP_SLACK_MARGIN = 55
+# The first build met hold at FF by 0.01 ps in sign-off's extraction where
+# the flow's own estimate had kept 5 ps, so hold repair aims at 10 ps.
+export HOLD_SLACK_MARGIN = 10

@@ -8,7 +8,9 @@ toplp_RTL = $(addprefix $(LP_SRC)/,$(shell python3 -c 'import json; print(" ".jo
 toplp_RTL_STAMP = $(LP_SRC)/rtl.sha256
 toplp_SDC := constraints/mec_top_1200.sdc
 toplp_SYNTH_VT := $(top1200_SYNTH_VT)
-toplp_LAYOUT_VT := $(top1200_LAYOUT_VT)
+# the tile's RVT cells join the top's own Vt set wherever a check reads the
+# tile's netlist with the top's
+toplp_LAYOUT_VT := LVT SLVT RVT
 toplp_DONT_USE = $(top1200_DONT_USE)
 
 LP_TILE_VIEWS := $(abspath build/mec_tile_lp/views)
