@@ -503,6 +503,47 @@ A channel that saturates again after the read keeps its bit. The tree paths
 and budgets come from the work build's hand-off set of 2.2 against 2.1's,
 the other figures from clean sign-off run 9 (run record *Release 2.2*).
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2's function built again at both levels for less
+power on the workload: the function, ports, registers and ``ID`` are
+2.2's, and each SRAM's clock now runs only in cycles with a read or a
+write. ``make lp-handoff`` writes its hand-off set into
+``build/mec_lp/handoff``, with the same files as 2.2, and
+``make lp-handoff-check`` loads it as the chip would. The block's
+abstract equals 2.2's in its outline, pins, metal obstructions and bands;
+it also obstructs the RVTN and RVTP implant layers over the whole outline,
+as 2.2's already does for LVTN, LVTP, SLVTN and SLVTP, because the tile now
+holds RVT cells (``make lp-lef-compare``, which reports the difference).
+The chip's floorplan, pin plan, supply straps and transmit buses do not
+change.
+
+=============================== ======================== ========================
+item                            2.2                      2.3
+=============================== ======================== ========================
+budget reference, ``clk``       2.1's (see above)        285.2 and 335.9 ps SS,
+(early and late)                                         174.2 and 201.9 ps FF
+budget reference, ``hclk``      2.1's (see above)        52.3 and 62.9 ps SS,
+(early and late)                                         32.2 and 38.0 ps FF
+chip load against flat timing   within 1.42 ps           within 2.14 ps
+power on the workload, TT       136.7 mW                 113.9 mW
+tile, on the workload           11.42 mW                 10.80 mW
+the four SRAMs (view power)     26.37 mW                 8.51 mW
+static drop, top                0.86% (VDD), 0.87% (VSS) 0.82% (VDD), 0.81% (VSS)
+drop of both levels added       1.01% (VDD), 1.03% (VSS) 0.93% (VDD), 0.94% (VSS)
+spare cells                     216 in each tile, 648 in 594 in each tile (33
+                                the top                  islands), 648 in the
+                                                         top
+=============================== ======================== ========================
+
+The figures come from the work build at commit ``0fd02ec`` (run record
+*Release 2.3 power recovery*), the budget references from the hand-off
+constraints. The SRAMs' saving rests on the view's clock-pin energy on
+every edge: a compiled memory that gates its own clock inside would save
+less. The tree paths were not tabulated for 2.3; the hand-off timing
+models carry them.
+
 Spare cells
 -----------
 

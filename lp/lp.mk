@@ -84,17 +84,22 @@ lp-handoff-check:
 	$(MAKE) --no-print-directory handoff-check $(LP_LEVEL_FOLDERS)
 
 # the abstracts of both levels against 2.2's (2.2's tile is 2.1's), line by
-# line but for the writer's comment
+# line but for the writer's comment; where they differ, the same compare
+# without the RVT implant obstructions tells whether those are the whole
+# difference
+lp_rvt_free = grep -v '^\#' $(1) | sed '/^ *LAYER RVT[NP] ;$$/{N;d;}'
+lp_lef_pair = diff <(grep -v '^\#' $(1)) <(grep -v '^\#' $(2)) > /dev/null \
+	  && echo "PASS $(3) equals 2.2's: $$(grep -c '^ *PIN ' $(2)) pins, outline, obstructions" \
+	  || { echo "FAIL $(3) differs from 2.2's"; status=1; \
+	    diff <($(call lp_rvt_free,$(1))) <($(call lp_rvt_free,$(2))) > /dev/null \
+	      && echo "  the difference is the RVTN and RVTP obstructions over the outline alone"; }
+
 lp-lef-compare:
 	$(call check_exists,$(SPARES_TILE_VIEWS)/mec_tile.lef $(LP_TILE_VIEWS)/mec_tile.lef \
 	  $(ECO2_BUILD)/handoff/mec_top.lef $(LP_BUILD)/handoff/mec_top.lef)
 	@status=0; \
-	diff <(grep -v '^#' $(SPARES_TILE_VIEWS)/mec_tile.lef) <(grep -v '^#' $(LP_TILE_VIEWS)/mec_tile.lef) \
-	  && echo "PASS 2.3's tile abstract equals 2.2's: $$(grep -c '^ *PIN ' $(LP_TILE_VIEWS)/mec_tile.lef) pins" \
-	  || { echo "FAIL 2.3's tile abstract differs from 2.2's"; status=1; }; \
-	diff <(grep -v '^#' $(ECO2_BUILD)/handoff/mec_top.lef) <(grep -v '^#' $(LP_BUILD)/handoff/mec_top.lef) \
-	  && echo "PASS 2.3's abstract equals 2.2's: $$(grep -c '^ *PIN ' $(LP_BUILD)/handoff/mec_top.lef) pins, outline, obstructions, bands" \
-	  || { echo "FAIL 2.3's abstract differs from 2.2's"; status=1; }; \
+	$(call lp_lef_pair,$(SPARES_TILE_VIEWS)/mec_tile.lef,$(LP_TILE_VIEWS)/mec_tile.lef,2.3's tile abstract); \
+	$(call lp_lef_pair,$(ECO2_BUILD)/handoff/mec_top.lef,$(LP_BUILD)/handoff/mec_top.lef,2.3's abstract); \
 	exit $$status
 
 # the block's drop per rail, both levels added, within release 1.1's share

@@ -367,6 +367,66 @@ stand-in tile abstract are estimates.
      - 0
      - 2,743, 4,362 (2.1, 2.2)
      - *Release 2.2 metal-only ECO*, *Release 2.2*
+   * - 2.3 tile, attempt a: cell recovery, shared residual
+     - tile 2.3
+     - GDS; sign-off power only: 10.827 mW
+     - +17.8 (the flow's routed timing)
+     - 0
+     - +10.0 (the flow's)
+     - 0
+     - 0
+     - 2,694
+     - *Release 2.3 power recovery*
+   * - 2.3 tile, attempt b: a, strobe gate, repair aimed at 50 ps (kept)
+     - tile 2.3
+     - GDS; SIGNOFF OPEN, 26 checks pass, power 10.799 mW pending
+     - +67.9 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - 2,694
+     - *Release 2.3 power recovery*
+   * - 2.3 tile, attempt c: b, repair without buffers
+     - tile 2.3
+     - GDS; sign-off power only: 10.981 mW
+     - +49.7 (the flow's)
+     - 0
+     - +10.0 (the flow's)
+     - 0
+     - 0
+     - --
+     - *Release 2.3 power recovery*
+   * - 2.3 tile, attempt d: b, repair aimed at 35 ps, no guard
+     - tile 2.3
+     - GDS; sign-off power and slack: 10.829 mW
+     - +55.3 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - --
+     - *Release 2.3 power recovery*
+   * - 2.3 top, first build: SRAM clock gates, 2.1's repair margins
+     - top 2.3
+     - GDS; SIGNOFF OPEN (``levels``), 28 checks pass, 113.7 mW
+     - +51.2 (sign-off); ``u_acc`` group +34.3
+     - 0
+     - +0.01 (sign-off)
+     - 0
+     - 0
+     - 4,377
+     - *Release 2.3 power recovery*
+   * - 2.3 top, repair aimed at 55 ps, hold at 10 ps (kept)
+     - top 2.3
+     - GDS; SIGNOFF OPEN (``levels``), 28 checks pass, 113.9 mW
+     - +77.1 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0
+     - 4,420
+     - *Release 2.3 power recovery*
 
 Records of work other than layout runs: *Surviving mutants: late
 synchronizers and proofs* (the bench run with late synchronizers and the
