@@ -16,6 +16,7 @@ include tests/checks.mk
 # the sources of release 2.0, the 1.2 GHz grade of release 1.1, and
 # release 2.1, the grade with spare cells
 include grade/1200.mk grade/spares.mk lp/lp.mk
+include tools/lp_proofs.mk
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 

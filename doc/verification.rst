@@ -787,3 +787,57 @@ Not run
   ran at ``TAPS`` = 4 only. The sweep over ``TAPS`` 2 to 4 at the end of
   ``make signoff`` ran ``workload``, ``adapt``, ``latency`` and ``regs``
   at each setting on the RTL, and all twelve passed.
+
+Release 2.3
+-----------
+
+Release 2.3's sources are 2.2's copy with ``lp/*.patch`` applied
+(``build/mec_lp/src``). The bench, model and cases are 2.2's, unchanged:
+every patch must leave every output bit of every cycle as in 2.2.
+
+All 12 runs of 2.2's bench pass bit-exact at 0.833 ns (38.415 GS/s) on
+2.3's RTL, in the project's own build and in sign-off's ``bench`` at both
+levels, and sign-off's ``gatesim`` passes them on the synthesized and
+routed netlists of both levels. The bench with the synchronizers'
+late-change model (``make check-toplp-bench-late``) and the four-state
+reset run (``make check-toplp-four-state``) pass on 2.3's RTL. The scan
+shift simulation passes through all 41 chains of the top, the tile's
+included, and the tile's four.
+
+Each changed unit is proved sequentially equal to 2.2's unit in the
+equivalence checker (``make lp-proofs``; the tool notes give the method).
+A netlist of 2.3's unit, built by synthesis alone with every register kept,
+is proved equal to 2.2's RTL and to 2.3's own, and a mutant with a wrong
+enable must be found unequal:
+
+====================== =============================== ====== ========
+job                    compared                        result time
+====================== =============================== ====== ========
+SRAM wrapper           2.2's RTL, 2.3's netlist        equal  7 s
+SRAM wrapper           2.3's RTL, 2.3's netlist        equal  2 s
+SRAM wrapper, mutant   gate enabled by reads alone     differ 10 s
+                                                       at
+                                                       ``read_data[10]``
+estimator              2.2's RTL, 2.3's netlist        equal  1,179 s
+estimator              2.3's RTL, 2.3's netlist        equal  2 s
+estimator, mutant      ``strobe_q`` left out of the    differ 9 s
+                       strobe gate's enable            at
+                                                       ``psum_data[2]``
+====================== =============================== ====== ========
+
+The SRAM wrapper is compared with the macro as its model and ``scan_en``
+free, from any power-up. The estimator is compared from any power-up once
+``rst_n`` has been low for 8 edges, with ``scan_en`` held at 0: with it
+free the checker left 147 points open after 900 s, so the estimator's
+shift mode rests on the scan shift simulation. The proofs cover the units
+built on their own, not the tile's netlist, which sign-off's ``equiv``
+and ``rtl`` checks compare with 2.3's RTL.
+
+Sign-off's coverage and mutants ran on 2.3's RTL. Lines and branches
+reach 100% and 100% at the tile and 99.5% and 99.1% at the top. Mutants
+caught are 29 of 30 (control 20 of 20) at the tile and 29 of 30 (control
+18 of 20) at the top. The survivors are 2.2's: at the top
+``u_tile3.coefficients.write_q`` stuck at 1 in a shadow enable,
+``u_ahb.cleared`` inverted and ``u_regs.armed`` stuck at 1 (section
+*Surviving mutants*); at the tile ``coefficients.control_reset_n_q``
+stuck at 1.

@@ -16,7 +16,8 @@ second implementation of release 1.1's function with the compute clock at
 pins and abstract. Release 2.1 is release 2.0 with islands of spare cells
 in the base layers of both levels, so that a later fix can change metal and
 vias alone. Release 2.2 adds a saturation flag per channel to 2.1 as such a
-fix: a metal-only ECO on 2.1's routed top with 2.1's spares.
+fix: a metal-only ECO on 2.1's routed top with 2.1's spares. Release 2.3
+builds 2.2's function again at both levels for less power on the workload.
 
 ![Routed top](runs/mec_top_layout.png)
 
@@ -40,6 +41,17 @@ check's bad layouts and the TAPS sweep) then ran on the same build at
 bars on that build (run record *Release 2.2*). The routed DEFs of run 9
 equal the work build's, and its figures for 1.0 to 2.1 equal run 7's.
 *Open items* lists what is still weak.
+
+**Release 2.3 is not signed off.** The top meets its power goal (113.9
+mW against 123.0), and both levels pass every sign-off check of their own
+but one: the tile takes 10.80 mW on the workload against its goal of
+10.27 mW, a tenth under 2.2's 11.42 mW (`tb/pending`), so the tile's run
+ends SIGNOFF OPEN and the top's, which needs the tile's run to pass, ends
+OPEN on `levels`. The abstracts of both levels also differ from 2.2's by
+the RVTN and RVTP obstructions that the tile's RVT cells add. The figures
+come from the work build at commit `0fd02ec`; no clean `make signoff` of
+1.0 to 2.3 in one go has run yet (run record *Release 2.3 power
+recovery*).
 
 ### Release 1.1 against 1.0
 
@@ -125,6 +137,28 @@ The routed 2.1 tile with its twelve islands in red.
 
 The control block of the routed 2.2 top: the islands framed in red, the
 118 spares that the ECO uses filled in blue.
+
+### Release 2.3 against 2.2
+
+- Every output bit in every cycle is 2.2's (2.2's locked bench, unchanged,
+  bit-exact on 2.3's RTL and netlists); `ID[7:0]` stays 2. Both levels are
+  synthesized, placed and routed again (`lp/lp.mk`, `lp/*.patch`,
+  `flow/mec_tile_lp/`, `flow/mec_top_lp/`).
+- Each SRAM's clock is gated off in cycles with no read or write, by a gate
+  at the head of the macro's early clock branch, ahead of the buffer that
+  drives its clock pins. The four macros fell from 26.4 to 8.5 mW.
+- The tile's cells with setup slack over the 50 ps floor for a metal fix
+  move to RVT and to the smaller sizes after the clock tree
+  (`flow/common/power_recovery.tcl`), one residual register serves two
+  estimator slots, and the block strobe's and load copies share a clock
+  gate. The tile has 33 spare islands (12 in 2.1), so that every row site
+  has 20 spare gates, 4 spare flops and a spare clock gate within 20 um.
+- The power split of 2.2 and 2.3, each measure's gain and the four attempts
+  at the tile are in the run record *Release 2.3 power recovery*.
+
+![Routed tile of 2.3](runs/mec_tile_lp_layout.png)
+
+The routed 2.3 tile with its 33 spare islands in red.
 
 ## Targets and results
 
@@ -258,6 +292,41 @@ whose routed DEF equals run 9's.
 Power, IR drop and every path through the SRAMs rest on the SRAM's
 typical-only view, and are estimates.
 
+### Release 2.3 targets
+
+Every target of 2.2 holds for 2.3 at the top and flat with 2.3's tile, with
+the power goals in addition. Figures are from the work build at commit
+`0fd02ec`; the tile's last sign-off run and the top's ran on it
+(`runs/signoff/mec_tile_lp.txt`, `runs/signoff/mec_top_lp.txt`). No clean
+`make signoff` has run for 2.3.
+
+| target | limit | 2.2 tile, top | 2.3 tile | 2.3 top | run |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS, then `--release` | PASS (27), PASS (30) | **OPEN**: 26 checks pass, `goals` open | **OPEN**: 28 checks pass, `levels` open (the tile's run is open) | `runs/signoff/` |
+| power on the workload, TT | tile 10.27 mW, top 123.0 mW | 11.42 mW, 136.7 mW | **10.80 mW, missed** (`tb/pending`) | 113.9 mW | sign-off `power`, `goals` |
+| clock `clk`, setup at SS | 0.833 ns, slack >= 0 | +42.6 ps, +44.4 ps | +67.9 ps | +77.1 ps | sign-off `slack` |
+| setup floor for a metal fix, every group | 50 ps tile, 55 ps top, or 2.2's slack where lower | -- | every group, worst +66.3 ps | every group, worst +62.6 ps | `make lp-slack-groups` |
+| hold at FF, both modes | slack >= 0 | +8.6 ps, +1.8 ps | +8.1 ps | +5.1 ps | sign-off `slack` |
+| flat timing with 2.3's tile, both modes | slack >= 0 | setup +42.5, hold +1.7 ps | -- | setup +62.6, hold +5.2 ps | `make lp-flat-timing` |
+| hand-off set loaded as a macro | within 3 ps of flat timing | 1.42 ps | -- | 2.14 ps | `make lp-handoff-check` |
+| bench, bit-exact | 2.2's 12 runs | 12 runs | 12 runs | 12 runs | sign-off `bench`, `gatesim` |
+| throughput | 38.4 GS/s | 38.415 GS/s | 38.415 GS/s | 38.415 GS/s | bench `+test=workload` |
+| coverage, lines and branches | 90% | 100% and 100%, 99.5% and 99.1% | 100%, 100% | 99.5%, 99.1% | sign-off `coverage` |
+| mutants caught, all and control | 85%, 70% | 29 of 30 each, 20 and 18 of 20 | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 (2.2's survivors) | sign-off `mutants` |
+| power patches equal to 2.2's units | sequential proof, seen to fail on a wrong enable | -- | estimator equal (1,179 s), its mutant differs | SRAM wrapper equal, its mutant differs | `make lp-proofs` |
+| abstract | 2.2's | -- | **differs**: RVTN and RVTP obstructions added | **differs**: the same, alone | `make lp-lef-compare` |
+| spare islands | tile: 20 gates, 4 flops, a clock gate within 20 um of every site; top: in reach (35 um) | 12 islands (short at the edges), 36 | 33 islands, the worst site 26 gates, 4 flops, 2 clock gates | 36 islands | `make check-tilelp-spares`, `check-toplp-spares` |
+| SLVT share, every stage | at most 35% | 3.22% (top) | at most 14.5%, 14.3% routed (RVT 45.6%) | at most 3.5%, 3.1% routed | `make lp-vt-stages` |
+| scan chains flushed | every chain | 4, 41 | 4 | 41 | own check `scan_shift.py` |
+| flop fanout after routing | at most 20 | 17, 7 | 17 | 7 | own check `check_fanout.py` |
+| hold buffers at the top | under 2,000 | 1,191 | -- | 1,697 | `make check-toplp` |
+| clock slew at register pins, TT | 60 ps | 27.9 ps, 38.7 ps | 26.0 ps | 23.2 ps | sign-off `clocks` |
+| port register skew | 41.7 ps | 5.3 ps, 20.2 ps | 6.6 ps | 32.0 ps | sign-off `clocks` |
+| static IR drop, worst rail | 1.0% tile, 2.0% top | 0.16%, 0.87% | 0.13% | 0.82% | sign-off `ir` |
+| drop of both levels added | 1.65% VDD, 1.70% VSS | 1.01%, 1.03% | -- | 0.93%, 0.94% | `make lp-drop` |
+| routing, DRC, LVS | no fault | 0 | 0 | 0 | sign-off `routing`, `drc`, `lvs` |
+| cells | ceilings 31,000 tile, 28,000 top | 15,503, 17,088 synthesized | 14,947 synthesized, 17,129 placed | 17,177 synthesized, 25,489 placed | sign-off `size` |
+
 ## Open items
 
 - The 392 ADC inputs still take 793 hold buffers, two to three each. Their
@@ -340,14 +409,39 @@ typical-only view, and are estimates.
   single cycles) nor a set and a clear on one edge (not reachable at the
   ports); 2.2's bench drops 2.1's second `resets` seed to stay within 12
   runs, which 2.1's bench on 2.2's RTL still runs.
-- The proof of the mapped patch against its function runs in Yosys's SAT
-  solver; the equivalence checker was not tried on it. Sign-off's `equiv`
-  and `rtl` checks prove the whole routed netlist.
+- 2.2's own findings are closed in 2.3's work: the proof of the mapped
+  patch runs in the equivalence checker (and must find two swapped
+  clears), `make formal-eco2` proves that `SAT[c]` rises on exactly the
+  second cycle after a qualifying write-back (and fails on a flag one
+  cycle late), and no make include outside `tools/` names the router.
+- Release 2.3's tile misses its power goal: 10.80 mW against 10.27 mW
+  (`tb/pending`). Four attempts gave 10.83, 10.80, 10.98 and 10.83 mW.
+  Cell recovery (RVT and the smaller sizes), one shared residual register
+  and a gated block strobe saved about 1.0 mW, of which the repair buffers
+  for the 50 ps floor, more hold and clock buffers and the wider
+  placement around 33 spare islands took back 0.4 mW. Every cell at RVT
+  and at its smallest size, timing left aside, gives 10.12 mW, so the goal
+  needs datapath changes that were not made (run record *Release 2.3
+  power recovery*). With the tile open, the top's `levels` check is open
+  too.
+- 2.3's abstracts, the tile's and the block's, differ from 2.2's by the
+  RVTN and RVTP obstructions over the outline that the tile's RVT cells
+  add; pins, outline, metal obstructions and bands are equal. The plan's
+  RVT move and its equal abstract conflict here, and the record keeps the
+  RVT cells (0.21 mW at each tile).
+- No clean `make signoff` has built 1.0 to 2.3 in one go; 2.3's figures
+  come from the work build, where 2.2's levels were not rebuilt this
+  time.
+- 2.3's top holds 1,697 hold buffers (1,191 in 2.2): its hold repair aims
+  at 10 ps, because the first build met hold at FF by 0.01 ps in
+  sign-off's extraction. They draw 0.36 mW.
+- The tile's smaller cells (4,868 at xp sizes) make a later metal fix on
+  their nets slower than the floor's model, which takes an INVx1 driver.
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs what it needs and runs
-`make ci` (about 22 minutes): the model's tests, sign-off's lock, design,
+`make ci` (about 25 minutes): the model's tests, sign-off's lock, design,
 bench, mutant and coverage checks, the same lock, design and bench checks
 of 1.1's patched copy, the tile through placement with its floorplan,
 scan, equivalence and early constraint checks, the top's early
@@ -358,7 +452,10 @@ tile through placement with its floorplan and spare checks, the spare
 check seen to fail on a tile without one island and with one open input,
 and the early constraint check of the placed tile and of the top; for
 release 2.2 the lock, design and bench checks of its patched copy and the
-early constraint check on its synthesized netlist.
+early constraint check on its synthesized netlist; for release 2.3 the
+same checks of its copy, the tile through placement with its floorplan and
+spare checks, and the early constraint checks of the placed tile and of
+the top's synthesized netlist.
 
 `make signoff` rebuilds both levels of 1.0 to GDS from an empty `build/`
 and runs the whole sign-off of each (recording its figures in
@@ -376,7 +473,11 @@ then, after 2.1 in the same log, release 2.2 (`make eco2-signoff`): the
 ECO on 2.1's routed top to GDS, its whole sign-off, 2.1's bench on its RTL
 and netlist, its own checks with the bind step's stop, the bands, the
 base-layer compare against 2.1, flat timing, the hand-off and its chip load,
-the drop and the abstract against 2.1's. At the end it compares 2.0's
+the drop and the abstract against 2.1's. Release 2.3 follows in a log of
+its own (`make lp-signoff`): both levels to GDS, their whole sign-off,
+their own checks, the proofs of the power patches, flat timing, the
+hand-off and its chip load, the drop, the slack by group against each
+level's floor and both abstracts against 2.2's. At the end it compares 2.0's
 abstract with 1.1's and 2.1's with 2.0's, runs the spare check on its two
 bad layouts and ends with the TAPS sweep. `make handoff` and `make
 flat-timing` take release 2.2. `make -j 4 formal` runs
@@ -414,6 +515,9 @@ gives their versions and which step each one runs).
   release runs.
 - `eco/eco1/`: release 1.1's RTL, model, bench and test changes as
   patches on the frozen sources.
+- `lp/lp.mk`, `lp/*.patch`: release 2.3's copy of the sources with its
+  power patches, checks, hand-off and sign-off; `flow/mec_tile_lp/`,
+  `flow/mec_top_lp/` its flows; `runs/power_2_3.rst` its record.
 - `grade/1200.mk`, `grade/1200/`: release 2.0's copy of the sources, its
   bench patch, checks and hand-off; `flow/mec_tile_1200/`,
   `flow/mec_top_1200/` its flows; `runs/grade_1200.rst` its layout
