@@ -552,8 +552,10 @@ came with its failing case and changed the plan. The run record *Release
      - A clock gate judged by its own power against its registers' leaves
        out the hold and leaf buffers that its late branch takes (2.0's
        snapshot registers took 823).
-     - A gate is judged on a placed and routed trial with its branch's hold
-       at FF and the hold buffers counted; the 793 ADC-input buffers stay
-       in the baseline.
+     - A gate is judged on a routed layout with its branch's hold at FF
+       and the hold buffers counted: the SRAM gates took 68 hold buffers
+       at the macro inputs (none in 2.2) for 17.9 mW; the strobe gate's
+       buffers were not counted apart from the repair changed with it. The
+       ADC-input buffers stay in the baseline.
      - The record's measure table; sign-off ``slack`` at FF; the top's
        hold-buffer count

@@ -239,7 +239,8 @@ from a what-if on the final layout with the same parasitics and activity
      - 17.86 mW: the four macros from 26.37 to 8.51 mW (the active banks'
        clocks run in 42% of the cycles, the snapshot banks' in 24%)
      - 4 gates; 61 hold buffers at the SRAM inputs in the first top
-       build, 68 in the final one
+       build and 68 in the final one, where 2.2 had none (the gate takes
+       part of the branch's lead), about 0.015 mW
    * - cells to the smaller sizes where every path keeps the floor
        (``flow/common/power_recovery.tcl``)
      - tile
@@ -265,7 +266,9 @@ from a what-if on the final layout with the same parasitics and activity
      - tile
      - 0.15 mW
      - 0.118 mW on the load copies (0.123 mW, now 0.005 mW)
-     - one gate, one register
+     - one gate, one register; its own hold buffers were not counted
+       apart, since attempt b also aimed repair at the floor (the tile's
+       hold buffers rose from 514 to 570)
    * - repair aimed at the floor (``SETUP_SLACK_MARGIN`` 50 ps)
      - tile
      - a cost
