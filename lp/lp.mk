@@ -63,12 +63,9 @@ check-toplp-hold-buffers:
 	grep -q '^PASS' $(toplp_BUILD)/hold_buffers.txt
 
 # flat timing, worst paths and the hand-off views of release 2.3
-# The tile's RVT cells need their libraries wherever both levels are timed
-# together, so the sub-make takes the tile's Vt list for both.
 LP_LEVEL_FOLDERS = FLAT_LEVEL=toplp FLAT_TILE=tilelp FLAT_SDC=$(toplp_SDC) FLAT_BUILD=$(LP_BUILD)/flat \
   FLAT_SPARE_PREFIX=spare_ HANDOFF=$(LP_BUILD)/handoff HANDOFF_CHECK=$(LP_BUILD)/handoff_check \
-  WORST_BUILD=$(LP_BUILD)/worst WORST_VIEWS=$(LP_TILE_VIEWS) \
-  tile_LAYOUT_VT='$(tilelp_LAYOUT_VT)' top_LAYOUT_VT='$(tilelp_LAYOUT_VT)'
+  WORST_BUILD=$(LP_BUILD)/worst WORST_VIEWS=$(LP_TILE_VIEWS)
 
 .PHONY: lp-flat-timing lp-worst-paths lp-handoff lp-handoff-check lp-lef-compare
 lp-flat-timing:

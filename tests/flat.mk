@@ -1,18 +1,18 @@
 # flat timing of the block, with every tile copy linked to the tile's own
 # routed netlist and parasitics, one session for each mode and corner
-# Flat timing and the hand-off take the latest release, 2.2, unless the
+# Flat timing and the hand-off take the latest release, 2.3, unless the
 # target of a release names its own levels and folders.
-FLAT_BUILD := build/mec_top_eco2/flat
+FLAT_BUILD := build/mec_lp/flat
 FLAT_SESSIONS := func-SS func-FF shift-SS shift-FF
-FLAT_SDC = $(topsp_SDC)
+FLAT_SDC = $(toplp_SDC)
 # spare flops, which no clock reaches by design
 FLAT_SPARE_PREFIX := spare_
 
 # the top level that flat timing and the hand-off take, with its own build,
 # sign-off run and results
-FLAT_LEVEL ?= eco2
+FLAT_LEVEL ?= toplp
 # and the tile level whose routed netlist and parasitics every copy takes
-FLAT_TILE ?= tilesp
+FLAT_TILE ?= tilelp
 level_final = $(or $($(1)_BUILD),build/$($(1)_TOP))/final/$($(1)_TOP)
 level_results = $(or $($(1)_RESULTS_DIR),$(call flow_results,$(1)))
 
@@ -21,8 +21,10 @@ level_results = $(or $($(1)_RESULTS_DIR),$(call flow_results,$(1)))
 level_spef = $(or $(shell test build/signoff/$(or $($(1)_SIGNOFF_NAME),$(call level_name,$(1)))/parasitics/$(2).spef -nt $(call level_final,$(1)).def \
   && echo build/signoff/$(or $($(1)_SIGNOFF_NAME),$(call level_name,$(1)))/parasitics/$(2).spef),$(call level_results,$(1))/6_final.spef)
 
-# the SRAM has a typical view only, which the constraints derate
-corner_libs = $(call $(if $(filter FF,$(1)),fast_libs,slow_libs),$(sort $(tile_LAYOUT_VT) $(top_LAYOUT_VT))) \
+# the SRAM has a typical view only, which the constraints derate; the Vt
+# sets of both levels taken together, so that 2.3's RVT cells are timed
+corner_libs = $(call $(if $(filter FF,$(1)),fast_libs,slow_libs),$(sort $(tile_LAYOUT_VT) $(top_LAYOUT_VT) \
+  $($(FLAT_TILE)_LAYOUT_VT) $($(FLAT_LEVEL)_LAYOUT_VT))) \
   $(LIB_DIR)/fakeregfile_64x64.lib
 
 flat_mode = $(firstword $(subst -, ,$*))
@@ -50,14 +52,14 @@ flat-timing-%: FORCE
 
 # hand-off views of the block for the chip: layout, abstract, netlist, and
 # timing models, parasitics and constraints
-HANDOFF := build/mec_top_eco2/handoff
+HANDOFF := build/mec_lp/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_NAME := $(HANDOFF)/$(top_TOP)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
 handoff_odb = $(call level_results,$(FLAT_LEVEL))/6_final.odb
 handoff_corner = $(if $(filter fast,$(1)),FF,SS)
-handoff_libs = $(call $(1)_libs,$(top_LAYOUT_VT)) $(subst _slow.lib,_$(1).lib,$(or $($(FLAT_LEVEL)_MACRO_LIBS),$(top_MACRO_LIBS)))
+handoff_libs = $(call $(1)_libs,$(sort $(top_LAYOUT_VT) $($(FLAT_LEVEL)_LAYOUT_VT))) $(subst _slow.lib,_$(1).lib,$(or $($(FLAT_LEVEL)_MACRO_LIBS),$(top_MACRO_LIBS)))
 handoff_files = $(addprefix $(HANDOFF_NAME),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef \
   $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc))) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(tile_TOP)_$(corner).spef)
 
@@ -146,7 +148,7 @@ $(HANDOFF_NAME)_%.sdc: $(handoff_odb) $(FLAT_SDC) flow/common/views.tcl \
 # abstract and timing model under a wrapper that takes every pin to a port,
 # with the mode's constraints for the block's ports. Its port figures are
 # held to flat timing of the block in the same mode and corner.
-HANDOFF_CHECK := build/mec_top_eco2/handoff_check
+HANDOFF_CHECK := build/mec_lp/handoff_check
 HANDOFF_CHECK_MODE := func
 
 # in ps, well under the 8 ps hold uncertainty and under the smallest hold
@@ -202,8 +204,8 @@ WORST_SESSIONS := tile-setup tile-hold top-setup top-hold flat-setup flat-hold
 worst_corner = $(if $(filter hold,$(2)),FF,SS)
 worst_level = $(firstword $(subst -, ,$(1)))
 worst_check = $(lastword $(subst -, ,$(1)))
-WORST_BUILD ?= build/mec_top_eco2/worst
-WORST_VIEWS ?= $(SPARES_TILE_VIEWS)
+WORST_BUILD ?= build/mec_lp/worst
+WORST_VIEWS ?= $(LP_TILE_VIEWS)
 worst_view = $(WORST_VIEWS)/mec_tile_$(if $(filter FF,$(1)),fast,slow).lib
 
 .PHONY: worst-paths

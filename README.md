@@ -480,7 +480,7 @@ hand-off and its chip load, the drop, the slack by group against each
 level's floor and both abstracts against 2.2's. At the end it compares 2.0's
 abstract with 1.1's and 2.1's with 2.0's, runs the spare check on its two
 bad layouts and ends with the TAPS sweep. `make handoff` and `make
-flat-timing` take release 2.2. `make -j 4 formal` runs
+flat-timing` take release 2.3. `make -j 4 formal` runs
 the proofs of three mutant survivors and the fabric guard at both clock
 ratios, in about 4 minutes, and
 `make worst-paths`, `make top-hold-paths` and `make top-hold-buffers` give
