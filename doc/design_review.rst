@@ -536,9 +536,9 @@ came with its failing case and changed the plan. The run record *Release
        80 ps down to 50 ps, where a spare gate with 35 um of wire no longer
        fits.
      - Each level's floor is derived from a spare NAND2x1 with the level's
-       reach of wire at SS: 50 ps at the tile (37 ps, raised to the least
-       allowed) and 55 ps at the top (54 ps). Repair aims at the floor and
-       the recovery keeps it.
+       reach of wire at SS (``make lp-fix-cost``): 50 ps at the tile (44 ps,
+       raised to the least allowed) and 61 ps at the top (60 ps). Repair
+       aims at the floor and the recovery keeps it.
      - ``make lp-slack-groups`` against 2.2's groups
    * - P4
      - medium

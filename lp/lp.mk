@@ -119,11 +119,11 @@ lp-vt-stages:
 	done; exit $$status
 
 # setup slack at SS by group at both levels against each level's floor for a
-# metal fix, 50 ps at the tile and 55 ps at the top
+# metal fix, 50 ps at the tile and 61 ps at the top
 .PHONY: lp-slack-groups
 lp-slack-groups:
 	$(MAKE) --no-print-directory spares-slack-groups-tile SLACK_BUILD=$(LP_BUILD)/slack_groups SLACK_LIMIT=50 $(LP_LEVEL_FOLDERS)
-	$(MAKE) --no-print-directory spares-slack-groups-top SLACK_BUILD=$(LP_BUILD)/slack_groups SLACK_LIMIT=55 $(LP_LEVEL_FOLDERS)
+	$(MAKE) --no-print-directory spares-slack-groups-top SLACK_BUILD=$(LP_BUILD)/slack_groups SLACK_LIMIT=61 $(LP_LEVEL_FOLDERS)
 
 # release 2.3 alone: both levels rebuilt to GDS, their sign-off and own
 # checks, the proofs of the power patches, flat timing, the hand-off views
@@ -178,3 +178,11 @@ lp-pictures:
 	  --lef $(call layout_lefs,$(tilelp_LAYOUT_VT)) --height 500 --output runs/mec_tile_lp_layout.png
 	PICTURE_DEF=$(toplp_BUILD)/final/mec_top.def PICTURE=runs/mec_top_lp_layout.png PICTURE_RESOLUTION=0.49 \
 	  PICTURE_LEFS='$(call layout_lefs,$(toplp_LAYOUT_VT)) $(toplp_MACRO_LEFS)' $(open_script) flow/common/picture.tcl
+
+# the delay of a metal fix at SS over each level's reach, from which the
+# floors are derived (runs/power_2_3.rst)
+.PHONY: lp-fix-cost
+lp-fix-cost:
+	python3 tests/fix_cost.py --reach 20 35 --work $(LP_BUILD)/fix_cost --timer '$(layout_script)' \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --liberty $(call slow_libs,LVT)

@@ -323,9 +323,11 @@ Floors for a metal fix
 ----------------------
 
 A later metal fix takes a spare gate and the wire to it and back. Its cost
-at SS was computed for a NAND2x1 spare driven by an INVx1, with 30 ps at the
-driver's input, a 0.6 fF sink, and the level's reach of wire split between
-the tap and the return, priced by the platform's signal RC:
+at SS is computed by ``make lp-fix-cost`` (``tests/fix_cost.py``, timed by
+the router's timer) for a NAND2x1 spare taken into a net driven by an
+INVx1, with 30 ps at the driver's input, a 0.6 fF sink, and the level's
+reach of wire split between the tap and the return, priced by the
+platform's signal RC:
 
 .. list-table::
    :header-rows: 1
@@ -336,15 +338,18 @@ the tap and the return, priced by the platform's signal RC:
      - floor
    * - tile
      - 20 um
-     - 37.3 ps
+     - 44.1 ps
      - 50 ps (the least allowed)
    * - top
      - 35 um
-     - 54.1 ps
-     - 55 ps
+     - 60.4 ps
+     - 61 ps
 
-The same spare with the whole reach each way costs 59.6 ps and 94.2 ps;
-2.2's patch points, measured, cost 40 to 50 ps each.
+OpenSTA gives 37.3 and 54.1 ps for the same model, and 2.2's patch points,
+measured, cost 40 to 50 ps each; the floors take the higher figures. The
+top's flow aims its repair at 55 ps of its own timing, set before the
+model was timed by the router; sign-off's extraction holds every group of
+the top above 61 ps.
 
 Setup slack by group at SS (``make lp-slack-groups``):
 
@@ -384,28 +389,28 @@ Setup slack by group at SS (``make lp-slack-groups``):
    * - top
      - ``u_acc``
      - 66.2 ps
-     - 62.6 ps (34.3 ps in the first build, before repair aimed at 55 ps)
-     - 55 ps
+     - 62.6 ps (34.3 ps in the first build, before repair aimed at the floor)
+     - 61 ps
    * - top
      - output ports
      - 78.7 ps
      - 94.6 ps
-     - 55 ps
+     - 61 ps
    * - top
      - ``u_update``
      - 61.4 ps
      - 82.5 ps
-     - 55 ps
+     - 61 ps
    * - top
      - ``u_regs``
      - 65.0 ps
      - 145.8 ps
-     - 55 ps
+     - 61 ps
    * - top
      - tile inputs
      - 157.8 ps
      - 153.0 ps
-     - 55 ps
+     - 61 ps
    * - top
      - other (2.2: the ECO's saturation flops)
      - 32.0 ps
@@ -432,8 +437,9 @@ All four taps stand four levels above their leaves::
   u_bank_a_active.u_macro clocked by sram_clock_buffer0 behind u_bank_a_active.u_clock_gate.gate, 4 levels above the leaf clkbuf_leaf_60_clk, 7.1 um away
 
 The first build met the top's power goal at once (113.7 mW) but left the
-``u_acc`` group at 34.3 ps, under the 55 ps floor, and hold at FF at
-0.01 ps. The final build aims repair at 55 ps and hold repair at 10 ps.
+``u_acc`` group at 34.3 ps, under the floor, and hold at FF at 0.01 ps.
+The final build aims repair at 55 ps of the flow's timing and hold repair
+at 10 ps.
 It takes 1,697 hold buffers (1,119 in the first build, 1,191 in 2.2):
 970 at the ADC inputs, 495 on scan hops and 156 on other flop inputs;
 they draw 0.359 mW (0.217 mW in 2.2).

@@ -13,7 +13,7 @@ export SPARE_GRID = core 3 11
 export POST_CTS_TCL = $(PROJECT)/flow/mec_tile_lp/post_cts.tcl
 
 # setup floor
-# A metal fix at the tile costs about 37 ps at SS (a spare NAND2x1 with
+# A metal fix at the tile costs about 44 ps at SS (a spare NAND2x1 with
 # 20 um of wire, runs/power_2_3.rst), so the floor is the least allowed,
 # 50 ps. Repair aims at it, and the power recovery moves no cell whose paths
 # would fall under it, with a guard for the wiring that placement does not

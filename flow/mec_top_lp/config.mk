@@ -13,8 +13,10 @@ export POST_CTS_TCL = $(PROJECT)/flow/mec_top_lp/post_cts.tcl
 export SRAM_CLOCK_LEAD = 150
 
 # setup floor
-# A metal fix at the top costs about 54 ps at SS (a spare NAND2x1 with
-# 35 um of wire, runs/power_2_3.rst), so repair aims at a floor of 55 ps.
+# A metal fix at the top costs about 60 ps at SS (a spare NAND2x1 with
+# 35 um of wire, runs/power_2_3.rst), so the floor is 61 ps. Repair aims at
+# 55 ps of the flow's own timing, which reads lower than sign-off's; the
+# record holds every group over 61 ps by sign-off.
 export SETUP_SLACK_MARGIN = 55
 # The first build met hold at FF by 0.01 ps in sign-off's extraction where
 # the flow's own estimate had kept 5 ps, so hold repair aims at 10 ps.

@@ -305,7 +305,7 @@ the power goals in addition. Figures are from the work build at commit
 | sign-off verdict | SIGNOFF PASS, then `--release` | PASS (27), PASS (30) | **OPEN**: 26 checks pass, `goals` open | **OPEN**: 28 checks pass, `levels` open (the tile's run is open) | `runs/signoff/` |
 | power on the workload, TT | tile 10.27 mW, top 123.0 mW | 11.42 mW, 136.7 mW | **10.80 mW, missed** (`tb/pending`) | 113.9 mW | sign-off `power`, `goals` |
 | clock `clk`, setup at SS | 0.833 ns, slack >= 0 | +42.6 ps, +44.4 ps | +67.9 ps | +77.1 ps | sign-off `slack` |
-| setup floor for a metal fix, every group | 50 ps tile, 55 ps top, or 2.2's slack where lower | -- | every group, worst +66.3 ps | every group, worst +62.6 ps | `make lp-slack-groups` |
+| setup floor for a metal fix, every group | 50 ps tile, 61 ps top, or 2.2's slack where lower | -- | every group, worst +66.3 ps | every group, worst +62.6 ps | `make lp-slack-groups` |
 | hold at FF, both modes | slack >= 0 | +8.6 ps, +1.8 ps | +8.1 ps | +5.1 ps | sign-off `slack` |
 | flat timing with 2.3's tile, both modes | slack >= 0 | setup +42.5, hold +1.7 ps | -- | setup +62.6, hold +5.2 ps | `make lp-flat-timing` |
 | hand-off set loaded as a macro | within 3 ps of flat timing | 1.42 ps | -- | 2.14 ps | `make lp-handoff-check` |
