@@ -544,6 +544,13 @@ every edge: a compiled memory that gates its own clock inside would save
 less. The tree paths were not tabulated for 2.3; the hand-off timing
 models carry them.
 
+The tile's islands stand on a 3 x 11 grid in 2.3, so that every row site
+has 20 spare gates, 4 spare flops and a spare clock gate within 20 um; the
+top's are 2.1's. The list below gives 2.3's spares (``make
+lp-spare-list``); the next section gives 2.2's.
+
+.. include:: spare_cells_lp.rst
+
 Spare cells
 -----------
 

@@ -186,3 +186,12 @@ lp-fix-cost:
 	python3 tests/fix_cost.py --reach 20 35 --work $(LP_BUILD)/fix_cost --timer '$(layout_script)' \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  --liberty $(call slow_libs,LVT)
+
+# the spare cells of release 2.3 for the integration notes
+.PHONY: lp-spare-list
+lp-spare-list:
+	$(call check_exists,$(tilelp_BUILD)/final/mec_tile.def $(toplp_BUILD)/final/mec_top.def)
+	python3 tests/spare_list.py --tile-def $(tilelp_BUILD)/final/mec_tile.def --tile-config flow/mec_tile_lp/config.mk \
+	  --top-def $(toplp_BUILD)/final/mec_top.def --top-config flow/mec_top_lp/config.mk \
+	  --lef $(filter-out %tech_1x_201209.lef,$(call layout_lefs,$(tilelp_LAYOUT_VT))) --release 2.3 --target lp-spare-list \
+	  --output doc/spare_cells_lp.rst
