@@ -282,6 +282,10 @@ from a what-if on the final layout with the same parasitics and activity
      - RVT cells would add RVT obstructions to the top's abstract, and
        the SRAM clocks meet the top's goal
 
+The SRAMs' saving rests on the view's clock-pin energy on every edge,
+whatever the enables do; a compiled memory that gates its own clock inside
+would save less.
+
 Measures tried and dropped, all on the tile:
 
 .. list-table::
