@@ -427,6 +427,18 @@ stand-in tile abstract are estimates.
      - 0
      - 4,420
      - *Release 2.3 power recovery*
+   * - clean 2.3 alone (``make lp-signoff``), run 10, commit 9f3d5c1
+     - tile 2.3, top 2.3
+     - SIGNOFF OPEN at both levels as on the work build, DEFs equal to it;
+       own checks, proofs, flat timing, hand-off, drop and slack groups
+       pass; stopped at the abstract compare without 2.2's abstracts
+     - +67.9, +77.1 (sign-off)
+     - 0
+     - +8.1, +5.1 (sign-off)
+     - 0
+     - 0
+     - 2,694, 4,420
+     - *Release 2.3 power recovery*
 
 Records of work other than layout runs: *Surviving mutants: late
 synchronizers and proofs* (the bench run with late synchronizers and the

@@ -494,11 +494,28 @@ The tile's SLVT share rose from 7.1% to 14.3% (limit 35%): the floor repair
 moved the cells of its worst paths to SLVT, while the recovery moved 45.6%
 of the cells to RVT.
 
+Clean run of 2.3 alone
+----------------------
+
+``make lp-signoff`` ran from a clean checkout of ``9f3d5c1`` (run 10) in 83
+minutes. Both levels were rebuilt with DEFs equal to the work build's, and
+the sign-off runs gave the same verdicts and figures::
+
+  SIGNOFF OPEN mec_tile_lp (not signed off): 26 passed; open: goals
+  SIGNOFF OPEN mec_top_lp (not signed off): 28 passed; open: levels
+  lp_estimator: exit 0 after 1183 s, Verdict: EQUIVALENT
+  PASS chip load within 3.0 ps of flat timing at every port
+  PASS VDD: 0.9306 % of both levels, limit 1.65 %
+  FAIL missing .../build/mec_tile_spares/views/mec_tile.lef, which the flow has not made yet
+
+The last step, the abstract compare, needs 2.2's abstracts, which ``make
+signoff`` builds before 2.3 and a 2.3-alone run does not.
+
 Not done
 --------
 
 - No clean ``make signoff`` of 1.0 to 2.3 ran in one go; the figures are
-  the work build's.
+  the work build's, and run 10 repeated them for 2.3 alone.
 - The tile's power goal is missed (``tb/pending``).
 - Both abstracts differ from 2.2's by the RVT implant obstructions.
 - The cell recovery was not run at the top: the top's goal is met, and RVT

@@ -49,9 +49,14 @@ but one: the tile takes 10.80 mW on the workload against its goal of
 ends SIGNOFF OPEN and the top's, which needs the tile's run to pass, ends
 OPEN on `levels`. The abstracts of both levels also differ from 2.2's by
 the RVTN and RVTP obstructions that the tile's RVT cells add. The figures
-come from the work build at commit `0fd02ec`; no clean `make signoff` of
-1.0 to 2.3 in one go has run yet (run record *Release 2.3 power
-recovery*).
+come from the work build at commit `0fd02ec`. `make lp-signoff` from a
+clean checkout of `9f3d5c1` (run 10, 2.3 alone, 83 minutes) rebuilt both
+levels with DEFs equal to the work build's, ended both sign-off runs OPEN
+as above, passed every own check, the proofs, flat timing, the hand-off
+and its chip load, the drop and the slack by group, and stopped at the
+abstract compare, which needs 2.2's abstracts that a 2.3-alone run does not
+build. No clean `make signoff` of 1.0 to 2.3 in one go has run yet (run
+record *Release 2.3 power recovery*).
 
 ### Release 1.1 against 1.0
 
