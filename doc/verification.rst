@@ -810,20 +810,18 @@ A netlist of 2.3's unit, built by synthesis alone with every register kept,
 is proved equal to 2.2's RTL and to 2.3's own, and a mutant with a wrong
 enable must be found unequal:
 
-====================== =============================== ====== ========
-job                    compared                        result time
-====================== =============================== ====== ========
-SRAM wrapper           2.2's RTL, 2.3's netlist        equal  7 s
-SRAM wrapper           2.3's RTL, 2.3's netlist        equal  2 s
-SRAM wrapper, mutant   gate enabled by reads alone     differ 10 s
-                                                       at
-                                                       ``read_data[10]``
-estimator              2.2's RTL, 2.3's netlist        equal  1,179 s
-estimator              2.3's RTL, 2.3's netlist        equal  2 s
-estimator, mutant      ``strobe_q`` left out of the    differ 9 s
-                       strobe gate's enable            at
-                                                       ``psum_data[2]``
-====================== =============================== ====== ========
+========================= =============================== ================== ========
+job                       compared                        result             time
+========================= =============================== ================== ========
+SRAM wrapper              2.2's RTL, 2.3's netlist        equal              7 s
+SRAM wrapper              2.3's RTL, 2.3's netlist        equal              2 s
+SRAM wrapper, mutant      gate enabled by reads alone     differ at          10 s
+                                                          ``read_data[10]``
+estimator                 2.2's RTL, 2.3's netlist        equal              1,179 s
+estimator                 2.3's RTL, 2.3's netlist        equal              2 s
+estimator, mutant         ``strobe_q`` left out of the    differ at          9 s
+                          strobe gate's enable            ``psum_data[2]``
+========================= =============================== ================== ========
 
 The SRAM wrapper is compared with the macro as its model and ``scan_en``
 free, from any power-up. The estimator is compared from any power-up once
