@@ -489,7 +489,12 @@ flat-timing` take release 2.3. `make -j 4 formal` runs
 the proofs of three mutant survivors and the fabric guard at both clock
 ratios, in about 4 minutes, and
 `make worst-paths`, `make top-hold-paths` and `make top-hold-buffers` give
-the timing reports that the run records quote. `make help` lists the flow
+the timing reports that the run records quote. For release 2.3, `make
+lp-proofs` proves the power patches (about 20 minutes, most of it the
+estimator), `make power-split SPLIT_RUN=build/signoff/NAME` splits a
+level's sign-off power by group, `make lp-fix-cost` times the metal-fix
+model behind the floors, `make lp-slack-groups` holds every group to its
+floor and `make lp-spare-list` writes 2.3's spare list. `make help` lists the flow
 targets. Build results go to `build/`, which should be a link to a scratch
 folder.
 
