@@ -230,7 +230,8 @@ ci-top-early:
 # build with them and run beside them, and 2.2's ECO follows 2.1 on its
 # routed top. At the end the abstracts are compared, 2.0's with 1.1's and
 # 2.1's with 2.0's (2.2's with 2.1's in its own chain), and the spare check is
-# run on bad layouts.
+# run on bad layouts. A failing release does not stop the others or the
+# compares, and the exit status is that of all of them.
 .PHONY: signoff signoff-1.0-1.1
 # The runs go to logs of their own, and each make runs its steps one at a
 # time. 2.1 waits for 2.0, so that no more than two top-level sign-off runs
@@ -245,9 +246,11 @@ signoff:
 	  wait $$releases; first=$$?; \
 	  tail -n 30 build/signoff_1.0_1.1.log build/signoff_2.0.log build/signoff_2.1.log build/signoff_2.2.log build/signoff_2.3.log; \
 	  echo "releases 1.0 and 1.1: exit $$first, release 2.0: exit $$grade, release 2.1: exit $$spares, release 2.2: exit $$metal, release 2.3: exit $$last"; \
-	  test $$first -eq 0 && test $$grade -eq 0 && test $$spares -eq 0 && test $$metal -eq 0 && test $$last -eq 0
-	$(MAKE) --no-print-directory grade-lef-compare spares-lef-compare check-spares-faults
-	tests/taps_sweep.sh
+	  $(MAKE) --no-print-directory -k grade-lef-compare spares-lef-compare check-spares-faults; compare=$$?; \
+	  tests/taps_sweep.sh; taps=$$?; \
+	  echo "abstract compares and spare faults: exit $$compare, TAPS elaboration: exit $$taps"; \
+	  test $$first -eq 0 && test $$grade -eq 0 && test $$spares -eq 0 && test $$metal -eq 0 && test $$last -eq 0 \
+	    && test $$compare -eq 0 && test $$taps -eq 0
 
 # flat timing and the hand-off of release 1.0 in their own folders
 RELEASE10_LEVEL_FOLDERS = FLAT_LEVEL=top FLAT_TILE=tile FLAT_SDC=$(top_SDC) FLAT_SPARE_PREFIX= FLAT_BUILD=build/flat \

@@ -137,7 +137,7 @@ lp-signoff:
 	$(MAKE) --no-print-directory toplp-final
 	signoff run signoff/mec_top_lp.toml -j $(FLOW_THREADS) --record
 	$(MAKE) --no-print-directory -k check-toplp lp-route-check lp-vt-stages lp-proofs
-	$(MAKE) --no-print-directory lp-flat-timing lp-handoff lp-handoff-check lp-drop lp-slack-groups lp-lef-compare
+	$(MAKE) --no-print-directory -k lp-flat-timing lp-handoff lp-handoff-check lp-drop lp-slack-groups lp-lef-compare
 
 # CI: the patched copy's description, bench and the lock, the tile placed
 # with its floorplan and spare checks and its early check, and the early
