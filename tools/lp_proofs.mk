@@ -14,6 +14,7 @@ lp_sram_mutant = $(LP_PROOFS)/mutants/mec_sram_64x64.sv $(LP_SRC)/rtl/mec_clock_
 lp_estimator_base = $(addprefix $(LP_BASE)/rtl/,mec_pkg.sv mec_clock_gate.sv mec_estimator.sv)
 lp_estimator_low_power = $(addprefix $(LP_SRC)/rtl/,mec_pkg.sv mec_clock_gate.sv mec_estimator.sv)
 lp_estimator_mutant = $(addprefix $(LP_SRC)/rtl/,mec_pkg.sv mec_clock_gate.sv) $(LP_PROOFS)/mutants/mec_estimator.sv
+lp_estimator_upper_mutant = $(addprefix $(LP_SRC)/rtl/,mec_pkg.sv mec_clock_gate.sv) $(LP_PROOFS)/mutants/upper/mec_estimator.sv
 
 # each unit's sources by content, so that a change elsewhere in the copies
 # starts no proof
@@ -33,6 +34,13 @@ $(LP_PROOFS)/mutants/mec_sram_64x64.sv: $(LP_PROOFS)/sram.sha256 tools/lp_proofs
 $(LP_PROOFS)/mutants/mec_estimator.sv: $(LP_PROOFS)/estimator.sha256 tools/lp_proofs.mk
 	mkdir -p $(dir $@)
 	sed '/assign strobe_enable/s/ || strobe_q//' $(LP_SRC)/rtl/mec_estimator.sv > $@.new
+	test "$$(diff $(LP_SRC)/rtl/mec_estimator.sv $@.new | grep -c '^>')" = 1
+	mv $@.new $@
+
+# the block sums' upper bits kept through a restart
+$(LP_PROOFS)/mutants/upper/mec_estimator.sv: $(LP_PROOFS)/estimator.sha256 tools/lp_proofs.mk
+	mkdir -p $(dir $@)
+	sed '/assign upper_enable/s/restart_q\[1\] || //' $(LP_SRC)/rtl/mec_estimator.sv > $@.new
 	test "$$(diff $(LP_SRC)/rtl/mec_estimator.sv $@.new | grep -c '^>')" = 1
 	mv $@.new $@
 
@@ -76,6 +84,7 @@ endef
 
 $(foreach unit,sram estimator,$(foreach design,base low_power,$(eval $(call lp_reference_rule,$(unit),$(design)))))
 $(foreach unit,sram estimator,$(foreach design,low_power mutant,$(eval $(call lp_netlist_rule,$(unit),$(design)))))
+$(eval $(call lp_netlist_rule,estimator,upper_mutant))
 
 # 2.3's netlist against 2.2's RTL and against its own, and the mutant
 # against 2.2's RTL
@@ -84,6 +93,8 @@ $(foreach unit,sram estimator,$(eval $(call lp_job_rule,lp_$(unit),$(unit),base,
   $(eval $(call lp_job_rule,lp_$(unit)_synth,$(unit),low_power,low_power,0)) \
   $(eval $(call lp_job_rule,lp_$(unit)_mutant,$(unit),base,mutant,1)) \
   $(eval LP_PROOF_JOBS += lp_$(unit) lp_$(unit)_synth lp_$(unit)_mutant))
+$(eval $(call lp_job_rule,lp_estimator_upper_mutant,estimator,base,upper_mutant,1))
+LP_PROOF_JOBS += lp_estimator_upper_mutant
 
 .PHONY: lp-proofs
 lp-proofs: $(addprefix $(LP_PROOFS)/,$(addsuffix /status,$(LP_PROOF_JOBS)))
