@@ -128,16 +128,16 @@ lp-slack-groups:
 # release 2.3 alone: both levels rebuilt to GDS, their sign-off and own
 # checks, the proofs of the power patches, flat timing, the hand-off views
 # and their chip load, the drop of both levels added, the slack by group
-# against each level's floor, and both abstracts against 2.2's
+# against each level's floor, and both abstracts against 2.2's; the own
+# checks all run whatever fails among them, and fail together
 .PHONY: lp-signoff
 lp-signoff:
 	$(MAKE) --no-print-directory tilelp-final tilelp-views
 	signoff run signoff/mec_tile_lp.toml -j $(FLOW_THREADS) --record
-	$(MAKE) --no-print-directory -k check-tilelp tilelp-check check-tilelp-spares-faults
 	$(MAKE) --no-print-directory toplp-final
 	signoff run signoff/mec_top_lp.toml -j $(FLOW_THREADS) --record
-	$(MAKE) --no-print-directory -k check-toplp lp-route-check lp-vt-stages lp-proofs
-	$(MAKE) --no-print-directory -k lp-flat-timing lp-handoff lp-handoff-check lp-drop lp-slack-groups lp-lef-compare
+	$(MAKE) --no-print-directory -k check-tilelp tilelp-check check-tilelp-spares-faults check-toplp lp-route-check \
+	  lp-vt-stages lp-proofs lp-flat-timing lp-handoff lp-handoff-check lp-drop lp-slack-groups lp-lef-compare
 
 # CI: the patched copy's description, bench and the lock, the tile placed
 # with its floorplan and spare checks and its early check, and the early
