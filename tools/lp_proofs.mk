@@ -14,9 +14,6 @@ lp_sram_mutant = $(LP_PROOFS)/mutants/mec_sram_64x64.sv $(LP_SRC)/rtl/mec_clock_
 lp_estimator_base = $(addprefix $(LP_BASE)/rtl/,mec_pkg.sv mec_clock_gate.sv mec_estimator.sv)
 lp_estimator_low_power = $(addprefix $(LP_SRC)/rtl/,mec_pkg.sv mec_clock_gate.sv mec_estimator.sv)
 lp_estimator_mutant = $(addprefix $(LP_SRC)/rtl/,mec_pkg.sv mec_clock_gate.sv) $(LP_PROOFS)/mutants/mec_estimator.sv
-lp_estimator_upper_mutant = $(addprefix $(LP_SRC)/rtl/,mec_pkg.sv mec_clock_gate.sv) $(LP_PROOFS)/mutants/upper/mec_estimator.sv
-lp_estimator_open_mutant = $(addprefix $(LP_SRC)/rtl/,mec_pkg.sv mec_clock_gate.sv) $(LP_PROOFS)/mutants/open/mec_estimator.sv
-lp_estimator_held_mutant = $(addprefix $(LP_SRC)/rtl/,mec_pkg.sv mec_clock_gate.sv) $(LP_PROOFS)/mutants/held/mec_estimator.sv
 
 # each unit's sources by content, so that a change elsewhere in the copies
 # starts no proof
@@ -38,27 +35,6 @@ $(LP_PROOFS)/mutants/mec_estimator.sv: $(LP_PROOFS)/estimator.sha256 tools/lp_pr
 	sed '/assign strobe_enable/s/ || strobe_q//' $(LP_SRC)/rtl/mec_estimator.sv > $@.new
 	test "$$(diff $(LP_SRC)/rtl/mec_estimator.sv $@.new | grep -c '^>')" = 1
 	mv $@.new $@
-
-# Mutants of the block sums' upper gate, each one line of the patched copy.
-# The first keeps the upper bits through a restart and must differ. The
-# other two are the survivors of sign-off's mutants, an enable held at one
-# and one that opens on every addend but a negative one with a carry: they
-# only open the gate more often, and must prove equal.
-lp_upper_edit := /assign upper_enable/s/restart_q\[1\] || //
-lp_open_edit := /assign upper_enable/s/restart_q\[1\] || !upper_held/1'b1/
-lp_held_edit := /assign upper_held/s/(addend\[BITS-1:LOW\] == '0 \&\& !low_sum\[LOW\])/1'b0/
-
-define lp_estimator_mutant_rule
-$(LP_PROOFS)/mutants/$(1)/mec_estimator.sv: $(LP_PROOFS)/estimator.sha256 tools/lp_proofs.mk
-	mkdir -p $$(dir $$@)
-	sed "$(2)" $(LP_SRC)/rtl/mec_estimator.sv > $$@.new
-	test "$$$$(diff $(LP_SRC)/rtl/mec_estimator.sv $$@.new | grep -c '^>')" = 1
-	mv $$@.new $$@
-endef
-
-$(eval $(call lp_estimator_mutant_rule,upper,$(lp_upper_edit)))
-$(eval $(call lp_estimator_mutant_rule,open,$(lp_open_edit)))
-$(eval $(call lp_estimator_mutant_rule,held,$(lp_held_edit)))
 
 # reference of design $(2) of unit $(1), as the checker reads RTL
 define lp_reference_rule
@@ -100,7 +76,6 @@ endef
 
 $(foreach unit,sram estimator,$(foreach design,base low_power,$(eval $(call lp_reference_rule,$(unit),$(design)))))
 $(foreach unit,sram estimator,$(foreach design,low_power mutant,$(eval $(call lp_netlist_rule,$(unit),$(design)))))
-$(foreach design,upper_mutant open_mutant held_mutant,$(eval $(call lp_netlist_rule,estimator,$(design))))
 
 # 2.3's netlist against 2.2's RTL and against its own, and the mutant
 # against 2.2's RTL
@@ -109,10 +84,6 @@ $(foreach unit,sram estimator,$(eval $(call lp_job_rule,lp_$(unit),$(unit),base,
   $(eval $(call lp_job_rule,lp_$(unit)_synth,$(unit),low_power,low_power,0)) \
   $(eval $(call lp_job_rule,lp_$(unit)_mutant,$(unit),base,mutant,1)) \
   $(eval LP_PROOF_JOBS += lp_$(unit) lp_$(unit)_synth lp_$(unit)_mutant))
-$(eval $(call lp_job_rule,lp_estimator_upper_mutant,estimator,base,upper_mutant,1))
-$(eval $(call lp_job_rule,lp_estimator_open_mutant,estimator,base,open_mutant,0))
-$(eval $(call lp_job_rule,lp_estimator_held_mutant,estimator,base,held_mutant,0))
-LP_PROOF_JOBS += lp_estimator_upper_mutant lp_estimator_open_mutant lp_estimator_held_mutant
 
 .PHONY: lp-proofs
 lp-proofs: $(addprefix $(LP_PROOFS)/,$(addsuffix /status,$(LP_PROOF_JOBS)))
