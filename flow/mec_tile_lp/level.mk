@@ -19,7 +19,7 @@ tilelp_RESTART_2_3_floorplan_tapcell = $(tile_RESTART_2_3_floorplan_tapcell)
 tilelp_RESTART_2_4_floorplan_pdn = $(tile_RESTART_2_4_floorplan_pdn)
 tilelp_RESTART_3_3_place_gp = $(tilesp_RESTART_3_3_place_gp)
 tilelp_RESTART_3_5_place_dp = $(tile_RESTART_3_5_place_dp)
-tilelp_RESTART_4_1_cts = flow/mec_tile_lp/post_cts.tcl flow/common/fanout_split.tcl flow/common/power_recovery.tcl $(tile_RESTART_4_1_cts)
+tilelp_RESTART_4_1_cts = flow/mec_tile_lp/post_cts.tcl flow/common/power_recovery.tcl $(tile_RESTART_4_1_cts)
 
 tilelp_UNITS := $(tile_UNITS)
 

@@ -4,8 +4,6 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS)
 estimate_parasitics -placement
 
-source $::env(PROJECT)/flow/common/fanout_split.tcl
-
 # Power recovery comes before the repair, so that hold is repaired on the
 # slower cells and takes fewer buffers.
 source $::env(PROJECT)/flow/common/power_recovery.tcl
