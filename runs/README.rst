@@ -407,6 +407,38 @@ stand-in tile abstract are estimates.
      - 0
      - --
      - *Release 2.3 power recovery*
+   * - 2.3 tile, attempt e: b, shared regressor copies, gated upper bits
+       of the sums
+     - tile 2.3
+     - GDS; SIGNOFF OPEN, 26 checks pass, power 10.303 mW pending; two
+       registers at 24 sinks (own fanout check)
+     - +59.5 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 0
+     - 2,686
+     - *Release 2.3 power recovery*
+   * - 2.3 tile, attempt e2: e, one residual register for each phase
+     - tile 2.3
+     - GDS; sign-off power only: 10.309 mW
+     - +62.2 (the flow's)
+     - 0
+     - +10.0 (the flow's)
+     - 0
+     - 0
+     - --
+     - *Release 2.3 power recovery*
+   * - 2.3 tile, attempt f: e, a buffer on register outputs over 20 loads
+     - tile 2.3
+     - GDS; SIGNOFF OPEN, 26 checks pass, power 10.369 mW pending
+     - +78.8 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 2,697
+     - *Release 2.3 power recovery*
    * - 2.3 top, first build: SRAM clock gates, 2.1's repair margins
      - top 2.3
      - GDS; SIGNOFF OPEN (``levels``), 28 checks pass, 113.7 mW
@@ -426,6 +458,17 @@ stand-in tile abstract are estimates.
      - 0
      - 0
      - 4,420
+     - *Release 2.3 power recovery*
+   * - 2.3 top with tile f (dropped)
+     - top 2.3
+     - GDS; SIGNOFF OPEN (``levels``), 28 checks pass, 110.46 mW; 2,114
+       hold buffers over the limit, ``u_acc`` under its floor
+     - +57.9 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 4,444
      - *Release 2.3 power recovery*
    * - clean 2.3 alone (``make lp-signoff``), run 10, commit 9f3d5c1
      - tile 2.3, top 2.3

@@ -311,17 +311,120 @@ Measures tried and dropped, all on the tile:
      - b with repair aimed at 35 ps of the flow's timing and no guard
      - 10.829 mW
      - +55.3 ps
+   * - e
+     - b with both datapath patches (below)
+     - 10.303 mW
+     - +59.5 ps; two registers at 24 loads after routing
+   * - e2
+     - e with one residual register for each phase
+     - 10.309 mW
+     - not judged
+   * - f
+     - e with a buffer on each register output over 20 loads
+     - 10.369 mW
+     - +78.8 ps; the top with this tile missed two targets (below)
 
 The sum of the four measures on the tile is about 1.0 mW, while the tile
 fell 0.62 mW: the repair buffers (+0.34 mW), 126 more hold buffers and 11
 more clock buffers take the rest, most of them from the 33 islands that
 the tile's reach rule needs (12 in 2.1), which spread the placement
 (utilization 60.9%). On the final layout, every cell at RVT and at its
-smallest size, timing left aside, would give 10.12 mW: the goal of
-10.27 mW cannot be reached by cell choice, and needs changes to the
-datapath that were not made (the accumulators' upper bits, which change in
-3% of the cycles, behind a gate with a delayed carry; the tap copies,
-whose fan-out limit keeps them apart).
+smallest size, timing left aside, would give 10.12 mW, so the goal cannot
+be reached by cell choice alone.
+
+Datapath changes, tried and dropped
+-----------------------------------
+
+The split of attempt b shows the tile's largest register groups to be the
+block sums (476 registers, 0.956 mW, of which bits 14 to 23 drew 1.46 to
+1.58 uW each, about the clock pin's alone) and the regressor copies (160
+registers, 0.466 mW, one for each slot). Two patches of the estimator
+followed from it, at commit ``1854d36``:
+
+- The slots that take one regressor (one sample delay) share a copy of it
+  two at a time, 12 copies for the 20 slots at ``TAPS`` = 4. Expected
+  0.2 mW.
+- Each block sum's bits from 14 up sit behind a clock gate whose enable is
+  a restart, or an addend whose upper bits and the carry out of the lower
+  14 bits do not cancel. Expected 0.3 mW.
+
+The bench passed bit-exact on the patched RTL, and the equivalence checker
+proved the estimator equal to 2.2's (1,080 s), found a mutant without the
+restart in the gate's enable unequal, and proved the two kinds of
+sign-off's surviving mutants of the gate (the enable held at one, and the
+zero-addend term left out) equal, since they only open the gate more
+often. On the routed tile the patches gave what the split predicted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - attempt b (mW)
+     - attempt e (mW)
+   * - block sums, 476 registers
+     - 0.956
+     - 0.718 (a gated bit 0.14 to 0.41 uW; the 20 gates 0.018)
+   * - regressor copies
+     - 0.466 (160)
+     - 0.267 (96)
+   * - clock tree
+     - 1.471
+     - 1.395
+   * - repair buffers
+     - 0.455 (719)
+     - 0.318 (628)
+   * - tile
+     - 10.799
+     - 10.303
+
+Attempt e left the sign bits of two shared copies at 24 loads after
+routing, over the fanout rule. Attempt f puts a buffer on each register
+output over 20 loads after the tree (five of them), ahead of the power
+recovery and repair. Those two steps then took another course: f reads
+10.369 mW, with 863 repair buffers at 0.566 mW, and setup at +78.8 ps
+where e had +59.5 ps. Attempt e2, one residual register for each phase,
+saved 0.10 mW on the residual registers and lost 0.28 mW in repair
+buffers. Between the layouts e, e2 and f of nearly one design the repair
+buffers spread over 0.32 to 0.60 mW, more than the 0.10 mW that f left to
+the goal.
+
+The top built with tile f (``mec_top_lp``, full sign-off run) took
+110.46 mW, but missed two targets that it met with tile b, so f was
+dropped and 2.3 keeps attempt b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top with tile b
+     - top with tile f
+   * - power on the workload
+     - 113.9 mW
+     - 110.46 mW
+   * - setup at SS, the ``u_acc`` group (floor 61 ps)
+     - +62.6 ps
+     - **+57.9 ps**
+   * - hold at FF
+     - +5.1 ps
+     - +6.7 ps
+   * - hold buffers (limit under 2,000)
+     - 1,697
+     - **2,114**: 973 at the ADC inputs, 512 on scan hops, 337 on other
+       flop inputs (105 at ``u_outstage.ddc_data``), 184 at output ports
+
+With tile f the tree clocks the DDC output registers up to 36.6 ps ahead of
+the port registers' mean at SS (32.0 ps with b). The late-leaf step
+delays only leaves that clock its groups alone, and 188 registers of those
+groups share a leaf with others, so the DDC outputs' budgets took 177 hold
+buffers at the ``ddc_data`` ports. Mending
+that needs a change to the top's tree step (a leaf of its own for those
+registers), which was not made. Two further datapath steps were looked at
+and not made: holding the upper bits' adder still while the gate is closed
+(the 912 cells only in those bits' cones draw 0.096 mW, but the enable
+would then lead into the sum's path, the tile's worst), and sharing the
+tap copies (192 registers, 0.52 mW), whose bits drive 10 to 17 Booth-row
+inputs each, so that a shared copy needs buffers as the residual did in
+e2.
 
 Floors for a metal fix
 ----------------------
@@ -520,7 +623,7 @@ Not done
 - Both abstracts differ from 2.2's by the RVT implant obstructions.
 - The cell recovery was not run at the top: the top's goal is met, and RVT
   cells there would change its abstract in the same way.
-- The datapath changes that the tile's goal needs (the accumulators' upper
-  bits behind a gate, fewer tap copies) were planned from the split but not
-  built.
+- The datapath patches were built, proved and routed, and dropped with the
+  top that their tile gave; the top's tree step, which would have to give
+  the DDC output registers leaves of their own, was not changed.
 
