@@ -416,9 +416,12 @@ With tile f the tree clocks the DDC output registers up to 36.6 ps ahead of
 the port registers' mean at SS (32.0 ps with b). The late-leaf step
 delays only leaves that clock its groups alone, and 188 registers of those
 groups share a leaf with others, so the DDC outputs' budgets took 177 hold
-buffers at the ``ddc_data`` ports. Mending
-that needs a change to the top's tree step (a leaf of its own for those
-registers), which was not made. Two further datapath steps were looked at
+buffers at the ``ddc_data`` ports. A trial of the top's flow (not
+signed off, on the flow's own timing) moved those 188 registers to leaves
+of their own at the same depth, which the late-leaf step then delayed: the
+port hold buffers went, but the later DDC registers took 43 more at their
+inputs from the tiles, and the top still held 2,018 hold buffers, with
+setup at +31.9 ps by the flow's timing. That change was not kept. Two further datapath steps were looked at
 and not made: holding the upper bits' adder still while the gate is closed
 (the 912 cells only in those bits' cones draw 0.096 mW, but the enable
 would then lead into the sum's path, the tile's worst), and sharing the
@@ -624,6 +627,7 @@ Not done
 - The cell recovery was not run at the top: the top's goal is met, and RVT
   cells there would change its abstract in the same way.
 - The datapath patches were built, proved and routed, and dropped with the
-  top that their tile gave; the top's tree step, which would have to give
-  the DDC output registers leaves of their own, was not changed.
+  top that their tile gave; a top that clocks the DDC output registers
+  later, with the hold of their inputs from the tiles mended another way,
+  was not found.
 

@@ -420,15 +420,21 @@ the power goals in addition. Figures are from the work build at commit
   second cycle after a qualifying write-back (and fails on a flag one
   cycle late), and no make include outside `tools/` names the router.
 - Release 2.3's tile misses its power goal: 10.80 mW against 10.27 mW
-  (`tb/pending`). Four attempts gave 10.83, 10.80, 10.98 and 10.83 mW.
-  Cell recovery (RVT and the smaller sizes), one shared residual register
-  and a gated block strobe saved about 1.0 mW, of which the repair buffers
-  for the 50 ps floor, more hold and clock buffers and the wider
-  placement around 33 spare islands took back 0.4 mW. Every cell at RVT
-  and at its smallest size, timing left aside, gives 10.12 mW, so the goal
-  needs datapath changes that were not made (run record *Release 2.3
-  power recovery*). With the tile open, the top's `levels` check is open
-  too.
+  (`tb/pending`). Four attempts by cell choice and repair gave 10.83,
+  10.80, 10.98 and 10.83 mW: cell recovery (RVT and the smaller sizes), one
+  shared residual register and a gated block strobe saved about 1.0 mW, of
+  which the repair buffers for the 50 ps floor, more hold and clock buffers
+  and the wider placement around 33 spare islands took back 0.4 mW. Two
+  datapath patches (regressor copies shared two slots to a copy, and each
+  block sum's upper bits behind a clock gate) then took the tile to 10.30
+  mW, but left two registers at 24 loads; with those mended by a buffer the
+  tile read 10.37 mW, and the top built with it missed its hold-buffer
+  limit (2,114) and the `u_acc` group's 61 ps floor (57.9 ps), because the
+  tree clocked the DDC output registers earlier. Those patches were taken
+  out and 2.3 keeps the tile of attempt b. The repair's buffers vary by
+  about 0.28 mW between layouts of one design, more than the 0.10 mW that
+  the datapath attempt left (run record *Release 2.3 power recovery*).
+  With the tile open, the top's `levels` check is open too.
 - 2.3's abstracts, the tile's and the block's, differ from 2.2's by the
   RVTN and RVTP obstructions over the outline that the tile's RVT cells
   add; pins, outline, metal obstructions and bands are equal. The plan's
