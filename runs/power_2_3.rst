@@ -412,22 +412,23 @@ dropped and 2.3 keeps attempt b:
      - **2,114**: 973 at the ADC inputs, 512 on scan hops, 337 on other
        flop inputs (105 at ``u_outstage.ddc_data``), 184 at output ports
 
-With tile f the tree clocks the DDC output registers up to 36.6 ps ahead of
-the port registers' mean at SS (32.0 ps with b). The late-leaf step
+With tile f the tree clocks the DDC output registers up to 36.6 ps ahead
+of the port registers' mean at SS (32.0 ps with b). The late-leaf step
 delays only leaves that clock its groups alone, and 188 registers of those
 groups share a leaf with others, so the DDC outputs' budgets took 177 hold
-buffers at the ``ddc_data`` ports. A trial of the top's flow (not
-signed off, on the flow's own timing) moved those 188 registers to leaves
-of their own at the same depth, which the late-leaf step then delayed: the
+buffers at the ``ddc_data`` ports. A trial of the top's flow (not signed
+off, on the flow's own timing) moved those 188 registers to leaves of
+their own at the same depth, which the late-leaf step then delayed: the
 port hold buffers went, but the later DDC registers took 43 more at their
 inputs from the tiles, and the top still held 2,018 hold buffers, with
-setup at +31.9 ps by the flow's timing. That change was not kept. Two further datapath steps were looked at
-and not made: holding the upper bits' adder still while the gate is closed
-(the 912 cells only in those bits' cones draw 0.096 mW, but the enable
-would then lead into the sum's path, the tile's worst), and sharing the
-tap copies (192 registers, 0.52 mW), whose bits drive 10 to 17 Booth-row
-inputs each, so that a shared copy needs buffers as the residual did in
-e2.
+setup at +31.9 ps by the flow's timing. That change was not kept.
+
+Two further datapath steps were looked at and not made: holding the upper
+bits' adder still while the gate is closed (the 912 cells only in those
+bits' cones draw 0.096 mW, but the enable would then lead into the sum's
+path, the tile's worst), and sharing the tap copies (192 registers, 0.52
+mW), whose bits drive 10 to 17 Booth-row inputs each, so that a shared
+copy needs buffers as the residual did in e2.
 
 Floors for a metal fix
 ----------------------
