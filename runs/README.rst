@@ -482,6 +482,19 @@ stand-in tile abstract are estimates.
      - 0
      - 2,694, 4,420
      - *Release 2.3 power recovery*
+   * - clean sign-off, run 11, commit a6ce227
+     - all ten levels
+     - SIGNOFF PASS at the eight levels of 1.0 to 2.2, SIGNOFF OPEN at
+       both 2.3 levels as in run 10; stopped after 2.1's verdicts, and
+       2.2, 2.3, the compares and the TAPS sweep then ran on the same
+       build; every DEF equal to run 9's and run 10's
+     - as runs 9 and 10
+     - 0
+     - as runs 9 and 10
+     - 0
+     - 0
+     - as runs 9 and 10
+     - *Release 2.3 power recovery*
 
 Records of work other than layout runs: *Surviving mutants: late
 synchronizers and proofs* (the bench run with late synchronizers and the

@@ -505,7 +505,7 @@ Setup slack by group at SS (``make lp-slack-groups``):
    * - top
      - output ports
      - 78.7 ps
-     - 94.6 ps
+     - 85.2 ps
      - 61 ps
    * - top
      - ``u_update``
@@ -520,7 +520,7 @@ Setup slack by group at SS (``make lp-slack-groups``):
    * - top
      - tile inputs
      - 157.8 ps
-     - 153.0 ps
+     - 139.3 ps
      - 61 ps
    * - top
      - other (2.2: the ECO's saturation flops)
@@ -529,7 +529,10 @@ Setup slack by group at SS (``make lp-slack-groups``):
      - 32.0 ps
 
 Every group of both levels keeps its floor, or its 2.2 slack where that is
-lower. The 2.2 figures of the top come from the ECO's own extraction
+lower. The 2.3 figures are those of runs 10 and 11 (``make
+lp-slack-groups``); this table gave 94.6 and 153.0 ps for the top's output
+ports and tile inputs until run 11, figures that no run of the final top
+repeats. The 2.2 figures of the top come from the ECO's own extraction
 (``6_final.spef`` of ``mec_top_eco2``), not sign-off's; the others from
 sign-off's.
 
@@ -618,11 +621,50 @@ the sign-off runs gave the same verdicts and figures::
 The last step, the abstract compare, needs 2.2's abstracts, which ``make
 signoff`` builds before 2.3 and a 2.3-alone run does not.
 
+Clean run 11
+------------
+
+``make signoff`` ran from a clean checkout of ``a6ce227`` (run 11, 11:40).
+The releases 1.0 and 1.1 and the sequence of 2.0 and 2.1 passed::
+
+  SIGNOFF PASS mec_tile: 27 passed
+  SIGNOFF PASS mec_top: 29 passed
+  SIGNOFF PASS mec_top_eco1: 30 passed
+  SIGNOFF PASS mec_tile_1200: 27 passed
+  SIGNOFF PASS mec_top_1200: 29 passed
+  SIGNOFF PASS mec_tile_spares: 27 passed
+  SIGNOFF PASS mec_top_spares: 29 passed
+
+with every own check of those releases. At 13:40 the run's shell was
+ended, together with its sequence of 2.0 to 2.3, by a process stop that
+matched the command line of a run in the work build; the streams that
+were already running (1.0 and 1.1, and 2.1) went on to their last step.
+Release 2.2, release 2.3, the final abstract compares, the spare check's
+bad layouts and the TAPS sweep then ran on the same build in 131
+minutes (``make eco2-signoff``, ``make lp-signoff`` and the rest of the
+``signoff`` target)::
+
+  SIGNOFF PASS mec_top_eco2: 30 passed
+  SIGNOFF OPEN mec_tile_lp (not signed off): 26 passed; open: goals
+  SIGNOFF OPEN mec_top_lp (not signed off): 28 passed; open: levels
+  lp_estimator: exit 0 after 1060 s, Verdict: EQUIVALENT
+  PASS chip load within 3.0 ps of flat timing at every port
+  PASS VDD: 0.9306 % of both levels, limit 1.65 %
+  FAIL 2.3's tile abstract differs from 2.2's
+    the difference is the RVTN and RVTP obstructions over the outline alone
+  FAIL 2.3's abstract differs from 2.2's
+    the difference is the RVTN and RVTP obstructions over the outline alone
+  release 2.2: exit 0, release 2.3: exit 2, abstract compares and spare faults: exit 0, TAPS elaboration: exit 0
+
+Every routed DEF equals run 9's (1.0 to 2.2) and run 10's (2.3), and every
+figure of 2.3 equals the work build's at ``0fd02ec``. Release 2.3's only
+misses are the two rows of ``tb/pending``.
+
 Not done
 --------
 
-- No clean ``make signoff`` of 1.0 to 2.3 ran in one go; the figures are
-  the work build's, and run 10 repeated them for 2.3 alone.
+- No ``make signoff`` of 1.0 to 2.3 ran in one go: run 11 stopped after
+  2.1's verdicts, and the rest ran on its build.
 - The tile's power goal is missed (``tb/pending``).
 - Both abstracts differ from 2.2's by the RVT implant obstructions.
 - The cell recovery was not run at the top: the top's goal is met, and RVT
