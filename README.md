@@ -478,7 +478,9 @@ same checks of its copy, the tile through placement with its floorplan and
 spare checks, and the early constraint checks of the placed tile and of
 the top's synthesized netlist.
 
-`make signoff` rebuilds both levels of 1.0 to GDS from an empty `build/`
+`make signoff` (about four and a half hours on 15 cores: run 11 took 2.6
+hours to 2.1's verdicts and 2.2 and 2.3 another 2.2 hours) rebuilds both
+levels of 1.0 to GDS from an empty `build/`
 and runs the whole sign-off of each (recording its figures in
 `runs/signoff.csv`), the project's own checks, flat timing, the hand-off
 views and their chip load; then it makes release 1.1 as an ECO on 1.0's
