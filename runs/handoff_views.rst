@@ -73,7 +73,7 @@ Constraints
 -----------
 
 The constraint files that the router wrote gave every port budget against
-a register inside the block, chosen by the sign-off helper as the one
+a register inside the block, chosen by a procedure of the constraints as the one
 nearest the mean clock arrival::
 
   set_input_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_acc.g_group[0].g_power.g_word[10].power_value[34]$_DFF_P_/CLK}] [get_ports {adc_data[0]}]
@@ -95,7 +95,7 @@ shares with the register at the port. On an output's hold check flat timing
 grants up to 37.2 ps of it at SS (``ddc_data[175]``) and 27.0 ps at FF
 (``ddc_data[346]``), so output budgets as numbers are stricter by as much.
 The four files read in the chip load without an error, and name no pin,
-cell or net and no helper.
+cell or net and call no procedure.
 
 Differences over a few picoseconds
 ----------------------------------

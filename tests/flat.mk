@@ -63,7 +63,7 @@ handoff_libs = $(call $(1)_libs,$(sort $(top_LAYOUT_VT) $($(FLAT_LEVEL)_LAYOUT_V
 handoff_files = $(addprefix $(HANDOFF_NAME),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef \
   $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc))) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(tile_TOP)_$(corner).spef)
 
-# the constraints must hold no source, no helper and no pin inside the block
+# the constraints must hold no source, no procedure and no pin inside the block
 .PHONY: handoff
 handoff: $(handoff_files)
 	python3 tests/lef_bands.py check --lef $(HANDOFF_NAME).lef --def $(HANDOFF_WORK)/route.def
