@@ -326,7 +326,7 @@ commit `a6ce227`, equal to the work build's at `0fd02ec`
 | coverage, lines and branches | 90% | 100% and 100%, 99.5% and 99.1% | 100%, 100% | 99.5%, 99.1% | sign-off `coverage` |
 | mutants caught, all and control | 85%, 70% | 29 of 30 each, 20 and 18 of 20 | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 (2.2's survivors) | sign-off `mutants` |
 | power patches equal to 2.2's units | sequential proof, seen to fail on a wrong enable | -- | estimator equal (1,060 s), its mutant differs | SRAM wrapper equal, its mutant differs | `make lp-proofs` |
-| abstract | 2.2's | -- | **differs**: RVTN and RVTP obstructions added | **differs**: the same, alone | `make lp-lef-compare` |
+| abstract | 2.2's | -- | **differs**: RVTN and RVTP obstructions added (`tb/pending`) | **differs**: the same, alone | `make lp-lef-compare` |
 | spare islands | tile: 20 gates, 4 flops, a clock gate within 20 um of every site; top: in reach (35 um) | 12 islands (short at the edges), 36 | 33 islands, the worst site 26 gates, 4 flops, 2 clock gates | 36 islands | `make check-tilelp-spares`, `check-toplp-spares` |
 | SLVT share, every stage | at most 35% | 3.22% (top) | at most 14.5%, 14.3% routed (RVT 45.6%) | at most 3.5%, 3.1% routed | `make lp-vt-stages` |
 | scan chains flushed | every chain | 4, 41 | 4 | 41 | own check `scan_shift.py` |
