@@ -537,9 +537,10 @@ spare cells                     216 in each tile, 648 in 594 in each tile (33
                                                          top
 =============================== ======================== ========================
 
-The figures come from clean sign-off run 11 at commit ``a6ce227``, whose
-2.3 layouts equal the work build's at ``0fd02ec`` (run record *Release 2.3
-power recovery*), the budget references from the hand-off constraints. The SRAMs' saving rests on the view's clock-pin energy on
+The figures come from clean sign-off run 12 at commit ``535b72c``, whose
+2.3 layouts equal run 11's and the work build's at ``0fd02ec`` (run record
+*Release 2.3 power recovery*), the budget references from the hand-off
+constraints. The SRAMs' saving rests on the view's clock-pin energy on
 every edge: a compiled memory that gates its own clock inside would save
 less. The tree paths were not tabulated for 2.3; the hand-off timing
 models carry them.

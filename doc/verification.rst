@@ -808,18 +808,18 @@ Each changed unit is proved sequentially equal to 2.2's unit in the
 equivalence checker (``make lp-proofs``; the tool notes give the method).
 A netlist of 2.3's unit, built by synthesis alone with every register kept,
 is proved equal to 2.2's RTL and to 2.3's own, and a mutant with a wrong
-enable must be found unequal. The times are those of clean run 11:
+enable must be found unequal. The times are those of clean run 12:
 
 ========================= =============================== ================== ========
 job                       compared                        result             time
 ========================= =============================== ================== ========
-SRAM wrapper              2.2's RTL, 2.3's netlist        equal              6 s
-SRAM wrapper              2.3's RTL, 2.3's netlist        equal              1 s
-SRAM wrapper, mutant      gate enabled by reads alone     differ at          9 s
+SRAM wrapper              2.2's RTL, 2.3's netlist        equal              7 s
+SRAM wrapper              2.3's RTL, 2.3's netlist        equal              2 s
+SRAM wrapper, mutant      gate enabled by reads alone     differ at          8 s
                                                           ``read_data[10]``
-estimator                 2.2's RTL, 2.3's netlist        equal              1,060 s
-estimator                 2.3's RTL, 2.3's netlist        equal              2 s
-estimator, mutant         ``strobe_q`` left out of the    differ at          8 s
+estimator                 2.2's RTL, 2.3's netlist        equal              1,090 s
+estimator                 2.3's RTL, 2.3's netlist        equal              3 s
+estimator, mutant         ``strobe_q`` left out of the    differ at          9 s
                           strobe gate's enable            ``psum_data[2]``
 ========================= =============================== ================== ========
 

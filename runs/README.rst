@@ -495,6 +495,18 @@ stand-in tile abstract are estimates.
      - 0
      - as runs 9 and 10
      - *Release 2.3 power recovery*
+   * - clean sign-off, run 12, commit 535b72c
+     - all ten levels
+     - one go, no stop: SIGNOFF PASS at the eight levels of 1.0 to 2.2 with
+       every own check, SIGNOFF OPEN at both 2.3 levels as in run 11;
+       every DEF and figure equal to run 11's
+     - as run 11
+     - 0
+     - as run 11
+     - 0
+     - 0
+     - as run 11
+     - *Release 2.3 power recovery*
 
 Records of work other than layout runs: *Surviving mutants: late
 synchronizers and proofs* (the bench run with late synchronizers and the

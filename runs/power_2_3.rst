@@ -660,12 +660,49 @@ Every routed DEF equals run 9's (1.0 to 2.2) and run 10's (2.3), and every
 figure of 2.3 equals the work build's at ``0fd02ec``. Release 2.3's only
 misses are the two rows of ``tb/pending``.
 
+Clean run 12
+------------
+
+``make signoff`` ran from a clean checkout of ``535b72c`` (run 12, 16:59)
+in one go, without a stop, in 244 minutes. Its design is ``a6ce227``'s:
+the commits between them change only the order of 2.3's own checks and
+the documents. Every level and every step of 1.0 to 2.3 ran in the one
+run, release 2.2's own checks, hand-off and compares included::
+
+  SIGNOFF PASS mec_tile: 27 passed
+  SIGNOFF PASS mec_top: 29 passed
+  SIGNOFF PASS mec_top_eco1: 30 passed
+  SIGNOFF PASS mec_tile_1200: 27 passed
+  SIGNOFF PASS mec_top_1200: 29 passed
+  SIGNOFF PASS mec_tile_spares: 27 passed
+  SIGNOFF PASS mec_top_spares: 29 passed
+  SIGNOFF PASS mec_top_eco2: 30 passed
+  SIGNOFF OPEN mec_tile_lp (not signed off): 26 passed; open: goals
+  SIGNOFF OPEN mec_top_lp (not signed off): 28 passed; open: levels
+  lp_estimator: exit 0 after 1090 s, Verdict: EQUIVALENT
+  PASS chip load within 3.0 ps of flat timing at every port
+  PASS VDD: 0.9306 % of both levels, limit 1.65 %
+  PASS VSS: 0.9360 % of both levels, limit 1.7 %
+  FAIL 2.3's tile abstract differs from 2.2's
+    the difference is the RVTN and RVTP obstructions over the outline alone
+  FAIL 2.3's abstract differs from 2.2's
+    the difference is the RVTN and RVTP obstructions over the outline alone
+  releases 1.0 and 1.1: exit 0, release 2.0: exit 0, release 2.1: exit 0, release 2.2: exit 0, release 2.3: exit 2
+  abstract compares and spare faults: exit 0, TAPS elaboration: exit 0
+
+Every routed DEF equals run 11's, and the ``figures`` lines of both 2.3
+levels equal run 11's (tile 10.799 mW, setup +67.9 ps, hold +8.1 ps; top
+113.87 mW, setup +77.1 ps, hold +5.1 ps). Release 2.3's only misses are
+still the two rows of ``tb/pending``, so ``make signoff`` ends with a
+nonzero status on 2.3 alone, and neither 2.3 level was run with
+``--release``.
+
 Not done
 --------
 
-- No ``make signoff`` of 1.0 to 2.3 ran in one go: run 11 stopped after
-  2.1's verdicts, and the rest ran on its build.
 - The tile's power goal is missed (``tb/pending``).
+- Neither 2.3 level was run with ``--release``: the release bars do not
+  pass while a pending row stands.
 - Both abstracts differ from 2.2's by the RVT implant obstructions.
 - The cell recovery was not run at the top: the top's goal is met, and RVT
   cells there would change its abstract in the same way.

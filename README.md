@@ -40,31 +40,27 @@ check's bad layouts and the TAPS sweep) then ran on the same build at
 `116bdb3` and all passed in 22 minutes. `mec_top_eco2` passed the release
 bars on that build (run record *Release 2.2*). The routed DEFs of run 9
 equal the work build's, and its figures for 1.0 to 2.1 equal run 7's.
-Run 11 (below) built 1.0 to 2.2 again from a clean checkout with DEFs
-equal to run 9's, and every level passed again. *Open items* lists what is
-still weak.
+Run 12 (below) built 1.0 to 2.3 again from a clean checkout in one go,
+every step of 2.2 included, as 2.2's review asked. Its DEFs of 1.0 to 2.2
+equal run 9's, and every level of 1.0 to 2.2 passed again. *Open items*
+lists what is still weak.
 
 **Release 2.3 is not signed off.** `make signoff` from a clean checkout
-of commit `a6ce227` (run 11) gave SIGNOFF PASS for `mec_tile`, `mec_top`,
-`mec_top_eco1`, `mec_tile_1200`, `mec_top_1200`, `mec_tile_spares` and
-`mec_top_spares` and passed their own checks, and then stopped: its shell
-was ended, together with the sequence that builds 2.0 to 2.3, by a process
-stop that was aimed at a run in the work build. Release 2.2 and release
-2.3 (`make eco2-signoff`, `make lp-signoff`), the final abstract compares,
-the spare check's bad layouts and the TAPS sweep then ran on the same
-build: `mec_top_eco2` passed with all its own checks, and both 2.3 levels
-ended SIGNOFF OPEN, the tile on its power goal, 10.80 mW on the workload
-against 10.27 mW, a tenth under 2.2's 11.42 mW (`tb/pending`), and the
-top, which meets its own goal (113.9 mW against 123.0), on `levels`,
-since the tile's run is open. Every other sign-off check of both 2.3 levels
-passed, and so did their own checks but the abstract compare: both
-abstracts differ from 2.2's by the RVTN and RVTP obstructions that the
-tile's RVT cells add (`tb/pending`). Every DEF of run 11 equals run 9's
-(1.0 to 2.2) and run 10's (2.3). No `make signoff` of 1.0 to 2.3 has run
-in one go. Since run 11, two datapath patches for the tile's power were
-tried and taken out again, and the commits after `a6ce227` change only
-the order of 2.3's own checks and the documents (run record *Release 2.3
-power recovery*).
+of commit `535b72c` (run 12) built 1.0 to 2.3 in one go, without a stop,
+in 244 minutes. It gave SIGNOFF PASS for `mec_tile`, `mec_top`,
+`mec_top_eco1`, `mec_tile_1200`, `mec_top_1200`, `mec_tile_spares`,
+`mec_top_spares` and `mec_top_eco2`, and every own check of 1.0 to 2.2
+passed. Both 2.3 levels ended SIGNOFF OPEN: the tile on its power goal,
+10.80 mW on the workload against 10.27 mW, a tenth under 2.2's 11.42 mW
+(`tb/pending`), and the top, which meets its own goal (113.9 mW against
+123.0), on `levels`, since the tile's run is open. Every other sign-off
+check of both 2.3 levels passed, and so did their own checks but the
+abstract compare: both abstracts differ from 2.2's by the RVTN and RVTP
+obstructions that the tile's RVT cells add (`tb/pending`). The run's
+routed DEFs and figures equal run 11's (commit `a6ce227`, the same design)
+and the work build's. Two datapath patches for the tile's power were
+tried after run 11 and taken out again (run record *Release 2.3 power
+recovery*).
 
 ### Release 1.1 against 1.0
 
@@ -308,8 +304,8 @@ typical-only view, and are estimates.
 ### Release 2.3 targets
 
 Every target of 2.2 holds for 2.3 at the top and flat with 2.3's tile, with
-the power goals in addition. Figures are from run 11's build of 2.3 at
-commit `a6ce227`, equal to the work build's at `0fd02ec`
+the power goals in addition. Figures are from clean run 12 at commit
+`535b72c`, equal to run 11's and to the work build's at `0fd02ec`
 (`runs/signoff/mec_tile_lp.txt`, `runs/signoff/mec_top_lp.txt`).
 
 | target | limit | 2.2 tile, top | 2.3 tile | 2.3 top | run |
@@ -448,11 +444,6 @@ commit `a6ce227`, equal to the work build's at `0fd02ec`
   RVT move and its equal abstract conflict here, and the record keeps the
   RVT cells (0.21 mW at each tile); `make lp-lef-compare` fails and is
   listed in `tb/pending`.
-- No `make signoff` has built 1.0 to 2.3 in one go: run 11 stopped after
-  2.1's verdicts, and 2.2, 2.3 and the final compares ran on its build
-  afterwards. Every step of 2.2 ran there in one `make eco2-signoff`, but
-  not inside one uninterrupted `make signoff`, which 2.2's own finding
-  asked for.
 - 2.3's top holds 1,697 hold buffers (1,191 in 2.2): its hold repair aims
   at 10 ps, because the first build met hold at FF by 0.01 ps in
   sign-off's extraction. They draw 0.36 mW.
@@ -478,11 +469,10 @@ same checks of its copy, the tile through placement with its floorplan and
 spare checks, and the early constraint checks of the placed tile and of
 the top's synthesized netlist.
 
-`make signoff` (about four and a half hours on 15 cores: run 11 took 2.6
-hours to 2.1's verdicts and 2.2 and 2.3 another 2.2 hours) rebuilds both
-levels of 1.0 to GDS from an empty `build/`
-and runs the whole sign-off of each (recording its figures in
-`runs/signoff.csv`), the project's own checks, flat timing, the hand-off
+`make signoff` (about four hours on 15 cores, 244 minutes in run 12)
+rebuilds both levels of 1.0 to GDS from an empty `build/` and runs the
+whole sign-off of each (recording its figures in `runs/signoff.csv`), the
+project's own checks, flat timing, the hand-off
 views and their chip load; then it makes release 1.1 as an ECO on 1.0's
 routed top (`make eco1-final`), runs its whole sign-off and 1.0's bench on
 its RTL and netlists, its own checks (`make check-eco1`), flat timing,
