@@ -4,8 +4,8 @@ Integration notes
 ``mec_top`` is delivered as one hard macro in ASAP7. It holds the eight
 tiles, the four SRAMs and the top's own logic, and the chip sees it only
 through its pins, its M9 supply straps and the M7 bands that it leaves
-open. ``make handoff`` writes the hand-off set of release 2.1 into
-``build/mec_spares/handoff`` and ``make eco2-handoff`` that of release 2.2
+open. ``make handoff`` writes the hand-off set of release 2.3 into
+``build/mec_lp/handoff`` and ``make eco2-handoff`` that of release 2.2
 into ``build/mec_top_eco2/handoff``, and ``make handoff-check`` loads that
 set as a chip would and holds its port timing to flat timing of the block.
 ``make signoff`` writes release 1.0's set into ``build/handoff``.
@@ -425,8 +425,8 @@ Release 2.1
 
 Release 2.1 is release 2.0 with islands of spare cells in the base layers
 of both levels, so that a later fix can change metal and vias alone.
-``make handoff`` writes its hand-off set into ``build/mec_spares/handoff``,
-with the same files as 2.0, and ``make handoff-check`` loads it as the
+``make spares-handoff`` writes its hand-off set into ``build/mec_spares/handoff``,
+with the same files as 2.0, and ``make spares-handoff-check`` loads it as the
 chip would. Both abstracts, the tile's and the block's, equal 2.0's line
 for line but for the writer's comment (``make spares-lef-compare``), so
 the chip's floorplan, pin plan, supply straps and transmit buses do not

@@ -64,8 +64,10 @@ Bus protocol
 
 The slave follows AHB-Lite. A transfer is taken when ``ahb_hsel``,
 ``ahb_htrans[1]`` and ``ahb_hready`` are high. IDLE and BUSY transfers get a
-zero-wait OKAY. Every taken transfer is carried across to the ``clk`` domain
-and completes with wait states, at least about four ``hclk`` cycles, longer
+zero-wait OKAY. A transfer with a bad size or alignment, or taken while the
+compute domain is in reset, ends with ERROR at once. Every other taken
+transfer is carried across to the ``clk`` domain and completes with wait
+states, at least about four ``hclk`` cycles, longer
 while ``STATUS.BUSY`` is set. An ERROR takes the usual two cycles, with
 ``ahb_hreadyout`` low in the first. Read data is valid only with OKAY; with
 ERROR it is zero.
@@ -76,8 +78,11 @@ A transfer ends with ERROR and has no effect when:
 * the address is not in the register map, or the register is read-only and
   the transfer writes it,
 * a write of ``CMD`` sets ``LOAD`` while ``CTRL.ADAPT`` is set,
-* the compute domain is in reset when the transfer is taken or while it
-  waits.
+* the compute domain is in reset when the transfer is taken, or before the
+  ``clk`` side has carried it out.
+
+A transfer that the ``clk`` side carried out just before a compute reset
+ends with OKAY and its own result or with ERROR.
 
 Registers
 ---------
@@ -130,10 +135,10 @@ is every block cycle of the period's blocks. A channel held at any edge of
 that span has its master coefficients written back unchanged and sent
 unchanged with the commit, even if the bit was cleared before the period
 ended. Its accumulation, its snapshot words and ``SNAP_COUNT`` go on as for
-the other channels. The samples that a block's sums cover are those taken
-at the block's own edges (specification, *Cycle numbering*), so a bit set
-before the first calibration sample and cleared after the last keeps every
-sum with a calibration sample out of the coefficients. ``ID[7:0]`` reads 1
+the other channels. A block's sums cover the samples taken at its own edges
+and, as predecessors, those of the edge before it, so a bit set before the
+first calibration sample and cleared at least one cycle after the last keeps
+every sum with a calibration sample out of the coefficients. ``ID[7:0]`` reads 1
 from release 1.1, so that software can tell that ``HOLD`` exists. With
 ``HOLD`` at zero, release 1.1 behaves as 1.0 in every cycle, except for
 reads of ``ID`` and accesses to 0x018, which ended with ERROR in 1.0.
@@ -173,7 +178,8 @@ Timing of register effects
 
 ``CTRL`` and ``CONFIG`` are sampled at block boundaries (specification,
 *Blocks, periods and sweeps*). ``STATUS.PERIOD`` changes at the block
-boundary, and ``STATUS.FROZEN`` with ``SNAP_COUNT`` at the commit. Every access but ``ID`` and ``STATUS`` waits
+boundary, and ``STATUS.FROZEN`` with ``SNAP_COUNT`` at the commit. Every
+access but ``ID``, ``STATUS`` and those with a bad size or alignment waits
 while ``STATUS.BUSY`` is set. The outcome wherever two requests meet on one
 register or resource:
 

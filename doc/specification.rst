@@ -228,7 +228,7 @@ from the acceptance of a load, until the commit at block cycle 192. It is
 also set from the end of a compute reset until the zero sweep (below) ends.
 While it is set, every register access but ``ID`` and ``STATUS`` waits,
 with wait states on the bus, and completes after it clears. This includes
-accesses that end with ERROR, and the check of ``CTRL.ADAPT`` for a load is
+accesses that the ``clk`` side ends with ERROR, and the check of ``CTRL.ADAPT`` for a load is
 made when the access is carried out. So a coefficient
 write never meets the sweep that steps the same register, a freeze set
 during a sweep takes effect at the next boundary, and a snapshot read never
@@ -334,8 +334,8 @@ registers that have no reset and load only while the handshake is idle, then
 raises a request. The ``clk`` side synchronizes the request, copies the
 payload, performs the access when ``STATUS.BUSY`` allows, holds the read data
 and response in registers that have no reset, and raises an acknowledge. A
-transfer acknowledged just before a compute reset therefore completes with
-its own result. ``hclk`` synchronizes the
+transfer acknowledged just before a compute reset can therefore complete
+with its own result. ``hclk`` synchronizes the
 acknowledge, completes the transfer and drops the request, and the ``clk``
 side then drops the acknowledge (a four-phase handshake).
 
