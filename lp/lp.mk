@@ -45,9 +45,9 @@ toplp_CHECK_FOLDER := mec_top_lp
 check_tilelp_more := spares
 check_toplp_blocks = $(tilelp_BUILD)/final/mec_tile.v
 check_toplp_models = $(check_top_models)
-check_toplp_more := four-state bench-late hold-buffers spares
+check_toplp_more := four-state bench-late hold-buffers spares scan-end-fault
 
-.PHONY: check-toplp-four-state check-toplp-bench-late check-toplp-hold-buffers
+.PHONY: check-toplp-four-state check-toplp-bench-late check-toplp-hold-buffers check-toplp-scan-end-fault
 check-toplp-four-state: lp-src
 	python3 tests/four_state_reset.py --design $(LP_SRC)/design.json --work $(CHECKS_BUILD)/lp_four_state \
 	  --cells $(check_cell_models) --models $(check_top_models) --simulate '$(four_state_simulate)'
@@ -55,6 +55,16 @@ check-toplp-four-state: lp-src
 check-toplp-bench-late: lp-src
 	BENCH_PERIOD=$(GRADE_PERIOD) BENCH_DESIGN=$(LP_BUILD)/design.json BENCH_RUNS=$(LP_SRC)/tb/runs.txt \
 	  BENCH_BUILD=$(CHECKS_BUILD)/lp_bench_late tests/run_bench.sh
+
+# the scan guard seen to stop on the placed top with one chain made to end
+# on a synchronizer's first stage
+check-toplp-scan-end-fault:
+	$(call check_exists,$(toplp_RESULTS)/3_place.odb)
+	rm -f $(toplp_BUILD)/scan_end_fault.txt
+	FAULT_ODB=$(abspath $(toplp_RESULTS)/3_place.odb) FAULT_REPORT=$(abspath $(toplp_BUILD)/scan_end_fault.txt) \
+	  $(call flow_call,toplp) run RUN_SCRIPT=$(abspath tests/scan_end_fault.tcl) RUN_LOG_NAME_STEM=scan_end_fault > /dev/null
+	cat $(toplp_BUILD)/scan_end_fault.txt
+	grep -q '^PASS' $(toplp_BUILD)/scan_end_fault.txt
 
 check-toplp-hold-buffers:
 	$(call check_exists,$(toplp_RESULTS)/6_final.odb)

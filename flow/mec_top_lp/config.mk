@@ -5,6 +5,13 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../mec_top_spares/config.mk
 TILE_VIEWS := $(PROJECT)/build/mec_tile_lp/views
 export ADDITIONAL_GDS = $(PROJECT)/build/mec_tile_lp/final/mec_tile.gds
 
+# scan
+# Each pattern stands in braces, so that its backslashes survive the stitch's
+# list parsing, and matches a first stage's name in either form that a
+# netlist gives it (chain[0] or chain\[0\], with any suffix of synthesis).
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/mec_top_lp/global_place.tcl
+export SCAN_NO_END = {*_sync.chain\[0\]*} {*_sync.chain\\\[0\\\]*} u_reset_sync.first*
+
 # clock tree
 export PRE_CTS_TCL = $(PROJECT)/flow/mec_top_lp/cts.tcl
 export POST_CTS_TCL = $(PROJECT)/flow/mec_top_lp/post_cts.tcl

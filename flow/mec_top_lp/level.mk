@@ -26,9 +26,9 @@ toplp_RESTART_2_1_floorplan = flow/mec_top_lp/config.mk $(topsp_RESTART_2_1_floo
 toplp_RESTART_2_2_floorplan_macro = $(topsp_RESTART_2_2_floorplan_macro)
 toplp_RESTART_2_3_floorplan_tapcell = $(topsp_RESTART_2_3_floorplan_tapcell)
 toplp_RESTART_2_4_floorplan_pdn = $(topsp_RESTART_2_4_floorplan_pdn)
-toplp_RESTART_3_3_place_gp = $(topsp_RESTART_3_3_place_gp)
+toplp_RESTART_3_3_place_gp = flow/mec_top_lp/global_place.tcl flow/mec_top_lp/scan_ends.tcl $(topsp_RESTART_3_3_place_gp)
 toplp_RESTART_3_5_place_dp = $(topsp_RESTART_3_5_place_dp)
-toplp_RESTART_4_1_cts = flow/mec_top_lp/cts.tcl flow/mec_top_lp/post_cts.tcl $(topsp_RESTART_4_1_cts)
+toplp_RESTART_4_1_cts = flow/mec_top_lp/cts.tcl flow/mec_top_lp/post_cts.tcl flow/mec_top_lp/scan_ends.tcl $(topsp_RESTART_4_1_cts)
 toplp_RESTART_5_1_grt = $(topsp_RESTART_5_1_grt)
 
 $(call flow_results,toplp)/6_final.odb:

@@ -141,3 +141,6 @@ foreach entry $::sram_clock_gates {
 # SRAM clock pin left for the top's own step
 set ::sram_clock_pins {}
 source $::env(PROJECT)/flow/mec_top_1200/post_cts.tcl
+
+# the reorder keeps each chain's last flop; held again here
+source $::env(PROJECT)/flow/mec_top_lp/scan_ends.tcl
