@@ -25,6 +25,7 @@ export SRAM_CLOCK_LEAD = 150
 # 55 ps of the flow's own timing, which reads lower than sign-off's; the
 # record holds every group over 61 ps by sign-off.
 export SETUP_SLACK_MARGIN = 55
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/tools/lp_repair.tcl
 # The first build met hold at FF by 0.01 ps in sign-off's extraction where
 # the flow's own estimate had kept 5 ps, so hold repair aims at 10 ps.
 export HOLD_SLACK_MARGIN = 10

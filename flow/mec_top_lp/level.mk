@@ -29,7 +29,7 @@ toplp_RESTART_2_4_floorplan_pdn = $(topsp_RESTART_2_4_floorplan_pdn)
 toplp_RESTART_3_3_place_gp = flow/mec_top_lp/global_place.tcl flow/mec_top_lp/scan_ends.tcl $(topsp_RESTART_3_3_place_gp)
 toplp_RESTART_3_5_place_dp = $(topsp_RESTART_3_5_place_dp)
 toplp_RESTART_4_1_cts = flow/mec_top_lp/cts.tcl flow/mec_top_lp/post_cts.tcl flow/mec_top_lp/scan_ends.tcl $(topsp_RESTART_4_1_cts)
-toplp_RESTART_5_1_grt = $(topsp_RESTART_5_1_grt)
+toplp_RESTART_5_1_grt = tools/lp_repair.tcl $(topsp_RESTART_5_1_grt)
 
 $(call flow_results,toplp)/6_final.odb:
 	$(MAKE) --no-print-directory toplp-final
