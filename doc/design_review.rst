@@ -118,7 +118,13 @@ the case.
      - Crossing payloads have no reset and load only while the handshake is
        idle. The assertion of ``ahb_hresetn`` is synchronized, and after a
        fabric reset no transfer starts until the compute side has seen it.
-     - ``resets`` (fabric reset in each cycle of a transfer)
+       This left the edges before the synchronized reset acts, at which the
+       slave could still launch a write with the bits that the bus held
+       (releases 1.0 to 2.2). From release 2.3 the pin itself bars the
+       slave from taking a transfer or launching a request at every edge
+       that samples it low.
+     - ``resets`` (fabric reset in each cycle of a transfer); 2.3's
+       ``cut_write``
    * - D5
      - medium
      - A freeze set in the middle of an update sweep leaves a snapshot mixed

@@ -507,9 +507,15 @@ Release 2.3
 -----------
 
 Release 2.3 is release 2.2's function built again at both levels for less
-power on the workload: the function, ports, registers and ``ID`` are
-2.2's, and each SRAM's clock now runs only in cycles with a read or a
-write. ``make lp-handoff`` writes its hand-off set into
+power on the workload: the ports, registers and ``ID`` are 2.2's, and each
+SRAM's clock now runs only in cycles with a read or a write. The function
+is 2.2's but for two fixes at the top. A write cut by the fabric reset is
+no longer carried out with the undefined data of a master in reset, and
+no access is carried out on the boundary edge that starts an update sweep,
+so ``STATUS.BUSY`` reads 1 one cycle earlier there (interface, *Resets*
+and *Timing of register effects*). Releases 1.0 to 2.2 carry the first
+fault, and 1.1 to 2.2 the second: on those releases software should not
+write a register while the fabric reset may assert. ``make lp-handoff`` writes its hand-off set into
 ``build/mec_lp/handoff``, with the same files as 2.2, and
 ``make lp-handoff-check`` loads it as the chip would. The block's
 abstract equals 2.2's in its outline, pins, metal obstructions and bands;
@@ -522,12 +528,12 @@ change.
 =============================== ======================== ========================
 item                            2.2                      2.3
 =============================== ======================== ========================
-budget reference, ``clk``       2.1's (see above)        285.2 and 335.9 ps SS,
-(early and late)                                         174.2 and 201.9 ps FF
-budget reference, ``hclk``      2.1's (see above)        52.3 and 62.9 ps SS,
-(early and late)                                         32.2 and 38.0 ps FF
-chip load against flat timing   within 1.42 ps           within 2.14 ps
-power on the workload, TT       136.7 mW                 113.9 mW
+budget reference, ``clk``       2.1's (see above)        271.5 and 321.3 ps SS,
+(early and late)                                         168.0 and 196.0 ps FF
+budget reference, ``hclk``      2.1's (see above)        42.7 and 52.9 ps SS,
+(early and late)                                         25.2 and 30.2 ps FF
+chip load against flat timing   within 1.42 ps           within 2.11 ps
+power on the workload, TT       136.7 mW                 114.1 mW
 tile, on the workload           11.42 mW                 10.80 mW
 the four SRAMs (view power)     26.37 mW                 8.51 mW
 static drop, top                0.86% (VDD), 0.87% (VSS) 0.82% (VDD), 0.81% (VSS)
@@ -537,10 +543,9 @@ spare cells                     216 in each tile, 648 in 594 in each tile (33
                                                          top
 =============================== ======================== ========================
 
-The figures come from clean sign-off run 12 at commit ``535b72c``, whose
-2.3 layouts equal run 11's and the work build's at ``0fd02ec`` (run record
-*Release 2.3 power recovery*), the budget references from the hand-off
-constraints. The SRAMs' saving rests on the view's clock-pin energy on
+The figures come from clean run 14 at commit ``ccd6eb3`` (run record
+*Release 2.3 bus and register fixes*), whose tile equals run 12's, the
+budget references from the hand-off constraints. The SRAMs' saving rests on the view's clock-pin energy on
 every edge: a compiled memory that gates its own clock inside would save
 less. The tree paths were not tabulated for 2.3; the hand-off timing
 models carry them.

@@ -180,7 +180,12 @@ Timing of register effects
 *Blocks, periods and sweeps*). ``STATUS.PERIOD`` changes at the block
 boundary, and ``STATUS.FROZEN`` with ``SNAP_COUNT`` at the commit. Every
 access but ``ID``, ``STATUS`` and those with a bad size or alignment waits
-while ``STATUS.BUSY`` is set. The outcome wherever two requests meet on one
+while ``STATUS.BUSY`` is set. From release 2.3 ``STATUS.BUSY`` is also set
+in the cycle that ends with the boundary edge starting an update sweep, so
+that no access is carried out on that edge. Releases 1.1 to 2.2 can carry
+out a write on that edge without a wait, and a ``HOLD`` write so carried
+out counts for the period that ended instead of the one that started
+(specification, *RTL freeze*). The outcome wherever two requests meet on one
 register or resource:
 
 ============================== ==============================================
@@ -244,6 +249,12 @@ reset            minimum      effect of this reset alone
                               compute domain runs on, ``HOLD`` and
                               ``STATUS.SAT`` included
 ================ ============ ================================================
+
+At every ``hclk`` edge that samples ``ahb_hresetn`` low the slave takes no
+transfer and starts no request, because the master in reset no longer
+drives the bus. In releases 1.0 to 2.2 a write cut by the fabric reset can
+be carried out with whatever bits the bus holds (specification, *RTL
+freeze*).
 
 Between two fabric resets ``ahb_hresetn`` stays high for at least 3
 ``hclk`` cycles. After a shorter gap the slave can run again for two

@@ -223,8 +223,9 @@ ADAPT is clear.
 Busy window and waits
 ---------------------
 
-``STATUS.BUSY`` is set from a block boundary that starts an update sweep, or
-from the acceptance of a load, until the commit at block cycle 192. It is
+``STATUS.BUSY`` is set from a block boundary that starts an update sweep
+(from release 2.3, from the cycle that ends with that boundary), or from
+the acceptance of a load, until the commit at block cycle 192. It is
 also set from the end of a compute reset until the zero sweep (below) ends.
 While it is set, every register access but ``ID`` and ``STATUS`` waits,
 with wait states on the bus, and completes after it clears. This includes
@@ -318,8 +319,10 @@ are dropped from the edge at which the reset reaches the feeder until S.
 in reset ends with ERROR and has no effect.
 
 ``ahb_hresetn`` follows the AHB rule: its release is synchronous to ``hclk``
-and takes effect directly, and its assertion passes through a two-flop
-synchronizer, since AHB lets it assert asynchronously. It must be held low
+and takes effect directly. AHB lets it assert asynchronously, so the
+slave's registers take the assertion through a two-flop synchronizer, and
+from release 2.3 the pin itself also bars the slave from taking a transfer
+or starting a request at every ``hclk`` edge that samples it low. It must be held low
 for at least 8 ``hclk`` cycles. A fabric reset alone clears the AHB slave
 and the ``hclk`` side of the crossing, and leaves the compute domain running.
 An access in the first cycle after the fabric reset ends is accepted and
@@ -432,10 +435,26 @@ kept whole in the RTL and the flags and the new ``ID`` value join it at its
 output, so that the patch changes the read register's inputs alone.
 
 Release 2.3 is release 2.2's function built again at both levels for less
-power on the workload: every output bit in every cycle equals 2.2's, and
-``ID[7:0]`` stays 2. Its RTL is 2.2's with three power patches
-(``lp/*.patch``), none of which changes a port, a register read or a
-latency:
+power on the workload, and ``ID[7:0]`` stays 2. Its RTL is 2.2's with three
+power patches, none of which changes a port, a register read, a latency or
+any output bit in any cycle, and two fixes of the bus and register timing,
+which change outputs only in the cases that they mend (all in
+``lp/*.patch``). The fixes:
+
+- The AHB slave takes no transfer and starts no request at an ``hclk``
+  edge that samples ``ahb_hresetn`` low (see *Clocks and resets*). In
+  releases 1.0 to 2.2 its registers, which take the assertion two edges
+  late, could still start a request there, and a write cut by the fabric
+  reset was carried out with write data that the master in reset no longer
+  drove.
+- ``STATUS.BUSY`` is also set in the cycle that ends with the block
+  boundary starting an update sweep (*Busy window and waits*), so that no
+  access is carried out on that edge. A write is carried out on one edge
+  and takes effect on the next, so in releases 1.1 to 2.2 a write carried
+  out on that edge completed without waiting but took effect inside the
+  sweep, and a ``HOLD`` write then counted for the period that had ended.
+
+The power patches:
 
 - Each SRAM wrapper gates the macro's clock with a ``mec_clock_gate``
   whose enable is the OR of the macro's own read and write enables (both

@@ -792,15 +792,41 @@ Release 2.3
 -----------
 
 Release 2.3's sources are 2.2's copy with ``lp/*.patch`` applied
-(``build/mec_lp/src``). The bench, model and cases are 2.2's, unchanged:
-every patch must leave every output bit of every cycle as in 2.2.
+(``build/mec_lp/src``). The model and cases are 2.2's. The bench is 2.2's
+with two runs added for the two fixes of 2.3 (``lp/bench_fixes.patch``),
+each with seeds 1 and 2:
+
+========================= =====================================================
+run                       checks
+========================= =====================================================
+``cut_write``             writes to ``CONFIG``, a ``COEF`` word, ``HOLD`` and
+                          ``CTRL``, each cut by a fabric reset that falls 0.1 to
+                          2.0 ns after the address phase (24 steps), with other
+                          bits on ``ahb_hwdata`` from the fall on; the register
+                          must read its old or its written value, twice
+``hold_boundary``         one-block periods; a ``HOLD`` write of 0x91 after 0x98
+                          placed at four edges around the boundary that starts
+                          an update sweep; a write that ended before the commit
+                          did not wait, so channel 3 must be stepped in the next
+                          update, and one that waited holds it; outputs
+                          bit-exact throughout
+========================= =====================================================
+
+Both runs fail on 2.3's RTL without the fixes and pass with them (run
+record *Release 2.3 bus and register fixes*). They stand in the bench's own
+list of runs (``tb/runs.txt`` of the copy), which ``make
+check-toplp-bench-late`` runs in full on 2.3's RTL. Sign-off allows at
+most 12 bench runs and 2.2's list holds 12, so sign-off's bench, gate-level
+and mutant runs do not include them. The power patches must leave
+every output bit of every cycle as in 2.2, and the fixes change outputs only
+in the cases that these runs make.
 
 All 12 runs of 2.2's bench pass bit-exact at 0.833 ns (38.415 GS/s) on
 2.3's RTL, in the project's own build and in sign-off's ``bench`` at both
 levels, and sign-off's ``gatesim`` passes them on the synthesized and
 routed netlists of both levels. The bench with the synchronizers'
-late-change model (``make check-toplp-bench-late``) and the four-state
-reset run (``make check-toplp-four-state``) pass on 2.3's RTL. The scan
+late-change model (``make check-toplp-bench-late``, all 16 runs) and the
+four-state reset run (``make check-toplp-four-state``) pass on 2.3's RTL. The scan
 shift simulation passes through all 41 chains of the top, the tile's
 included, and the tile's four.
 
@@ -808,18 +834,18 @@ Each changed unit is proved sequentially equal to 2.2's unit in the
 equivalence checker (``make lp-proofs``; the tool notes give the method).
 A netlist of 2.3's unit, built by synthesis alone with every register kept,
 is proved equal to 2.2's RTL and to 2.3's own, and a mutant with a wrong
-enable must be found unequal. The times are those of clean run 12:
+enable must be found unequal. The times are those of clean run 14:
 
 ========================= =============================== ================== ========
 job                       compared                        result             time
 ========================= =============================== ================== ========
-SRAM wrapper              2.2's RTL, 2.3's netlist        equal              7 s
-SRAM wrapper              2.3's RTL, 2.3's netlist        equal              2 s
-SRAM wrapper, mutant      gate enabled by reads alone     differ at          8 s
+SRAM wrapper              2.2's RTL, 2.3's netlist        equal              9 s
+SRAM wrapper              2.3's RTL, 2.3's netlist        equal              3 s
+SRAM wrapper, mutant      gate enabled by reads alone     differ at          11 s
                                                           ``read_data[10]``
-estimator                 2.2's RTL, 2.3's netlist        equal              1,090 s
+estimator                 2.2's RTL, 2.3's netlist        equal              1,353 s
 estimator                 2.3's RTL, 2.3's netlist        equal              3 s
-estimator, mutant         ``strobe_q`` left out of the    differ at          9 s
+estimator, mutant         ``strobe_q`` left out of the    differ at          11 s
                           strobe gate's enable            ``psum_data[2]``
 ========================= =============================== ================== ========
 
