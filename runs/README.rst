@@ -507,6 +507,53 @@ stand-in tile abstract are estimates.
      - 0
      - as run 11
      - *Release 2.3 power recovery*
+   * - 2.3 top with the register fixes, first layout
+     - top 2.3
+     - GDS; sign-off on the work build: every limit met, ``u_acc`` at
+       +49.4 ps under its 61 ps floor, 1,902 hold buffers
+     - +49.4 (sign-off)
+     - 0
+     - +2.5 (sign-off)
+     - 0
+     - 0
+     - 4,421
+     - *Release 2.3 bus and register fixes*
+   * - 2.3 top, setup repaired to the margin at global routing
+     - top 2.3
+     - GDS; SIGNOFF OPEN (``levels``) on the work build, every group over
+       its floor, 1,902 hold buffers
+     - +92.2 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - 0
+     - 0
+     - 4,420
+     - *Release 2.3 bus and register fixes*
+   * - clean sign-off, run 13, commit f93b7d8
+     - all ten levels
+     - stopped by hand after ``mec_tile`` and ``mec_tile_1200`` had passed,
+       since it could not end within the session; its 2.3 bench patch had
+       meanwhile been mended (``ccd6eb3``)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - *Release 2.3 bus and register fixes*
+   * - clean 2.3 with 2.2's abstracts, run 14, commit ccd6eb3
+     - tile 2.3, top 2.3
+     - SIGNOFF OPEN at both levels (tile ``goals``, top ``levels``), every
+       other check passed; own checks, proofs, flat timing, hand-off, drop
+       and slack groups pass; abstract compare fails as listed; 118
+       minutes, 2.2's abstracts included
+     - +67.9, +92.2 (sign-off)
+     - 0
+     - +8.1, +3.4 (sign-off)
+     - 0
+     - 0
+     - 2,694, 4,420
+     - *Release 2.3 bus and register fixes*
 
 Records of work other than layout runs: *Surviving mutants: late
 synchronizers and proofs* (the bench run with late synchronizers and the

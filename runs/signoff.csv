@@ -108,19 +108,19 @@ mec_top_eco2,synth_cells,17139
 mec_top_eco2,timed_endpoints,33364
 mec_top_eco2,wire_length_um,181089
 mec_top_lp,bench_gsps,38.415
-mec_top_lp,cell_area_um2,4419.88
+mec_top_lp,cell_area_um2,4419.56
 mec_top_lp,core_area_um2,53925.7
 mec_top_lp,die_area_um2,55221.7
 mec_top_lp,excepted_endpoints,272
 mec_top_lp,exceptions,7
-mec_top_lp,hold_slack_ns,0.005144
+mec_top_lp,hold_slack_ns,0.003361
 mec_top_lp,max_delays_ns,10.833
 mec_top_lp,period_ns,0.833
-mec_top_lp,power_mw,113.87
-mec_top_lp,setup_slack_ns,0.077053
-mec_top_lp,synth_cells,17177
+mec_top_lp,power_mw,114.073
+mec_top_lp,setup_slack_ns,0.092238
+mec_top_lp,synth_cells,17158
 mec_top_lp,timed_endpoints,33114
-mec_top_lp,wire_length_um,178118
+mec_top_lp,wire_length_um,175623
 mec_top_spares,bench_gsps,38.415
 mec_top_spares,cell_area_um2,4361.84
 mec_top_spares,core_area_um2,53925.7

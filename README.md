@@ -45,22 +45,24 @@ every step of 2.2 included, as 2.2's review asked. Its DEFs of 1.0 to 2.2
 equal run 9's, and every level of 1.0 to 2.2 passed again. *Open items*
 lists what is still weak.
 
-**Release 2.3 is not signed off.** `make signoff` from a clean checkout
-of commit `535b72c` (run 12) built 1.0 to 2.3 in one go, without a stop,
-in 244 minutes. It gave SIGNOFF PASS for `mec_tile`, `mec_top`,
-`mec_top_eco1`, `mec_tile_1200`, `mec_top_1200`, `mec_tile_spares`,
-`mec_top_spares` and `mec_top_eco2`, and every own check of 1.0 to 2.2
-passed. Both 2.3 levels ended SIGNOFF OPEN: the tile on its power goal,
-10.80 mW on the workload against 10.27 mW, a tenth under 2.2's 11.42 mW
-(`tb/pending`), and the top, which meets its own goal (113.9 mW against
+**Release 2.3 is not signed off.** 2.3 now mends two faults at the top
+that every earlier release carries, and its top was laid out again with
+them (run record *Release 2.3 bus and register fixes*). Run 14 built
+2.2's abstracts and then ran `make lp-signoff` from a clean checkout of
+commit `ccd6eb3`: both 2.3 levels rebuilt to GDS, their sign-off, own
+checks, the proofs of the power patches, flat timing, the hand-off set and
+its chip load. Both 2.3 levels ended SIGNOFF OPEN: the tile on its power
+goal, 10.80 mW on the workload against 10.27 mW, a tenth under 2.2's 11.42
+mW (`tb/pending`), and the top, which meets its own goal (114.1 mW against
 123.0), on `levels`, since the tile's run is open. Every other sign-off
 check of both 2.3 levels passed, and so did their own checks but the
 abstract compare: both abstracts differ from 2.2's by the RVTN and RVTP
-obstructions that the tile's RVT cells add (`tb/pending`). The run's
-routed DEFs and figures equal run 11's (commit `a6ce227`, the same design)
-and the work build's. Two datapath patches for the tile's power were
-tried after run 11 and taken out again (run record *Release 2.3 power
-recovery*).
+obstructions that the tile's RVT cells add (`tb/pending`). The tile's
+layout and figures are run 12's; the top's routed DEF equals the work
+build's. Run 12 (`make signoff` of `535b72c` in one go, 244 minutes) is the
+last run that built every release together; the sources and scripts of 1.0 to
+2.2 have not changed since. A `make signoff` of this work (run 13) was stopped after its first
+two levels passed, since it could not end within the session.
 
 ### Release 1.1 against 1.0
 
@@ -149,10 +151,19 @@ The control block of the routed 2.2 top: the islands framed in red, the
 
 ### Release 2.3 against 2.2
 
-- Every output bit in every cycle is 2.2's (2.2's locked bench, unchanged,
-  bit-exact on 2.3's RTL and netlists); `ID[7:0]` stays 2. Both levels are
-  synthesized, placed and routed again (`lp/lp.mk`, `lp/*.patch`,
-  `flow/mec_tile_lp/`, `flow/mec_top_lp/`).
+- Every output bit in every cycle is 2.2's but where 2.3 mends two faults
+  at the top that releases before it carry: a write cut by the fabric reset
+  is no longer carried out with undefined write data (releases 1.0 to 2.2
+  carry this fault), and no access is carried out on the boundary edge that
+  starts an update sweep, where a `HOLD` write counted for the wrong period
+  (releases 1.1 to 2.2). `ID[7:0]` stays 2. 2.2's bench runs bit-exact on
+  2.3's RTL and netlists, with two runs added for the fixes (run record
+  *Release 2.3 bus and register fixes*). Both levels are synthesized,
+  placed and routed again (`lp/lp.mk`, `lp/*.patch`, `flow/mec_tile_lp/`,
+  `flow/mec_top_lp/`).
+- 2.3's top stitches no scan chain to end on a synchronizer's first stage
+  and stops its flow where one would; 2.0 to 2.2 inherit a guard that could
+  not match those flops.
 - Each SRAM's clock is gated off in cycles with no read or write, by a gate
   at the head of the macro's early clock branch, ahead of the buffer that
   drives its clock pins. The four macros fell from 26.4 to 8.5 mW.
@@ -304,36 +315,38 @@ typical-only view, and are estimates.
 ### Release 2.3 targets
 
 Every target of 2.2 holds for 2.3 at the top and flat with 2.3's tile, with
-the power goals in addition. Figures are from clean run 12 at commit
-`535b72c`, equal to run 11's and to the work build's at `0fd02ec`
-(`runs/signoff/mec_tile_lp.txt`, `runs/signoff/mec_top_lp.txt`).
+the power goals in addition. Figures are from clean run 14 at commit
+`ccd6eb3` (`runs/signoff/mec_tile_lp.txt`, `runs/signoff/mec_top_lp.txt`);
+the tile's equal run 12's.
 
 | target | limit | 2.2 tile, top | 2.3 tile | 2.3 top | run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS, then `--release` | PASS (27), PASS (30) | **OPEN**: 26 checks pass, `goals` open | **OPEN**: 28 checks pass, `levels` open (the tile's run is open) | `runs/signoff/` |
-| power on the workload, TT | tile 10.27 mW, top 123.0 mW | 11.42 mW, 136.7 mW | **10.80 mW, missed** (`tb/pending`) | 113.9 mW | sign-off `power`, `goals` |
-| clock `clk`, setup at SS | 0.833 ns, slack >= 0 | +42.6 ps, +44.4 ps | +67.9 ps | +77.1 ps | sign-off `slack` |
-| setup floor for a metal fix, every group | 50 ps tile, 61 ps top, or 2.2's slack where lower | -- | every group, worst +66.3 ps | every group, worst +62.6 ps | `make lp-slack-groups` |
-| hold at FF, both modes | slack >= 0 | +8.6 ps, +1.8 ps | +8.1 ps | +5.1 ps | sign-off `slack` |
-| flat timing with 2.3's tile, both modes | slack >= 0 | setup +42.5, hold +1.7 ps | -- | setup +62.6, hold +5.2 ps | `make lp-flat-timing` |
-| hand-off set loaded as a macro | within 3 ps of flat timing | 1.42 ps | -- | 2.14 ps | `make lp-handoff-check` |
+| sign-off verdict | SIGNOFF PASS, then `--release` | PASS (27), PASS (30) | **OPEN**: 25 checks pass, `goals` open | **OPEN**: 27 checks pass, `levels` open (the tile's run is open) | `runs/signoff/` |
+| power on the workload, TT | tile 10.27 mW, top 123.0 mW | 11.42 mW, 136.7 mW | **10.80 mW, missed** (`tb/pending`) | 114.1 mW | sign-off `power`, `goals` |
+| clock `clk`, setup at SS | 0.833 ns, slack >= 0 | +42.6 ps, +44.4 ps | +67.9 ps | +92.2 ps | sign-off `slack` |
+| setup floor for a metal fix, every group | 50 ps tile, 61 ps top, or 2.2's slack where lower | -- | every group, worst +66.3 ps | every group, worst +75.1 ps (`u_acc` +91.2 ps) | `make lp-slack-groups` |
+| hold at FF, both modes | slack >= 0 | +8.6 ps, +1.8 ps | +8.1 ps | +3.4 ps | sign-off `slack` |
+| flat timing with 2.3's tile, both modes | slack >= 0 | setup +42.5, hold +1.7 ps | -- | setup +66.3, hold +3.3 ps | `make lp-flat-timing` |
+| hand-off set loaded as a macro | within 3 ps of flat timing | 1.42 ps | -- | 2.11 ps | `make lp-handoff-check` |
 | bench, bit-exact | 2.2's 12 runs | 12 runs | 12 runs | 12 runs | sign-off `bench`, `gatesim` |
+| the two fixes | fail without, pass with them | -- | -- | `cut_write`, `hold_boundary`, 2 seeds each: pass; all four fail on the RTL without the fixes | `make check-toplp-bench-late` (all 16 runs) |
+| no scan chain ends on a synchronizer's first stage | every chain | -- | -- | 9 chains; the guard stops on a chain made to end on one | flow, `make check-toplp-scan-end-fault` |
 | throughput | 38.4 GS/s | 38.415 GS/s | 38.415 GS/s | 38.415 GS/s | bench `+test=workload` |
 | coverage, lines and branches | 90% | 100% and 100%, 99.5% and 99.1% | 100%, 100% | 99.5%, 99.1% | sign-off `coverage` |
 | mutants caught, all and control | 85%, 70% | 29 of 30 each, 20 and 18 of 20 | 29 of 30, 20 of 20 | 29 of 30, 18 of 20 (2.2's survivors) | sign-off `mutants` |
-| power patches equal to 2.2's units | sequential proof, seen to fail on a wrong enable | -- | estimator equal (1,060 s), its mutant differs | SRAM wrapper equal, its mutant differs | `make lp-proofs` |
+| power patches equal to 2.2's units | sequential proof, seen to fail on a wrong enable | -- | estimator equal (1,353 s), its mutant differs | SRAM wrapper equal, its mutant differs | `make lp-proofs` |
 | abstract | 2.2's | -- | **differs**: RVTN and RVTP obstructions added (`tb/pending`) | **differs**: the same, alone | `make lp-lef-compare` |
 | spare islands | tile: 20 gates, 4 flops, a clock gate within 20 um of every site; top: in reach (35 um) | 12 islands (short at the edges), 36 | 33 islands, the worst site 26 gates, 4 flops, 2 clock gates | 36 islands | `make check-tilelp-spares`, `check-toplp-spares` |
-| SLVT share, every stage | at most 35% | 3.22% (top) | at most 14.5%, 14.3% routed (RVT 45.6%) | at most 3.5%, 3.1% routed | `make lp-vt-stages` |
+| SLVT share, every stage | at most 35% | 3.22% (top) | at most 14.5%, 14.3% routed (RVT 45.6%) | at most 5.4%, 5.4% routed | `make lp-vt-stages` |
 | scan chains flushed | every chain | 4, 41 | 4 | 41 | own check `scan_shift.py` |
 | flop fanout after routing | at most 20 | 17, 7 | 17 | 7 | own check `check_fanout.py` |
-| hold buffers at the top | under 2,000 | 1,191 | -- | 1,697 | `make check-toplp` |
-| clock slew at register pins, TT | 60 ps | 27.9 ps, 38.7 ps | 26.0 ps | 23.2 ps | sign-off `clocks` |
-| port register skew | 41.7 ps | 5.3 ps, 20.2 ps | 6.6 ps | 32.0 ps | sign-off `clocks` |
+| hold buffers at the top | under 2,000 | 1,191 | -- | 1,902 | `make check-toplp` |
+| clock slew at register pins, TT | 60 ps | 27.9 ps, 38.7 ps | 26.0 ps | 26.2 ps | sign-off `clocks` |
+| port register skew | 41.7 ps | 5.3 ps, 20.2 ps | 6.6 ps | 21.7 ps | sign-off `clocks` |
 | static IR drop, worst rail | 1.0% tile, 2.0% top | 0.16%, 0.87% | 0.13% | 0.82% | sign-off `ir` |
 | drop of both levels added | 1.65% VDD, 1.70% VSS | 1.01%, 1.03% | -- | 0.93%, 0.94% | `make lp-drop` |
 | routing, DRC, LVS | no fault | 0 | 0 | 0 | sign-off `routing`, `drc`, `lvs` |
-| cells | ceilings 31,000 tile, 28,000 top | 15,503, 17,088 synthesized | 14,947 synthesized, 17,129 placed | 17,177 synthesized, 25,489 placed | sign-off `size` |
+| cells | ceilings 31,000 tile, 28,000 top | 15,503, 17,088 synthesized | 14,947 synthesized, 17,129 placed | 17,158 synthesized, 25,716 placed | sign-off `size` |
 
 ## Open items
 
@@ -444,11 +457,30 @@ the power goals in addition. Figures are from clean run 12 at commit
   RVT move and its equal abstract conflict here, and the record keeps the
   RVT cells (0.21 mW at each tile); `make lp-lef-compare` fails and is
   listed in `tb/pending`.
-- 2.3's top holds 1,697 hold buffers (1,191 in 2.2): its hold repair aims
-  at 10 ps, because the first build met hold at FF by 0.01 ps in
-  sign-off's extraction. They draw 0.36 mW.
+- 2.3's top holds 1,902 hold buffers (1,191 in 2.2, 1,697 in 2.3 before
+  the register fixes), 98 under the limit: its hold repair aims at 10 ps,
+  because the first build met hold at FF by 0.01 ps in sign-off's
+  extraction. Its hold at FF is +3.4 ps.
 - The tile's smaller cells (4,868 at xp sizes) make a later metal fix on
   their nets slower than the floor's model, which takes an INVx1 driver.
+- Releases 1.0 to 2.2 keep two faults that 2.3 mends, since their sources
+  stay frozen: a write cut by the fabric reset can be carried out with the
+  bits that the bus holds during the reset (from 1.0), and a write carried
+  out on the boundary edge that starts an update sweep completes without
+  waiting but takes effect inside the sweep, so a `HOLD` write then counts
+  for the period that ended (from 1.1). Their scan guard against a chain
+  ending on a synchronizer's first stage matches only `u_reset_sync.first`
+  (2.0 to 2.2); no check has looked at their chains' last flops.
+- 2.3's two new runs stand in the bench's own list, run in full by `make
+  check-toplp-bench-late` on the RTL; sign-off allows 12 bench runs and
+  2.2's list holds 12, so they run on no netlist and under no mutant.
+- 2.3's `hold_boundary` run places its write by the bench's crossing
+  latency, taken from the RTL, and tries four edges for that reason; with
+  the late-synchronizer model two of eight seeds missed the fault on the
+  unfixed RTL. `cut_write` on the fixed RTL only sees cut writes not
+  happen, so its branch for a write that completes intact has not run.
+  `STATUS.BUSY` now reads 1 one cycle earlier at a boundary that starts a
+  sweep; the bench checks `BUSY` only where its value is fixed.
 
 ## Building and testing
 
