@@ -321,7 +321,7 @@ the tile's equal run 12's.
 
 | target | limit | 2.2 tile, top | 2.3 tile | 2.3 top | run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS, then `--release` | PASS (27), PASS (30) | **OPEN**: 25 checks pass, `goals` open | **OPEN**: 27 checks pass, `levels` open (the tile's run is open) | `runs/signoff/` |
+| sign-off verdict | SIGNOFF PASS, then `--release` | PASS (27), PASS (30) | **OPEN**: 25 checks pass (`lock` run on its own), `goals` open | **OPEN**: 27 checks pass (`lock` run on its own), `levels` open (the tile's run is open) | `runs/signoff/` |
 | power on the workload, TT | tile 10.27 mW, top 123.0 mW | 11.42 mW, 136.7 mW | **10.80 mW, missed** (`tb/pending`) | 114.1 mW | sign-off `power`, `goals` |
 | clock `clk`, setup at SS | 0.833 ns, slack >= 0 | +42.6 ps, +44.4 ps | +67.9 ps | +92.2 ps | sign-off `slack` |
 | setup floor for a metal fix, every group | 50 ps tile, 61 ps top, or 2.2's slack where lower | -- | every group, worst +66.3 ps | every group, worst +75.1 ps (`u_acc` +91.2 ps) | `make lp-slack-groups` |
@@ -513,8 +513,8 @@ Beside that, in a log of its own, it builds both levels of release 2.0
 (`make grade-signoff`), runs their whole sign-off, their own checks, the
 floorplan rules, flat timing, the hand-off views and their chip load and
 the drop of both levels added, and then release 2.1 the same way (`make
-spares-signoff`), with the spare check at both levels, in a third log. At
-then, after 2.1 in the same log, release 2.2 (`make eco2-signoff`): the
+spares-signoff`), with the spare check at both levels, in a third log.
+Then, after 2.1 in the same log, release 2.2 (`make eco2-signoff`): the
 ECO on 2.1's routed top to GDS, its whole sign-off, 2.1's bench on its RTL
 and netlist, its own checks with the bind step's stop, the bands, the
 base-layer compare against 2.1, flat timing, the hand-off and its chip load,
