@@ -183,10 +183,10 @@ access but ``ID``, ``STATUS`` and those with a bad size or alignment waits
 while ``STATUS.BUSY`` is set. From release 2.3 ``STATUS.BUSY`` is also set
 in the cycle that ends with the boundary edge starting an update sweep, so
 that no access is carried out on that edge. Releases 1.1 to 2.2 can carry
-out a write on that edge without a wait, and a ``HOLD`` write so carried
-out counts for the period that ended instead of the one that started
-(specification, *RTL freeze*). The outcome wherever two requests meet on one
-register or resource:
+out a write on that edge without a wait; it takes effect one edge into the
+period that started, so the ``HOLD`` bits that it clears still hold that
+period (specification, *RTL freeze*). The outcome wherever two requests meet
+on one register or resource:
 
 ============================== ==============================================
 meeting                        outcome

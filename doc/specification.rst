@@ -451,8 +451,9 @@ which change outputs only in the cases that they mend (all in
   boundary starting an update sweep (*Busy window and waits*), so that no
   access is carried out on that edge. A write is carried out on one edge
   and takes effect on the next, so in releases 1.1 to 2.2 a write carried
-  out on that edge completed without waiting but took effect inside the
-  sweep, and a ``HOLD`` write then counted for the period that had ended.
+  out on that edge completed without waiting but took effect one edge into
+  the period that started, so the ``HOLD`` bits that it cleared still held
+  that period.
 
 The power patches:
 

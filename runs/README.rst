@@ -531,9 +531,7 @@ stand-in tile abstract are estimates.
      - *Release 2.3 bus and register fixes*
    * - clean sign-off, run 13, commit f93b7d8
      - all ten levels
-     - stopped by hand after ``mec_tile`` and ``mec_tile_1200`` had passed,
-       since it could not end within the session; its 2.3 bench patch had
-       meanwhile been mended (``ccd6eb3``)
+     - stopped by hand after ``mec_tile`` and ``mec_tile_1200`` had passed
      - --
      - --
      - --

@@ -30,12 +30,13 @@ The register file checks ``BUSY`` on the edge at which it carries out an
 access, and the written register loads on the next edge. ``BUSY`` rose on
 the boundary edge that starts an update sweep, so a write carried out on
 that edge passed the check and took effect inside the sweep. A ``HOLD``
-write of 0x91 after 0x98 then counted for the period that had ended, while
-the new period's held mask took 0x99, and channel 3 was written back
-unstepped in the next update. ``BUSY`` now also covers the cycle that ends
-with that edge (``decision && adapt && period_end``), so no access is carried
-out there. The writes of ``CTRL``, ``CONFIG``, ``COEF`` and ``CMD`` had the
-same one-edge lag and are covered by the same term. A ``STATUS`` read now
+write of 0x91 after 0x98 then took effect one edge into the period that
+started, so the bit that it cleared still held that period: the new
+period's held mask took 0x99, and channel 3 was written back unstepped in
+the next update. ``BUSY`` now also covers the cycle that ends with that edge
+(``decision && adapt && period_end``), so no access is carried out there.
+The writes of ``CTRL``, ``CONFIG``, ``COEF`` and ``CMD`` had the same
+one-edge lag and are covered by the same term. A ``STATUS`` read now
 shows ``BUSY`` one cycle earlier at such a boundary; the bench checks
 ``BUSY`` only where its value is fixed.
 
@@ -139,10 +140,9 @@ The first two columns after run 12 come from the work build, the first
 with the whole sign-off, the second with its ``slack`` check alone.
 
 A ``make signoff`` of ``f93b7d8`` (run 13) was started next and stopped by
-hand after ``mec_tile`` and ``mec_tile_1200`` had passed, because it could
-not end within the session. Meanwhile sign-off's design check had stopped
-the first bench patch on the work build (``bench/runs: 16 runs (at most
-12)``), which ``ccd6eb3`` mends.
+hand after ``mec_tile`` and ``mec_tile_1200`` had passed. Meanwhile
+sign-off's design check had stopped the first bench patch on the work build
+(``bench/runs: 16 runs (at most 12)``), which ``ccd6eb3`` mends.
 
 Clean run 14
 ------------

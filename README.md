@@ -61,8 +61,7 @@ obstructions that the tile's RVT cells add (`tb/pending`). The tile's
 layout and figures are run 12's; the top's routed DEF equals the work
 build's. Run 12 (`make signoff` of `535b72c` in one go, 244 minutes) is the
 last run that built every release together; the sources and scripts of 1.0 to
-2.2 have not changed since. A `make signoff` of this work (run 13) was stopped after its first
-two levels passed, since it could not end within the session.
+2.2 have not changed since.
 
 ### Release 1.1 against 1.0
 
@@ -155,7 +154,8 @@ The control block of the routed 2.2 top: the islands framed in red, the
   at the top that releases before it carry: a write cut by the fabric reset
   is no longer carried out with undefined write data (releases 1.0 to 2.2
   carry this fault), and no access is carried out on the boundary edge that
-  starts an update sweep, where a `HOLD` write counted for the wrong period
+  starts an update sweep, where a write took effect one edge into the period
+  that started, so the `HOLD` bits that it cleared still held that period
   (releases 1.1 to 2.2). `ID[7:0]` stays 2. 2.2's bench runs bit-exact on
   2.3's RTL and netlists, with two runs added for the fixes (run record
   *Release 2.3 bus and register fixes*). Both levels are synthesized,
@@ -467,10 +467,11 @@ the tile's equal run 12's.
   stay frozen: a write cut by the fabric reset can be carried out with the
   bits that the bus holds during the reset (from 1.0), and a write carried
   out on the boundary edge that starts an update sweep completes without
-  waiting but takes effect inside the sweep, so a `HOLD` write then counts
-  for the period that ended (from 1.1). Their scan guard against a chain
-  ending on a synchronizer's first stage matches only `u_reset_sync.first`
-  (2.0 to 2.2); no check has looked at their chains' last flops.
+  waiting but takes effect one edge into the period that started, so the
+  `HOLD` bits that it clears still hold that period (from 1.1). Their scan
+  guard against a chain ending on a synchronizer's first stage matches only
+  `u_reset_sync.first` (2.0 to 2.2); no check has looked at their chains'
+  last flops.
 - 2.3's two new runs stand in the bench's own list, run in full by `make
   check-toplp-bench-late` on the RTL; sign-off allows 12 bench runs and
   2.2's list holds 12, so they run on no netlist and under no mutant.
